@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was read against the requirements three times, each reading after one class of failure: ordinary operation, limits and mode changes, and budgets. A second reading later added four cases (R2 rows). Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that shows it. A row whose run does not exist yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A host write completes and rst_ch_n then pulses. The clk_ch copy of the request toggle resets against a ring toggle of 1, so the write runs again after the reset and can cancel a write-back. rst_ring_n replays a frame the same way.
+     - high
+     - Toggles clear only while both joined domains are in reset. Each side sees the other's reset through a synchronizer. The ring side forwards nothing while it sees the clk_ch reset flag, and drops responses that no request waits for.
+     - bench runs ``test=reset_ch`` and ``test=reset_ring``, each with a ring write in flight and an access in the first cycle after the reset, checking by read-back that the write took effect at most once
+   * - DR-2
+     - rst_ch_n after three words of a group are in the FIFO: the rest is lost and the next header is read as the fourth word. Resetting the write pointer from 8 to 0 moves two Gray bits, so clk_svc can read stale entries.
+     - high
+     - A FIFO entry is a whole group. No reset of one domain moves a pointer. A flush moves the read pointer to the synchronized write pointer.
+     - bench runs ``test=reset_ch``, ``test=reset_svc`` and ``test=backpressure``, checking that every delivered group is whole and in order
+   * - DR-3
+     - A two-cycle wedge on zone 300 ends before its seeds reach the taps, so the taps of the previous wedge on zone 7 are written into zone 300. Updates from a wedge's tail land after an early write-back and on top of the next wedge's seeds.
+     - high
+     - Symbols carry a wedge tag. The write-back waits for the wedge's own seed load and its last tagged update (G + 12). A wedge that ends before its seeds load skips the write-back and is flagged.
+     - bench run ``test=short_wedges``: a two-cycle wedge, a five-cycle gap and the same zone back to back, with the seeds read back
+   * - DR-4
+     - Two-reader mode holds reader 2's taps at zero, and the SRAMs have no write mask, so every write-back zeroes reader 2's seeds in every zone visited.
+     - medium
+     - Reader 2's products are zeroed in the combiner, and its seed fields are written back from the loaded seeds.
+     - bench run ``test=two_reader``, which adapts with three readers, switches to two and back, and reads reader 2's seeds back
+   * - DR-5
+     - With a 1.0 ns bound, one bit of a pointer step can arrive 0.99 ns late and a bit of the next step 0.03 ns early from a flop clocked 80 ps before it, so clk_svc can see a pointer that was never written.
+     - medium
+     - Gray pointer bits are bounded at 0.8 ns, one clk_ch period less the launch skew, with that reason beside the constraint.
+     - the constraint and its reason in constraints/, and the sign-off checks ``constrained`` and ``crossings``
+   * - DR-6
+     - A frequency offset of 0.1% moves the integer phase by one sample every 1,000 cycles, so the ±8 range saturates after 8,000 cycles and a longer wedge decodes wrongly.
+     - medium
+     - A common symbol NCO makes bubbles in all readers at once, and the readers' loops only track phase. The combiner, Viterbi detector and DFTs advance on the symbol strobe.
+     - bench run ``test=long_wedge`` (over 100,000 cycles at a symbol ratio of 1.002) against the reference model, with ``loop_saturated`` clear
+   * - DR-7
+     - The fallback meant to give the timing loop a cycle back described the existing pipeline and saved nothing.
+     - medium
+     - The SRAM may latch the NCO adder output beside the phase register, with the window select run from the phase register, leaving about 727 ps for the add.
+     - the cycle table in the specification, the reference model's latency self-check, and the bit-exact comparison of every bench run, which a different loop latency would break
+   * - DR-8
+     - The plan chose LVT clock buffers but booked the SLVT insertion figure: 300 + 32 + 40 + 15 is 387 ps against the 350 ps cap.
+     - high
+     - SLVT clock tree and gates, each group budgeted as its mean plus 15 ps plus its spread above the mean, ch_core skew target 50 ps, no late group, and a trial tree before the outline is frozen.
+     - the skew schedule script on the routed database; not built yet (routing is the next stage of work)
+   * - DR-9
+     - 12 um channels between zone SRAMs hold 777 row segments with no taps, which fails the tap rule and the early check's 2% bound.
+     - high
+     - Channels of at least 15 um with rows and taps.
+     - the floorplan check in CI (scripts/check_floorplan.py) and ``signoff run --early`` on the placed design
+   * - DR-10
+     - The SRAM clock offset shrinks to about 36 ps at FF while the SRAM hold stays 50 ps. With 80 ps of group skew the SRAM can be clocked after its launching flop, costing up to 4.8% of cell area in hold buffers on top of 2% for scan shift.
+     - medium
+     - ch_sram skew target 30 ps, SRAM-driving registers beside their SRAM with their skew bounded at FF, and the 8% hold budget written line by line.
+     - the hold-buffer area script and the skew schedule script on the routed database; not built yet
+   * - DR-11
+     - The plan booked 36% area growth from the scan netlist to placement, against the kit's measured 8 to 24%, so the LMS_TAPS rule would aim several thousand cells short.
+     - medium
+     - LMS_TAPS is set from the measured ratio of a first placement with repair, and every value tried is recorded.
+     - the runs/ record of the first synthesis and placement
+   * - R2-1
+     - Taps keep adapting through the bursts. A burst at 20% of the slicer level drives every update towards a gain five times too high, a null burst makes the taps follow noise, and the spoiled taps are written back as seeds. Tests with full-amplitude bursts pass.
+     - high
+     - Taps and timing loops adapt only in the preamble, the address mark search and the track ID, and hold through the bursts. The held taps are written back.
+     - bench run ``test=bursts`` (bursts at 20% and a null burst, seeds read back against the model)
+   * - R2-2
+     - A reader whose main tap has adapted to a negative weight gets positive feedback in its timing loop, because the same lateness moves the error in the opposite direction, and its phase runs to the ±8 limit.
+     - high
+     - Each reader's timing error is multiplied by the sign of its main tap, with the slope taken at that tap.
+     - bench run ``test=negative_tap`` against the reference model, with ``loop_saturated`` clear
+   * - R2-3
+     - The asynchronous assertion of a reset reaches synchronous-reset logic through a buffer tree at different times, so one seed SRAM's write enable can still be captured while another's is cleared, and half an entry is written.
+     - high
+     - The asynchronous first stage of each reset synchronizer is followed by two plain flops on the domain's clock, and only their output is distributed, so assertion and release are both timed.
+     - the sign-off ``crossings`` check (scheme ``reset``: the raw reset reaches only the synchronizer chains) and the timed reset paths in the placed design's setup and hold reports
+   * - R2-4
+     - A ring request in flight when rst_ch_n asserts can run after the host was told it failed, and a reset shorter than a clk_ring cycle can leave the ring waiting for ever.
+     - high
+     - The clk_ch side holds its reset flag until the ring side has seen it, answers every request left pending with ABORTED without running it, and only then takes new requests.
+     - bench run ``test=reset_ch`` (a write in flight, and a 3 ns reset right after a request was forwarded)
+
+The readings found these sound: macro area and outline, word widths for LMS_TAPS 4 to 7, the 56-sample delay line, the loop cycle counts, the derated SRAM access of 240 ps, port budgets, pin counts per edge, and static drop with M9 pins.

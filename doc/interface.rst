@@ -1,0 +1,450 @@
+Oeiras-SVD interface
+====================
+
+This is what the block shows at its ports and registers. The function behind it is given in the specification (doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - side
+     - description
+   * - ``clk_ch``
+     - in
+     - 1
+     -
+     - north
+     - channel clock, 1.0 GHz
+   * - ``clk_svc``
+     - in
+     - 1
+     -
+     - east
+     - servo controller clock, 400 MHz, asynchronous
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - north
+     - register ring clock, 100 MHz, asynchronous
+   * - ``rst_ch_n``, ``rst_svc_n``, ``rst_ring_n``
+     - in
+     - 1 each
+     - asynchronous assertion
+     - north, east, north
+     - reset of each domain, active low
+   * - ``afe_sample``
+     - in
+     - 21
+     - clk_ch
+     - west
+     - reader r in bits 7r+6 to 7r, two's complement
+   * - ``afe_valid``
+     - in
+     - 1
+     - clk_ch
+     - west
+     - samples are valid; a low cycle enters zeros
+   * - ``fmt_servo_gate``
+     - in
+     - 1
+     - clk_ch
+     - north
+     - high for the length of a wedge
+   * - ``fmt_wedge_start``
+     - in
+     - 1
+     - clk_ch
+     - north
+     - one-cycle pulse at the start of a wedge
+   * - ``fmt_zone``
+     - in
+     - 9
+     - clk_ch
+     - north
+     - head zone, taken with the start pulse
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - clk_ring
+     - north
+     - request bytes
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - clk_ring
+     - north
+     - response bytes
+   * - ``svc_data``, ``svc_valid``
+     - out
+     - 64, 1
+     - clk_svc
+     - east
+     - result words
+   * - ``svc_ready``
+     - in
+     - 1
+     - clk_svc
+     - east
+     - the servo controller takes a word when valid and ready are high
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - south
+     - shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - scan_clk
+     - south
+     - scan chains
+
+All inputs are registered at the port before any logic, and all outputs come straight from registers.
+
+Register ring
+-------------
+
+The host reaches the registers through the ring, one byte per clk_ring cycle when valid is high. A request frame is one command byte, followed for a write by eight data bytes, least significant byte first. Bytes of a frame may have idle cycles between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command bit
+     - meaning
+   * - 7
+     - 1 for a write, 0 for a read
+   * - 6
+     - 0
+   * - 5 to 0
+     - register address
+
+A response frame is one status byte, followed by eight data bytes (least significant first) for a read with status OK. Its bytes are sent on consecutive clk_ring cycles. Bit 7 of the status byte is the overrun bit: a request frame was discarded since the last response. Bits 6 to 0 give the status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - name
+     - meaning
+   * - 0
+     - OK
+     - the access was executed
+   * - 1
+     - BUSY
+     - a coefficient SRAM access during a wedge, refused with no effect
+   * - 2
+     - NOT_READY
+     - the clk_ch side is in reset or has not yet shown its reset to the ring side; not executed
+   * - 3
+     - ABORTED
+     - the request was forwarded before a clk_ch reset and was closed after it without being executed
+   * - 4
+     - BAD_ADDRESS
+     - no such register, a write to a read-only register, a read of ``MEM_WRITE``, or a memory select with no memory; no effect
+
+The host sends one request and waits for its response. The ring side holds one request at a time, from the end of its frame to the last byte of its response. A frame that ends while a request is outstanding is discarded with no response and sets the overrun bit. Every forwarded request gets exactly one response.
+
+The ring side forwards a request to clk_ch only while it does not see the clk_ch reset flag. While it sees the flag it answers each request at once with NOT_READY. The clk_ch side sets the flag at reset and clears it once the ring side has seen it and no forwarded request is left unanswered, so even a reset shorter than a clk_ring cycle is seen. A request that the clk_ch side finds pending while its flag is set is answered ABORTED and not executed.
+
+A ring reset drops the frame being received and the response being sent, and clears the overrun bit. A request forwarded before a ring reset is executed exactly once on clk_ch, and its response is dropped by the ring side. A frame that ends after the ring reset while that request is still outstanding on clk_ch is discarded and sets the overrun bit.
+
+Registers
+---------
+
+Registers are 64 bits wide and lie in the clk_ch domain. A clk_ch reset returns them to the values below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x5356_0001_0000_00TT
+     - block identifier, TT = ``LMS_TAPS``
+   * - 0x01
+     - ``CONTROL``
+     - read, write
+     - 0
+     - see below
+   * - 0x02
+     - ``NCO_STEP``
+     - read, write
+     - 0x10000
+     - bits 16 to 0: nominal NCO step, 0x10000 divided by the symbol ratio
+   * - 0x03
+     - ``FIELDS``
+     - read, write
+     - 0x0100_A5F0_030F_2040
+     - see below
+   * - 0x04
+     - ``STATUS``
+     - read
+     - 0
+     - see below
+   * - 0x05
+     - ``MEM_ADDR``
+     - read, write
+     - 0
+     - bits 7 to 0: word address, bits 11 to 8: memory select
+   * - 0x06
+     - ``MEM_DATA_HI``
+     - read, write
+     - 0
+     - upper 64 bits of a 128-bit memory word
+   * - 0x07
+     - ``MEM_WRITE``
+     - write
+     -
+     - writes a memory word and steps the address
+   * - 0x08
+     - ``MEM_READ``
+     - read
+     -
+     - reads a memory word and steps the address
+
+``CONTROL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 0
+     - ``enable``
+     - wedge starts are taken
+   * - 1
+     - ``two_reader``
+     - two-reader mode
+   * - 2
+     - ``adapt_enable``
+     - taps adapt
+   * - 3
+     - ``loop_enable``
+     - timing loops adapt
+   * - 7 to 4
+     - ``mu_shift``
+     - tap step, ``v >>> mu_shift``
+   * - 11 to 8
+     - ``kp_shift``
+     - phase step, ``te * 2^kp_shift``
+   * - 15 to 12
+     - ``ki_shift``
+     - frequency step, ``te * 2^ki_shift``
+   * - 18 to 16
+     - ``main_tap``
+     - main tap index, 1 to ``LMS_TAPS`` - 2
+   * - 63 to 19
+     -
+     - read as 0
+
+``FIELDS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 7 to 0
+     - ``preamble_len``
+     - preamble symbols
+   * - 15 to 8
+     - ``sam_window``
+     - symbols in which the address mark is searched
+   * - 19 to 16
+     - ``tid_bits_m1``
+     - track ID bits less one (1 to 16 bits)
+   * - 23 to 20
+     -
+     - read as 0
+   * - 28 to 24
+     - ``burst_units_m1``
+     - burst length in units of 8 symbols, less one (8 to 256 symbols)
+   * - 31 to 29
+     -
+     - read as 0
+   * - 47 to 32
+     - ``sam_pattern``
+     - address mark, last decision in bit 0
+   * - 59 to 48
+     - ``slicer_level``
+     - L, unsigned
+   * - 63 to 60
+     -
+     - read as 0
+
+``STATUS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - meaning
+   * - 15 to 0
+     - wedges started since the clk_ch reset
+   * - 16
+     - a wedge is active
+   * - 17
+     - a write-back is pending
+   * - 18
+     - a seed read is pending
+   * - 31 to 24
+     - groups dropped since the last committed group
+   * - 39 to 32
+     - wedges aborted since the last committed group
+
+Memory windows
+~~~~~~~~~~~~~~
+
+``MEM_ADDR`` selects a memory and a word. A ``MEM_WRITE`` writes its 64 data bits (with ``MEM_DATA_HI`` above them for a 128-bit memory) to that word. A ``MEM_READ`` returns the low 64 bits of the word and loads the upper 64 bits of a 128-bit word into ``MEM_DATA_HI``. Both then step the address, which wraps at the memory's depth. A refused access does not step it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - select
+     - memory
+     - words
+     - contents
+   * - 0, 1, 2
+     - ``coef_ram0..2``
+     - 128 x 64
+     - reader's coefficient set for index i, tap j in bits 10j+9 to 10j
+   * - 4, 5
+     - ``og_ram0..1``
+     - 256 x 64
+     - zone ``256 * select[0] + address``, reader r in bits 17r+16 to 17r (offset in the low 5 bits, gain in the upper 12)
+   * - 8, 9
+     - ``seed_ram0_lo``, ``seed_ram0_hi``
+     - 256 x 128
+     - zones 0 to 255, seed bits 127 to 0 and 255 to 128
+   * - 10, 11
+     - ``seed_ram1_lo``, ``seed_ram1_hi``
+     - 256 x 128
+     - zones 256 to 511, seed bits 127 to 0 and 255 to 128
+
+Tap (r, t) of a seed lies in bits ``12(r * LMS_TAPS + t) + 11`` to ``12(r * LMS_TAPS + t)``. The SRAMs are never cleared, so the host loads them after power-up.
+
+Contention
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - host access to a coefficient SRAM while a wedge is active
+     - BUSY, no effect
+   * - host write to the seed entry of the zone in use (from the wedge start to its write-back)
+     - executed at once, the wedge's write-back is cancelled and flagged
+   * - host write to the offsets or gains of the zone in use
+     - executed; takes effect at the next wedge
+   * - other host access to a zone SRAM during a seed read or pending write-back
+     - waits, then executes; the response comes later
+   * - write-back of a wedge and seed read of the next
+     - write-back first, so the same zone reads the written-back taps
+   * - wedge start while a wedge is active
+     - the active wedge is aborted (no group, no write-back, counted)
+   * - group completed while both FIFO entries are full, or while the staging registers are busy, or while clk_ch sees the clk_svc reset
+     - dropped, counted in the next header
+   * - ring frame while a request is outstanding
+     - discarded, overrun bit in the next response
+
+Result group
+------------
+
+Each wedge that ends normally gives eight 64-bit words, sent in order on ``svc_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - contents
+   * - 0
+     - 15 to 0
+     - wedge number, counting from 0 after the clk_ch reset
+   * - 0
+     - 24 to 16
+     - zone
+   * - 0
+     - 39 to 32
+     - groups dropped since the last committed group, saturating
+   * - 0
+     - 47 to 40
+     - wedges aborted since the last committed group, saturating
+   * - 0
+     - 59 to 48
+     - flags: ``sam_found`` (48), ``sam_timeout`` (49), ``tid_complete`` (50), ``bursts_complete`` (51), ``seeds_late`` (52), ``writeback_cancelled`` (53), ``nco_saturated`` (54), ``loop_saturated`` (55), ``tap_saturated`` (56), ``dft_saturated`` (57), ``two_reader`` (58), ``afe_gap`` (59)
+   * - 1
+     - 15 to 0
+     - track number
+   * - 1
+     - 16
+     - straddle
+   * - 1
+     - 20 to 17
+     - difference position in the Gray word
+   * - 1
+     - 47 to 32
+     - decoded Gray word, difference bit 0
+   * - 1
+     - 63 to 48
+     - path metric of the chosen state
+   * - 2, 3, 4
+     - 63 to 0
+     - reader 0, 1, 2 burst magnitudes: A (15 to 0), B (31 to 16), C (47 to 32), D (63 to 48)
+   * - 5
+     - 47 to 0
+     - PES of readers 0, 1, 2 in 16-bit fields
+   * - 5
+     - 50 to 48
+     - cross-check passed, one bit per reader
+   * - 5
+     - 53 to 51
+     - ``pes_invalid``, one bit per reader
+   * - 6
+     - 47 to 0
+     - ``tau_r[20:5]`` of readers 0, 1, 2 at the end of the wedge
+   * - 6
+     - 63 to 48
+     - NCO step bits 16 to 1 at the end of the wedge
+   * - 7
+     - 31 to 0
+     - gate-high cycles of the wedge, saturating
+   * - 7
+     - 63 to 32
+     - symbols of the wedge, saturating
+
+Unlisted bits are 0. In two-reader mode the fields of reader 2 in words 4 to 6 are 0. ``afe_gap`` is set when ``afe_valid`` was low in a gate-high cycle.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what is seen
+   * - ``rst_ch_n``
+     - the wedge in progress gives no group and no write-back; committed groups are still delivered; ring requests are answered NOT_READY until the ring side has seen the reset; a request forwarded before it is answered ABORTED; registers return to their reset values
+   * - ``rst_svc_n``
+     - ``svc_valid`` is low during the reset; at its end the FIFO is flushed; groups completed while clk_ch sees the reset are dropped and counted
+   * - ``rst_ring_n``
+     - the frame in progress in each direction is dropped; a forwarded request completes once on clk_ch and its response is dropped
+   * - all three together
+     - power-up; FIFO pointers and handshake toggles are cleared; hold for at least four clk_ring cycles
+
+After a reset ends, a port takes a transfer in its first cycle: a ring request byte at the first clk_ring edge after ``rst_ring_n`` rises, a word on ``svc_data`` as soon as a group is waiting, and a wedge start once ``enable`` has been written again after a clk_ch reset.

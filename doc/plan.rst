@@ -1,0 +1,295 @@
+Oeiras-SVD specification
+========================
+
+Oeiras-SVD is the servo demodulator of the array-reader disk SoC. It takes free-running 7-bit samples from three readers on clk_ch, interpolates each reader to the symbol timing, combines the readers in a sign-error LMS equalizer, decodes the Gray-coded track ID with a two-track Viterbi detector, measures the A, B, C and D bursts of every reader with single-bin DFTs, and hands one group of eight 64-bit results per wedge to the servo controller on clk_svc. Zone tables hold per-head-zone offsets, gains and equalizer seeds. They are read at each wedge start and the seeds are written back after the wedge.
+
+The block is one flat ASAP7 design of about 50,000 placed cells and nine SRAMs, closed at 1.0 GHz at SS 0.63 V 100 C. Ports, registers and result words are given in the interface specification (doc/interface.rst). This document gives the function, the pipeline, the clocking and the physical plan.
+
+Numbers
+-------
+
+All arithmetic is two's complement. ``sat(x, n)`` clamps ``x`` to the range of an n-bit signed number, ``usat(x, n)`` to ``0 .. 2^n - 1``. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity. The parameter ``LMS_TAPS`` (written T below) gives the equalizer taps per reader. It is 5 and may be set from 4 to 7.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instances
+     - function
+   * - capture
+     - ``svd_capture``
+     - one per reader
+     - port register, 56-sample delay line, 6-sample window select
+   * - interpolator
+     - ``svd_interp``
+     - one per reader
+     - coefficient SRAM, 6-tap FIR, gain
+   * - symbol timing
+     - ``svd_symbol_nco``
+     - one
+     - common symbol NCO, symbol strobe
+   * - timing loop
+     - ``svd_timing_loop``
+     - one per reader
+     - timing error, frequency integrator, reader phase offset
+   * - combiner
+     - ``svd_combiner``, ``svd_lms_tap``
+     - one, with 3 x T taps
+     - equalizer, slicer, error, tap update
+   * - Viterbi
+     - ``svd_viterbi``, ``svd_acs``
+     - one
+     - two-track detector of the track ID
+   * - burst DFT
+     - ``svd_burst_dft``
+     - one per reader
+     - single-bin DFT magnitudes of bursts A to D
+   * - position
+     - ``svd_position``
+     - one
+     - position error per reader, cross-check
+   * - wedge control
+     - ``svd_wedge_ctrl``
+     - one
+     - wedge state, field sequence, servo address mark, tags
+   * - zone tables
+     - ``svd_zone_tables``
+     - one
+     - six SRAMs, seed load, write-back, host access
+   * - results
+     - ``svd_results``, ``svd_async_fifo``
+     - one
+     - result group, FIFO of two groups to clk_svc
+   * - register ring
+     - ``svd_ring_if``, ``svd_regs``
+     - one
+     - ring framing on clk_ring, registers on clk_ch
+   * - wrappers
+     - ``svd_sram_128x64``, ``svd_sram_256x64``, ``svd_sram_256x128``, ``svd_clock_gate``, ``svd_sync``, ``svd_reset_sync``
+     -
+     - kit macros and cells
+
+Three readers are always built. Two-reader mode (register bit ``two_reader``) zeroes reader 2's products in the combiner, leaves reader 2 out of the timing error, the NCO frequency and the results, and keeps its stored seeds.
+
+Datapath pipeline
+-----------------
+
+Cycles are clk_ch cycles. A register named at edge n of the table below takes its value at the clock edge that ends cycle n - 1. Every symbol travels with a valid bit, its wedge tag, its symbol index and its field. The data of a bubble (valid low) is computed but never used.
+
+Capture
+~~~~~~~
+
+The port register of reader r takes ``afe_sample[7r+6:7r]`` when ``afe_valid`` is high and 0 otherwise. The delay line ``line[0..55]`` shifts every cycle, gate high or low: ``line[0]`` takes the port register and ``line[p]`` takes ``line[p-1]``. The window of a symbol starts at ``p0 = offset_r + k + 8``, where ``offset_r`` (0 to 31) comes from the zone table and k (-8 to 8) is the integer part of the reader phase. ``p0`` lies between 0 and 47, so the window ``line[p0 .. p0+5]`` never leaves the line.
+
+Symbol NCO
+~~~~~~~~~~
+
+The common NCO has a 16-bit accumulator ``acc`` and a 17-bit step. While a wedge is active it adds the step in every cycle: ``sum = acc + step``, ``acc`` takes ``sum[15:0]`` and the cycle carries a symbol when ``sum[16]`` is set. A step of 0x10000 (ratio 1.0) gives a symbol in every cycle. A smaller step gives a bubble, a cycle with no symbol, in all readers at once. The combiner, the Viterbi detector and the DFTs advance only on symbols.
+
+The NCO steps in every cycle n in which the port register shows the gate high and a wedge is active or starts, and the phase register holds the result in cycle n + 1. The last symbol of a wedge thus reaches the phase register by cycle G (defined under Write-back). In the start cycle S the NCO adds ``nominal_step`` to an accumulator of 0. From cycle S + 1 the step register, the frequency terms and the phase offsets start from ``nominal_step``, 0 and 0.
+
+The step is registered and renewed in every cycle as ``step = nominal_step + mean_frequency``, clamped to 0 .. 0x10000. ``nominal_step`` is the register ``nco_step`` (0x10000 divided by the nominal symbol ratio). A value above 0x10000 would need two symbols in a cycle: the step is then held at 0x10000 and the wedge's ``nco_saturated`` flag is set. ``mean_frequency`` is ``((f0 + f1 + f2) * 21845) >>> 16`` with three readers and ``(f0 + f1) >>> 1`` with two, from the readers' 16-bit frequency terms. 
+The reader phase is ``theta_r = acc_new + tau_r``, a 21-bit number with 16 fraction bits, where ``acc_new`` is the accumulator value written in the same cycle and ``tau_r`` is the reader's phase offset. ``theta_r`` is clamped to ``-8.0 .. 8.0 + 65535/65536`` (the clamp sets ``loop_saturated``). Its integer part is k and its bits 15 to 9 are the coefficient index.
+
+Timing loop (10 cycles)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - value
+   * - 0
+     - phase
+     - ``theta_r``, valid = symbol carry of the NCO while the wedge is active
+   * - 1
+     - coefficient SRAM address, k
+     - the SRAM latches ``theta_r[15:9]``, k is registered
+   * - 2
+     - coefficients, window
+     - ``c_j = rd_out[10j+9:10j]`` (signed 10 bits, j = 0..5), ``x_j = line[p0+j]``
+   * - 3
+     - products
+     - the six products ``c_j * x_j`` in carry-save form
+   * - 4
+     - interpolated sample
+     - ``y = sat((sum_j c_j * x_j + 16) >>> 5, 10)``
+   * - 5
+     - gained sample u
+     - ``u = sat((y * gain_r + 512) >>> 10, 10)``, gain unsigned 12 bits, 1.0 = 0x400
+   * - 6
+     - combiner products
+     - ``w[r][t] * v_r[t]`` in carry-save form
+   * - 7
+     - equalizer output
+     - ``z = sat((sum + 128) >>> 8, 12)``
+   * - 8
+     - decision and error
+     - ``d = z >= 0``, ``e = (d ? L : -L) - z``, error sign ``e < 0``, in copies for fan-out
+   * - 9
+     - timing error, loop filter
+     - ``te_r`` and the frequency term ``f_r``
+   * - 10
+     - phase offset
+     - ``tau_r = sat(tau_r + te_r * 2^kp_shift, 21)``
+
+A phase written at edge 0 thus reaches the next phase update at edge 10, and the loop has no spare cycle.
+
+The equalizer vector of reader r is ``v_r[0] = u`` of the current symbol and ``v_r[t] = u`` of the t-th previous symbol of the same wedge, kept in a tap line that shifts only on symbols. At a wedge start the tap lines are not cleared.
+
+The timing error of reader r uses the slope at the main tap m (register ``main_tap``, 1 to T - 2): ``s = sign(v_r[m-1] - v_r[m+1])``. ``te_r = 0`` when s is 0. Otherwise ``te_r = s * q_r * g``, where ``q_r`` is the sign of reader r's main tap coefficient ``w[r][m]`` (+1 when it is 0 or more) and g is +1 when e is 0 or more and -1 when it is negative. The factor ``q_r`` keeps the loop's feedback negative for a reader whose main tap has adapted to a negative weight. ``te_r`` is forced to 0 for a symbol that does not adapt (see below), for reader 2 in two-reader mode, and while ``loop_enable`` is low. The frequency term is ``f_r = sat(f_r + te_r * 2^ki_shift, 16)``, updated at edge 9. 
+
+Combiner loop (7 cycles)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tap holds a 20-bit accumulator ``a[r][t]`` whose top 12 bits are the coefficient ``w[r][t]`` (signed, 1.0 = 0x100). The sum at edge 7 runs over all 3 x T taps, with reader 2's products taken as 0 in two-reader mode. L is the register ``slicer_level``.
+
+The update of a symbol is formed at edge 9 from a copy of its vector delayed to line up with its error: ``delta = v_r[t] >>> mu_shift``, taken positive when e is 0 or more and negative otherwise. It is added at edge 10, ``a = sat(a + delta, 20)``. The loop thus runs from the equalizer input at edge 5 to the applied update at edge 10, five cycles against the bound of seven. Products at edge 6 use the coefficients of that cycle, so a symbol's product sees the updates of symbols up to four places before it.
+
+A tap takes an update only from a symbol that adapts, whose wedge tag equals the tag of the seeds that the tap holds, while ``adapt_enable`` is high, and never for reader 2 in two-reader mode.
+
+Adapting symbols
+~~~~~~~~~~~~~~~~
+
+A symbol adapts when it lies in the preamble, the servo address mark search or the track ID, and its wedge tag equals the tag of the seeds that the taps hold. Symbols that reach the taps before their wedge's seeds have loaded therefore adapt neither the taps nor the timing loops. Taps and timing loops are held through bursts A to D and after them. A burst reads at an amplitude that depends on head position, so an update there would pull the taps away from the slicer level, and the spoiled taps would be written back as seeds.
+
+Wedge operation
+---------------
+
+A wedge starts with a one-cycle ``fmt_wedge_start`` pulse while ``fmt_servo_gate`` is high and ``enable`` is set, and lasts while the gate stays high. ``fmt_zone`` is taken with the pulse. A pulse while the gate is low is ignored. A pulse while a wedge is active aborts that wedge (no result group, no write-back, counted in the next header) and starts a new one.
+
+The wedge control counts the symbols of a wedge from 0 at edge 8, where the decisions are known. Field lengths are registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - symbols
+     - use
+   * - preamble
+     - 0 to ``preamble_len`` - 1
+     - adapt
+   * - address mark search
+     - from ``preamble_len`` until the mark is found, at most ``sam_window`` symbols
+     - adapt; the last 16 decisions (newest in bit 0) are compared with ``sam_pattern``
+   * - track ID
+     - ``2 * tid_bits`` symbols after the mark
+     - adapt; dibits to the Viterbi detector
+   * - bursts A, B, C, D
+     - ``burst_len`` symbols each, after the track ID
+     - DFT of every active reader
+   * - end
+     - all later symbols
+     - none
+
+If the mark is not found within the window, the ``sam_timeout`` flag is set and all later symbols are in the end field. A wedge that ends early keeps what its fields gave so far, and marks the incomplete fields in its flags.
+
+Wedge tags and seeds
+~~~~~~~~~~~~~~~~~~~~
+
+Every wedge start increments a 2-bit wedge tag, which symbols carry from edge 0. Let S be the cycle in which the start pulse is taken at the port register. The zone tables read the og and seed words of the zone in the first cycle R at or after S + 1 in which no write-back or host access is pending. The words are registered in the 320-bit shadow, and offsets, gains, tap accumulators (seed in the top 12 bits, lower 8 bits 0) and the taps' tag take their new values in cycle R + 3. Until then the taps hold the previous wedge's coefficients and tag, and symbols of the new wedge do not adapt them. With no write-back pending, R is S + 1: the SRAMs are read in cycle S + 1, the shadow holds the words in cycle S + 3, and the taps, offsets and gains show the new values from cycle S + 4, before the preamble ends for every ``preamble_len`` of 8 or more.
+
+Write-back
+~~~~~~~~~~
+
+Let G be the first cycle in which the port register shows the gate low after a wedge. Every symbol of the wedge has reached the phase register by G, and its last tagged update lands by G + 10. The write-back is issued in cycle G + 12: both seed SRAMs of the zone are written with the shadow word in which the 12-bit fields of every adapting reader are replaced by the current coefficients. Reader 2's fields in two-reader mode and the unused bits above ``12 * 3 * T`` keep the loaded values.
+
+The write-back is skipped, and flagged, in three cases: the seeds had not loaded by G (``seeds_late``), a host write reached the seed entry of the zone in use (``writeback_cancelled``), or the wedge was aborted. A write-back and the next wedge's seed read run in that order, so a wedge on the same zone reads the written-back taps.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- A write-back and the next wedge's seed read run in that order.
+- A host write to the seed entry of the zone in use, from the wedge's start to its write-back, cancels the write-back. A host write to that zone's offsets or gains takes effect at the next wedge.
+- A host write to the seed entry of the zone in use is taken at once, even while the write-back is pending, because it cancels that write-back. Every other host access to a zone SRAM waits while a seed read or write-back is pending.
+- A host access to a coefficient SRAM while a wedge is active is refused with status BUSY and has no effect.
+- A new wedge start while a wedge is active aborts the active wedge.
+
+Track ID detector
+-----------------
+
+The track ID is written as ``tid_bits`` Gray-coded bits, most significant first. A bit of 1 is written as the symbol pair (+1, -1) and a 0 as (-1, +1). The readers straddle two tracks, whose Gray codes differ in at most one bit. A dibit b gives ``y = (z_first - z_second) >>> 1``, taken from the equalizer outputs of its two symbols. The expected y is +L when both tracks hold 1, -L when both hold 0, and 0 when they differ.
+
+The detector has two states: M0 (the tracks agree so far) and M1 (one difference seen). Path metrics are 16-bit and saturate at 0xFFFF. M0 starts at 0 and M1 at 0xFFFF. Branch metrics are ``b1 = |y - L|``, ``b0 = |y + L|``, ``bx = |y|``, saturated at 13 bits unsigned. For each dibit:
+
+- ``M0' = M0 + min(b0, b1)``, with bit 1 when ``b1 < b0``.
+- ``M1' = min(M0 + bx, M1 + min(b0, b1))``, taking the path from M1 on a tie.
+- The survivor of M0 appends its bit. The survivor of M1 is M0's survivor with a 0 and the difference position b when M1 comes from M0, or M1's survivor with the bit otherwise.
+
+Each comparison runs in one cycle (add, compare, select), and survivors are exchanged in registers. After the last dibit the state with the smaller metric is taken, M0 on a tie. With M0 the track is the binary value of the Gray word. With M1 (straddle) the word has its difference bit set to 0 and to 1, and the track is the smaller of the two binary values.
+
+Burst DFTs
+----------
+
+For symbol j (0 to ``burst_len`` - 1) of a burst, with ``q = j mod 8``, each active reader adds ``u * C[q]`` to I and ``u * S[q]`` to Q, from the delayed copy of u at edge 8. ``C = 64, 45, 0, -45, -64, -45, 0, 45`` and ``S = 0, 45, 64, 45, 0, -45, -64, -45``. I and Q are 24-bit and saturate (flag ``dft_saturated``). At the end of the burst the magnitude is ``usat((max(|I|, |Q|) + (min(|I|, |Q|) >> 1)) >> 8, 16)``, and I and Q are cleared. A burst that the wedge cut short gives the magnitude of the symbols it had. ``burst_len`` is a multiple of 8 from 8 to 248.
+
+Position
+--------
+
+For each active reader the position error is ``PES = sign(A - B) * floor(|A - B| * 16384 / (A + B))``, 16-bit signed, from a restoring divider that takes one bit per cycle. When A + B is 0 the PES is 0 and the reader's ``pes_invalid`` bit is set. The cross-check compares the burst quadrant ``{C >= D, A >= B}`` with the Gray code of the track's two low bits, ``t[1:0] ^ (t[1:0] >> 1)``. It passes only when the track ID was decoded.
+
+Results
+-------
+
+At G + 12 the wedge's results are copied into the result staging registers, the divider then runs for each reader, and the group is committed at G + 72. It goes into the FIFO only if a whole entry is free; otherwise it is dropped and counted in the next header. While the staging registers hold a group, a further wedge that ends is dropped and counted too. The words are given in the interface specification.
+
+The FIFO holds two entries of eight 64-bit words. An entry is written in one cycle and the write pointer steps in the next, so a group is committed in one pointer step and never delivered in part. The clk_svc side sends the eight words one by one with valid and ready, and steps its read pointer after the last word.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - logic
+   * - clk_ch
+     - 1.0 ns
+     - 30 / 10 ps
+     - capture, datapath, zone tables, registers, FIFO write side
+   * - clk_svc
+     - 2.5 ns
+     - 75 / 10 ps
+     - FIFO read side, east ports
+   * - clk_ring
+     - 10 ns
+     - 300 / 10 ps
+     - ring framing
+   * - scan_clk
+     - 10 ns
+     - 300 / 10 ps
+     - shift mode only, on all three clock ports
+
+The clocks are asynchronous to each other. Each domain has its own reset. A reset asserts asynchronously at the first stage of its ``svd_reset_sync`` and leaves it on its own clock. That output passes through two further plain flops on the same clock, and only their output is distributed, as a synchronous reset. Assertion and release are then both timed paths. An asynchronous assertion spread through a buffer tree would reach flops at different times, and could leave a seed write with half its enables or a cleared address.
+
+Crossings
+~~~~~~~~~
+
+- Ring request: a toggle ``request_toggle`` on clk_ring through ``svd_sync`` to clk_ch, with the request held in ``request_*`` registers until the response.
+- Ring response: a toggle ``response_toggle`` on clk_ch through ``svd_sync`` to clk_ring, with the response held in ``response_*``.
+- Reset states: each domain's reset state reaches the others through ``svd_sync``.
+- Result FIFO: Gray pointers ``write_gray`` and ``read_gray`` through ``svd_sync``, entry words read on clk_svc qualified by the synchronized write pointer.
+
+Held data and toggles are bounded at one period of the faster clock. Gray pointer bits are bounded at 0.8 ns, one clk_ch period less the launch skew. With a 1.0 ns bound, one bit of a step could arrive 0.99 ns late and a bit of the next step 0.03 ns early from a flop clocked 80 ps before it, and the clk_svc side could see a pointer that was never written.
+
+No reset of one domain moves a FIFO pointer or a handshake toggle. They are cleared only while the resets of both domains that they join are asserted together, as at power-up, for which all three resets must be held together for at least four clk_ring cycles.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_ch_n`` drops the wedge in progress with no result group or write-back, and returns every clk_ch register to its reset value. Groups already committed to the FIFO are still delivered. The clk_ch side keeps a reset flag, set by the reset and cleared only once the clk_ring side has seen it, so the ring side sees even the shortest reset. While it sees the flag, ring requests are answered NOT_READY by the ring side. A request that was forwarded before the reset and not yet answered is closed by the clk_ch side after the reset with status ABORTED, without being executed, before any other request is taken.
+- ``rst_svc_n`` holds ``svc_valid`` low and, when it ends, flushes the FIFO by moving the read pointer to the synchronized write pointer. Groups committed before the clk_ch side sees the reset are lost in the flush. Groups completed while it sees the reset are dropped and counted in the next header.
+- ``rst_ring_n`` drops a request or response frame in progress. A request already forwarded to clk_ch completes there exactly once, and its response is dropped.
+- SRAM contents survive every reset.
+
+Scan
+~~~~
+
+The design has full scan with 16 chains, stitched by location after placement, none crossing a clock domain or a clk_ch skew group. Clock gates pass the clock while ``scan_en`` is high, and every SRAM's ``ce_in`` is low while ``scan_en`` is high. Shift runs at 100 MHz from scan_clk on all three clock ports with the resets held inactive. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
