@@ -1,0 +1,389 @@
+import argparse
+import os
+import sys
+import time
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import block
+from model.block import TAPS, CONTROL, NCO_STEP, FIELDS, STATUS, ID
+from model.channel import Random, Head, WedgePattern, Segment, coefficient_table
+from model.session import Session
+
+MAIN_TAP = 2
+OFFSETS = (16, 10, 4)
+DELAYS = (0.0, 6.0, 12.0)
+OFFSET_SUM = 16
+AMPLITUDES = (34.0, 30.0, 36.0)
+POSITIONS = (0.7, 1.0, 1.3)
+SAMPLE_TARGET = 280
+SLICER_LEVEL = 256
+STEP_1002 = round(65536 / 1.002)
+
+
+# REGISTER WORDS
+
+def control_word(enable=1, two_reader=0, adapt=1, loops=0, mu_shift=4, kp_shift=5, ki_shift=1,
+                 main_tap=MAIN_TAP):
+    return (enable | two_reader << 1 | adapt << 2 | loops << 3 | mu_shift << 4 | kp_shift << 8
+            | ki_shift << 12 | main_tap << 16)
+
+
+def fields_word(preamble_len=96, sam_window=48, tid_bits=16, burst_len=64, sam_pattern=0xA5F0,
+                slicer_level=SLICER_LEVEL):
+    return (preamble_len | sam_window << 8 | (tid_bits - 1) << 16 | (burst_len // 8 - 1) << 24
+            | sam_pattern << 32 | slicer_level << 48)
+
+
+def fields_dict(word):
+    return {"preamble_len": word & 0xFF, "sam_window": (word >> 8) & 0xFF,
+            "tid_bits": ((word >> 16) & 0xF) + 1, "burst_len": (((word >> 24) & 0x1F) + 1) * 8,
+            "sam_pattern": (word >> 32) & 0xFFFF, "slicer_level": (word >> 48) & 0xFFF}
+
+
+def og_word(offsets, gains):
+    word = 0
+    for reader in range(3):
+        word |= (offsets[reader] | gains[reader] << 5) << (17 * reader)
+    return word
+
+
+def seed_word(rows, filler=0):
+    # Bits above the taps carry a filler pattern, which a write-back must keep.
+    word = 0
+    for reader in range(3):
+        for tap in range(TAPS):
+            word |= (rows[reader][tap] & 0xFFF) << (12 * (reader * TAPS + tap))
+    used = 36 * TAPS
+    return word | ((filler << used) & ((1 << 256) - 1))
+
+
+def gains_for(amplitudes, scale=1.0):
+    return [min(4095, round(1024 * SAMPLE_TARGET * scale / (8 * abs(amplitude)))) for amplitude in amplitudes]
+
+
+def seed_rows(main=(85, 85, 85), spread=0):
+    rows = []
+    for reader in range(3):
+        side = spread * (reader + 1)
+        rows.append([-side, -2 * side, main[reader], -2 * side, side])
+    return rows
+
+
+# SET-UP
+
+class Zone:
+    def __init__(self, number, offsets, gains, rows, filler):
+        self.number = number
+        self.og = og_word(offsets, gains)
+        self.seeds = seed_word(rows, filler)
+
+
+def load_zone(session, zone):
+    bank = zone.number >> 8
+    address = zone.number & 0xFF
+    session.load_memory(4 + bank, address, [zone.og])
+    session.load_memory(8 + 2 * bank, address, [zone.seeds & ((1 << 128) - 1)])
+    session.load_memory(9 + 2 * bank, address, [zone.seeds >> 128])
+
+
+def load_coefficients(session, indices):
+    table = coefficient_table()
+    for reader in range(3):
+        wanted = sorted(indices[reader]) if indices is not None else list(range(128))
+        runs = []
+        for index in wanted:
+            if runs and runs[-1][-1] == index - 1:
+                runs[-1].append(index)
+            else:
+                runs.append([index])
+        for run in runs:
+            session.load_memory(reader, run[0], [table[index] for index in run])
+
+
+def check_seeds(session, zone_number):
+    bank = zone_number >> 8
+    address = zone_number & 0xFF
+    session.check_memory(8 + 2 * bank, address, 1)
+    session.check_memory(9 + 2 * bank, address, 1)
+
+
+def standard_zones(numbers, amplitudes=AMPLITUDES, main=(85, 85, 85)):
+    zones = {}
+    for position, number in enumerate(numbers):
+        gains = gains_for(amplitudes, 1.0 + 0.02 * (position % 3))
+        rows = seed_rows(main, spread=position % 3)
+        zones[number] = Zone(number, OFFSETS, gains, rows, 0x5A5A_0000 + number)
+    return zones
+
+
+def setup(session, indices, zones, fields, control, nco_step=0x10000):
+    session.ready(1)
+    session.write(FIELDS, fields)
+    session.write(NCO_STEP, nco_step)
+    load_coefficients(session, indices)
+    for zone in zones.values():
+        load_zone(session, zone)
+    session.write(CONTROL, control)
+
+
+def wedge_run(session, rng, head, fields, wedges, ratio=1.0, gap=400, lead_in=300, gaps=()):
+    # Each entry is (length, zone, track) or a dict with the same keys and options.
+    segment = Segment(rng, head, OFFSET_SUM, MAIN_TAP, ratio)
+    pin = lead_in
+    last_end = pin
+    for entry in wedges:
+        if not isinstance(entry, dict):
+            entry = {"length": entry[0], "zone": entry[1], "track": entry[2]}
+        pattern = None
+        if entry.get("track") is not None:
+            pattern = WedgePattern(rng, head, fields, entry["track"], slack=entry.get("slack", 20),
+                                   burst_scale=entry.get("burst_scale", 1.0),
+                                   burst_override=entry.get("burst_override"))
+        segment.add(pin, entry["length"], entry["zone"], pattern)
+        last_end = pin + entry["length"]
+        pin = last_end + entry.get("gap", gap)
+    session.cycles(segment.render(0, last_end + 250, gaps=set(gaps)))
+
+
+# CASES
+
+def case_base(indices):
+    session = Session("base")
+    zones = standard_zones([0, 1, 7, 300])
+    setup(session, [{0}, {0}, {0}], zones, fields_word(), control_word(loops=0))
+    session.read(ID)
+    session.finish()
+    return session
+
+
+def case_workload(indices):
+    session = Session("workload")
+    rng = Random(0x5EED_0001)
+    zones = standard_zones([5, 300, 37, 511, 128])
+    head = Head(AMPLITUDES, (0.2, 6.0, 11.85), POSITIONS, noise=1.0)
+    control = control_word(loops=1)
+    setup(session, indices, zones, fields_word(), control)
+    fields = fields_dict(fields_word())
+    wedge_run(session, rng, head, fields, [
+        (700, 5, 1200),
+        (1200, 300, 1201),
+        (900, 5, 1202),
+        (2000, 37, 40001),
+    ], gaps=[3700, 3701, 3702])
+
+    second_fields = fields_word(preamble_len=128, sam_window=40, burst_len=128)
+    session.write(FIELDS, second_fields)
+    session.write(NCO_STEP, STEP_1002)
+    fields = fields_dict(second_fields)
+    wedge_run(session, rng, head, fields, [
+        (1000, 511, 65000),
+        (1500, 300, 1203),
+        (1100, 128, 777),
+        (1800, 5, 1204),
+    ], ratio=65536 / STEP_1002)
+    for zone in (5, 300):
+        check_seeds(session, zone)
+    session.wait()
+    session.finish()
+    return session
+
+
+def case_long_wedge(indices):
+    session = Session("long_wedge")
+    rng = Random(0x5EED_0002)
+    zones = standard_zones([210])
+    head = Head(AMPLITUDES, (0.1, 6.0, 11.9), POSITIONS, noise=1.0)
+    fields = fields_word(preamble_len=200, sam_window=48)
+    setup(session, indices, zones, fields, control_word(loops=1), nco_step=STEP_1002)
+    wedge_run(session, rng, head, fields_dict(fields), [(100500, 210, 33333)], ratio=65536 / STEP_1002)
+    check_seeds(session, 210)
+    session.wait()
+    session.finish()
+    return session
+
+
+def case_short_wedges(indices):
+    session = Session("short_wedges")
+    rng = Random(0x5EED_0003)
+    zones = standard_zones([7, 300])
+    head = Head(AMPLITUDES, DELAYS, POSITIONS, noise=1.0)
+    fields = fields_word()
+    setup(session, indices, zones, fields, control_word(loops=0))
+    wedge_run(session, rng, head, fields_dict(fields), [
+        {"length": 700, "zone": 7, "track": 500, "gap": 300},
+        {"length": 2, "zone": 300, "track": None, "gap": 5},
+        {"length": 600, "zone": 300, "track": 501, "gap": 8},
+        {"length": 500, "zone": 300, "track": 502},
+    ])
+    for zone in (7, 300):
+        check_seeds(session, zone)
+    session.wait()
+    session.finish()
+    return session
+
+
+def case_two_reader(indices):
+    session = Session("two_reader")
+    rng = Random(0x5EED_0004)
+    zones = standard_zones([40, 41], main=(85, 85, 70))
+    head = Head(AMPLITUDES, (0.2, 6.0, 11.85), POSITIONS, noise=1.0)
+    fields = fields_word()
+    setup(session, indices, zones, fields, control_word(loops=1))
+    wedge_run(session, rng, head, fields_dict(fields), [(800, 40, 2000)])
+    check_seeds(session, 40)
+
+    session.write(CONTROL, control_word(loops=1, two_reader=1))
+    wedge_run(session, rng, head, fields_dict(fields), [(800, 40, 2001), (700, 41, 2002), (900, 40, 2003)])
+    check_seeds(session, 40)
+    check_seeds(session, 41)
+
+    session.write(CONTROL, control_word(loops=1))
+    wedge_run(session, rng, head, fields_dict(fields), [(800, 40, 2004)])
+    check_seeds(session, 40)
+    session.wait()
+    session.finish()
+    return session
+
+
+def case_bursts(indices):
+    session = Session("bursts")
+    rng = Random(0x5EED_0005)
+    zones = standard_zones([90, 91])
+    head = Head(AMPLITUDES, (0.2, 6.0, 11.85), POSITIONS, noise=1.0)
+    fields = fields_word(burst_len=96)
+    setup(session, indices, zones, fields, control_word(loops=1))
+    null_d = [[1.0, 0.5, 0.75, 0.0] for _ in range(3)]
+    wedge_run(session, rng, head, fields_dict(fields), [
+        {"length": 900, "zone": 90, "track": 3000, "burst_scale": 0.2},
+        {"length": 900, "zone": 91, "track": 3001, "burst_scale": 0.2, "burst_override": null_d},
+    ])
+    for zone in (90, 91):
+        check_seeds(session, zone)
+    session.wait()
+    session.finish()
+    return session
+
+
+def case_negative_tap(indices):
+    session = Session("negative_tap")
+    rng = Random(0x5EED_0006)
+    amplitudes = (34.0, -30.0, 36.0)
+    zones = standard_zones([150, 151], amplitudes=amplitudes, main=(85, -85, 85))
+    head = Head(amplitudes, (0.2, 6.1, 11.85), POSITIONS, noise=1.0)
+    fields = fields_word()
+    setup(session, indices, zones, fields, control_word(loops=1))
+    wedge_run(session, rng, head, fields_dict(fields), [(900, 150, 4000), (900, 151, 4001), (900, 150, 4002)])
+    check_seeds(session, 150)
+    session.wait()
+    session.finish()
+    return session
+
+
+def case_backpressure(indices):
+    session = Session("backpressure")
+    rng = Random(0x5EED_0007)
+    zones = standard_zones([60, 61])
+    head = Head(AMPLITUDES, DELAYS, POSITIONS, noise=1.0)
+    fields = fields_word()
+    setup(session, indices, zones, fields, control_word(loops=0))
+    session.ready(0)
+    wedge_run(session, rng, head, fields_dict(fields), [
+        (700, 60, 100),
+        (700, 61, 101),
+        (700, 60, 102),
+        {"length": 620, "zone": 61, "track": 103, "gap": 0},
+        (700, 60, 104),
+        (700, 61, 105),
+    ])
+    session.read(STATUS)
+    session.ready(1)
+    session.idle(600)
+    wedge_run(session, rng, head, fields_dict(fields), [(700, 60, 106), (700, 61, 107)])
+    session.read(STATUS)
+    session.wait()
+    session.finish()
+    return session
+
+
+CASES = {
+    "base": (case_base, "fixed"),
+    "workload": (case_workload, "all"),
+    "long_wedge": (case_long_wedge, "all"),
+    "short_wedges": (case_short_wedges, "used"),
+    "two_reader": (case_two_reader, "used"),
+    "bursts": (case_bursts, "used"),
+    "negative_tap": (case_negative_tap, "used"),
+    "backpressure": (case_backpressure, "used"),
+}
+
+
+def used_indices(builder):
+    trial = builder(None)
+    indices = []
+    for reader in range(3):
+        found = set()
+        for index in trial.block.used_indices[reader]:
+            for neighbour in (index - 1, index, index + 1):
+                found.add(neighbour % 128)
+        indices.append(found or {0})
+    return indices, trial
+
+
+def summary(session):
+    block = session.block
+    lines = ["generated by model/gen_cases.py, do not edit",
+             "case %s" % session.name,
+             "stim lines %d" % len(session.commands),
+             "port cycles %d, idle cycles %d, register accesses %d" % (
+                 session.port_cycles, session.idle_cycles, session.accesses),
+             "groups %d" % len(block.groups), ""]
+    for wedge in block.wedges:
+        if wedge.aborted:
+            outcome = "aborted"
+        else:
+            outcome = "group" if any(group_wedge is wedge for group_wedge, _ in block.groups) else "no group"
+        lines.append("wedge %d zone %d start %d end %s gate %d symbols %d sam %s %s flags %s" % (
+            wedge.number, wedge.zone, wedge.start, wedge.end, wedge.gate_cycles, wedge.symbols,
+            wedge.sam_index, outcome, " ".join(sorted(wedge.flags))))
+    lines.append("")
+    for cycle, event, number in block.log:
+        lines.append("cycle %d %s wedge %d" % (cycle, event, number))
+    return "\n".join(lines) + "\n"
+
+
+def generate(name, folder):
+    builder, coefficients = CASES[name]
+    began = time.time()
+    if coefficients == "used":
+        indices, trial = used_indices(builder)
+        session = builder(indices)
+        if [words for _, words in session.block.groups] != [words for _, words in trial.block.groups]:
+            raise RuntimeError("case %s changes with the coefficient words loaded" % name)
+    else:
+        session = builder(None)
+    seconds = time.time() - began
+    target = os.path.join(folder, name)
+    session.write_files(target)
+    with open(os.path.join(target, "meta.txt"), "w") as stream:
+        stream.write(summary(session))
+    return session, seconds
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--out", default=os.path.join("tests", "cases"))
+    arguments = parser.parse_args()
+    total = time.time()
+    for name in arguments.cases:
+        session, seconds = generate(name, arguments.out)
+        print("%-13s %6d lines %7d port cycles %5d accesses %3d groups %6.1f s" % (
+            name, len(session.commands), session.port_cycles, session.accesses,
+            len(session.block.groups), seconds))
+    print("total %.1f s" % (time.time() - total))
+
+
+if __name__ == "__main__":
+    main()
