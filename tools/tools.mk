@@ -1,0 +1,38 @@
+# SYNTHESIS
+SYNTH_TOOL ?= gatesyn
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR_TOOL ?= laypnr
+PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+
+# SIMULATION
+SIM_TOOL ?= poppy
+
+# EQUIVALENCE
+EQUIV_TOOL ?= eqcheck
+EQUIV_REF = $(SYNTH_TOOL) ref --threads $(THREADS)
+EQUIV = $(EQUIV_TOOL) --config
+
+# PICTURES
+# The router writes no picture, so the open OpenROAD draws it from the DEF.
+VIEW_TOOL ?= openroad
+VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -exit -no_splash -threads $(THREADS)
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# The timer's warning for a name in the constraints that matches nothing
+UNMATCHED_CONSTRAINT = STA-[0-9]+\] .* not found
+
+# EQUIVALENCE JOB
+# The checker refuses paths through links and inputs in its own folder, so it runs in the
+# real build folder with its inputs one level down. Arguments: netlist, job folder.
+define prove_equivalence
+	rm -rf $(2) && mkdir -p $(2)/inputs
+	$(EQUIV_REF) --top oeiras_svd -G LMS_TAPS=$(LMS_TAPS) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	    --remove-port scan_out -o $(2)/inputs/reference.v $(filter-out rtl/files.f,$(RTL_FILES))
+	python3 tools/remove_scan_outputs.py $(1) > $(2)/inputs/netlist.v
+	cp -r $(BUILD)/synth/stages $(2)/inputs/stages
+	sed 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|' tools/equivalence.yaml > $(2)/job.yaml
+	cd $(2) && $(EQUIV) job.yaml
+endef
