@@ -1,6 +1,6 @@
 from model.arith import sat, usat, signed, sign, field, gray_to_binary
 
-TAPS = 5
+TAPS = 7
 LINE_LENGTH = 56
 COSINE = (64, 45, 0, -45, -64, -45, 0, 45)
 SINE = (0, 45, 64, 45, 0, -45, -64, -45)

@@ -11,7 +11,7 @@ from model.block import TAPS, CONTROL, NCO_STEP, FIELDS, STATUS, ID
 from model.channel import Random, Head, WedgePattern, Segment, coefficient_table
 from model.session import Session
 
-MAIN_TAP = 2
+MAIN_TAP = (TAPS - 1) // 2
 OFFSETS = (16, 10, 4)
 DELAYS = (0.0, 6.0, 12.0)
 OFFSET_SUM = 16
@@ -67,7 +67,12 @@ def seed_rows(main=(85, 85, 85), spread=0):
     rows = []
     for reader in range(3):
         side = spread * (reader + 1)
-        rows.append([-side, -2 * side, main[reader], -2 * side, side])
+        row = [0] * TAPS
+        row[MAIN_TAP] = main[reader]
+        for distance, value in ((1, -2 * side), (2, side)):
+            row[MAIN_TAP - distance] = value
+            row[MAIN_TAP + distance] = value
+        rows.append(row)
     return rows
 
 

@@ -1,6 +1,6 @@
 // Oeiras-SVD servo demodulator top level.
 module oeiras_svd #(
-  parameter int LMS_TAPS = 5
+  parameter int LMS_TAPS = 7
 ) (
   input  logic        clk_ch,
   input  logic        clk_svc,
