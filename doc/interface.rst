@@ -108,6 +108,8 @@ Ports
 
 All inputs are registered at the port before any logic, and all outputs come straight from registers.
 
+Because ``svc_ready`` is registered at the port, the result FIFO offers a word in every other clk_svc cycle at most. A word is taken in a cycle in which ``svc_valid`` and ``svc_ready`` are both high. ``svc_valid`` then falls for one cycle, and the next word follows. A word that is offered and not taken is withdrawn for one cycle and offered again, unchanged. A group of eight words takes at least 16 clk_svc cycles.
+
 Register ring
 -------------
 
@@ -158,7 +160,7 @@ A ring reset drops the frame being received and the response being sent, and cle
 Registers
 ---------
 
-Registers are 64 bits wide and lie in the clk_ch domain. A clk_ch reset returns them to the values below.
+Registers are 64 bits wide and lie in the clk_ch domain. A clk_ch reset returns them to the values below. ``CONTROL``, ``NCO_STEP`` and ``FIELDS`` must not be written from a wedge start until 12 cycles after the wedge ends, because some of their decodes are registered and a write in that window reaches parts of the pipeline one cycle apart.
 
 .. list-table::
    :header-rows: 1

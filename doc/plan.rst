@@ -142,7 +142,7 @@ A phase written at edge 0 thus reaches the next phase update at edge 10, and the
 
 The equalizer vector of reader r is ``v_r[0] = u`` of the current symbol and ``v_r[t] = u`` of the t-th previous symbol of the same wedge, kept in a tap line that shifts only on symbols. At a wedge start the tap lines are not cleared.
 
-The timing error of reader r uses the slope at the main tap m (register ``main_tap``, 1 to T - 2): ``s = sign(v_r[m-1] - v_r[m+1])``. ``te_r = 0`` when s is 0. Otherwise ``te_r = s * q_r * g``, where ``q_r`` is the sign of reader r's main tap coefficient ``w[r][m]`` (+1 when it is 0 or more) and g is +1 when e is 0 or more and -1 when it is negative. The factor ``q_r`` keeps the loop's feedback negative for a reader whose main tap has adapted to a negative weight. ``te_r`` is forced to 0 for a symbol that does not adapt (see below), for reader 2 in two-reader mode, and while ``loop_enable`` is low. The frequency term is ``f_r = sat(f_r + te_r * 2^ki_shift, 16)``, updated at edge 9. 
+The timing error of reader r uses the slope at the main tap m (register ``main_tap``, 1 to T - 2): ``s = sign(v_r[m+1] - v_r[m-1])``, the older neighbour less the newer one. ``te_r = 0`` when s is 0. Otherwise ``te_r = s * q_r * g``, where ``q_r`` is the sign of reader r's main tap coefficient ``w[r][m]`` (+1 when it is 0 or more) and g is +1 when e is 0 or more and -1 when it is negative. The factor ``q_r`` keeps the loop's feedback negative for a reader whose main tap has adapted to a negative weight. ``te_r`` is forced to 0 for a symbol that does not adapt (see below), for reader 2 in two-reader mode, and while ``loop_enable`` is low. The frequency term is ``f_r = sat(f_r + te_r * 2^ki_shift, 16)``, updated at edge 9. 
 
 Combiner loop (7 cycles)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,3 +293,79 @@ Scan
 ~~~~
 
 The design has full scan with 16 chains, stitched by location after placement, none crossing a clock domain or a clk_ch skew group. Clock gates pass the clock while ``scan_en`` is high, and every SRAM's ``ce_in`` is low while ``scan_en`` is high. Shift runs at 100 MHz from scan_clk on all three clock ports with the resets held inactive. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched.
+
+Size
+----
+
+The plan estimated 32,000 cells at synthesis with 5 taps. The first placements measured 36,040 cells at synthesis and 38,872 placed with repair at 5 taps, 40,823 placed at 6 and 43,130 at 7 (the record is in runs/). A tap per reader costs about 2,000 placed cells. ``LMS_TAPS`` is therefore 7, the largest value allowed, and the planned size is corrected to about 45,000 placed cells, the 7-tap placement plus the clock tree and hold buffers. Nothing is added to reach the earlier figure of 50,000.
+
+Floorplan
+---------
+
+The core is 207.36 x 138.24 um (1.5:1, long side east-west) inside a margin of 2.16 um. Its sides are whole multiples of 2.16 um, on both the row grid and the M4 track grid on which the macros stand, so a macro can lie flush with any edge. The size follows from the 7-tap placement:
+
+- standard cells after placement with repair: 6,721 um2, plus about 7% for the clock tree and hold buffers, 7,190 um2
+- taps and end caps: about 120 um2
+- SRAMs: 8,106 um2
+- at 54% utilization: (7,190 + 120 + 8,106) / 0.54 = 28,548 um2, which at 1.5:1 and on the 2.16 um grid gives 207.36 x 138.24 um (28,665 um2)
+
+The placed design fills 52.1% of it. The outline is frozen at RTL freeze from the measured area of that layout.
+
+The SRAMs are placed from the data flow:
+
+- ``coef_ram0..2`` lie flush with the west edge, reader 0 at the north-west corner, each mirrored so that its pins face east into its reader's band. The ``afe_sample`` pins of each reader enter between the SRAMs, beside their band.
+- The six zone SRAMs stand in a row flush with the south edge, under the combiner. ``og_ram0..1`` sit at the west end, below the coefficient SRAMs, then the seed pairs of bank 0 and bank 1. Each pair faces a shared channel of 17.28 um, the west one mirrored, and the backs of neighbouring pairs abut. A channel leaves rows of at least 15 um inside the macros' halo of 1.08 um, since rows under 14 um get no tap.
+- Wedge control and the register ring sit under the north edge near their pins, and the results and FIFO against the east edge near the ``svc_*`` pins. The placer puts them there from the pin positions.
+- ``clk_ch`` enters on the north edge at the centroid of its sinks (x = 112.5 um in the 5-tap placement), ``clk_svc`` on the east edge and ``clk_ring`` on the north edge. The scan pins lie on the south edge east of the zone row.
+
+Signals route on M2 to M7. M1 is left to the cells' pins and rails, and M8 and M9 carry power.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 straps (0.12 um at a 2.16 um pitch) and M6 straps (0.288 um at 4.32 um) join them to a mesh of 1.6 um straps on M8 and M9 at a pitch of 21.6 um. The M9 straps are the block's supply pins, so the mesh is fed along their whole length. Over each SRAM a macro grid of M5 straps (0.216 um at 2.16 um) crosses the SRAM's M4 supply bars and joins the M8 mesh.
+
+The mesh pitch comes from the densest load, a 256x128 SRAM at its full-rate 6 mW:
+
+- the limit is 3% of 0.63 V, 18.9 mV
+- the SRAM draws 6 mW / 0.63 V = 9.5 mA over 16.72 x 84 um, 6.8 uA/um2
+- an M8 strap of width w fed at both ends every P by M9 drops j P^3 R / (8 w), with R about 0.4 ohm a square; keeping this within a third of the limit needs P of 31 um or less
+- at P = 21.6 um the M8 drop is 2.1 mV, the SRAM's M5 straps add about 1.8 mV between M8 crossings, and the via stacks about 2.3 mV, about 6 mV in all
+
+This estimate rests on the SRAMs' stated power, not on a measured drop. The sign-off drop check runs once the layout is routed.
+
+Clock tree and skew schedule
+----------------------------
+
+The insertion delay of clk_ch must stay within 350 ps at every flop and SRAM clock pin at SS, scheduled offsets included, because the AFE and formatter are built to that latency. We build the clk_ch tree and its clock gates in SLVT, route clock wires on M5 and above, and keep clock gates at the leaf level with at most 256 registers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - members
+     - scheduled offset
+     - skew target
+   * - ``ch_core``
+     - every clk_ch register not in another group
+     - 0 ps, mean at most 270 ps
+     - 50 ps
+   * - ``ch_io``
+     - capture registers of ``afe_*`` and ``fmt_*``
+     - 0 ps
+     - 30 ps
+   * - ``ch_sram``
+     - clock pins of all nine SRAMs
+     - -60 ps
+     - 30 ps
+
+Each group is budgeted as its scheduled mean plus 15 ps plus its spread above the mean, and that sum must stay within 350 ps. The limits are 80 ps of skew within each group and each group's mean within 15 ps of the schedule. The early SRAM clock gives the coefficient read 60 ps more and covers most of the SRAMs' 50 ps hold, which their typical-only view keeps at every corner while the offset shrinks to about 36 ps at FF.
+
+Hold buffers must stay under 8% of the standard-cell area. The budget is 2% for scan shift, 1% for SRAM inputs, 0.1% for the ports with their 0 ns minimum delays and 2% for functional paths at FF, about 5% in all.
+
+The block is flat, so timing across a hierarchy of hardened partitions does not arise.
+
+Scan
+----
+
+The flops are swapped for scan flops after the floorplan, 7,900 of them with 7 taps. The three asynchronous first stages of the reset synchronizers have no scan twin and stay out of the chains. After the first global placement 16 chains are stitched by location: 13 in ``ch_core`` of about 580 flops each, one in ``ch_io``, one on clk_svc and one on clk_ring. ``scan_en`` gets its own buffer tree.

@@ -1,0 +1,8 @@
+run,commit,lms_taps,stage,wns_clk_ch_ps,tns_ps,worst_hold_ps,overflow,drc,std_cell_area_um2,cells,utilization_pct,note
+synth-t5,6fde512,5,synthesis,5,,,,,5324,36040,,"synthesis estimate of the layout; cells include the nine SRAMs"
+place-t5,09fbdf9,5,detail_place,38.3,0,-5.2,,,6135,38872,51.7,"ideal clocks; hold misses on port paths left for the tree"
+place-t6,09fbdf9,6,detail_place,,,,,,,40823,,"trial on the 5-tap outline, before the last synthesis setting; cells only"
+place-t7-trial,09fbdf9,7,detail_place,,,,,,,42148,,"trial on the 5-tap outline, before the last synthesis setting; cells only"
+synth-t7,4d745b3,7,synthesis,5,,,,,5623,39686,,"synthesis estimate of the layout; cells include the nine SRAMs"
+place-t7,4d745b3,7,global_place,-270.5,-14792.6,-6.5,,,6661,42918,51.9,"before repair"
+place-t7,4d745b3,7,detail_place,30.3,0,-6.6,,,6721,43130,52.1,"ideal clocks, 207.36 x 138.24 um core"
