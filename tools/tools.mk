@@ -7,7 +7,9 @@ PNR_TOOL ?= laypnr
 PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
 # SIMULATION
+# tools/simulate.sh runs a bench on the RTL or on a netlist with the kit's cell models.
 SIM_TOOL ?= poppy
+SIMULATE = SIM_TOOL=$(SIM_TOOL) tools/simulate.sh
 
 # EQUIVALENCE
 EQUIV_TOOL ?= eqcheck
