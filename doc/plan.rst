@@ -140,7 +140,7 @@ Timing loop (10 cycles)
 
 A phase written at edge 0 thus reaches the next phase update at edge 10, and the loop has no spare cycle.
 
-The equalizer vector of reader r is ``v_r[0] = u`` of the current symbol and ``v_r[t] = u`` of the t-th previous symbol of the same wedge, kept in a tap line that shifts only on symbols. At a wedge start the tap lines are not cleared.
+The equalizer vector of reader r is ``v_r[0] = u`` of the current symbol and ``v_r[t] = u`` of the t-th previous symbol of the same wedge, kept in a tap line that shifts only on symbols. At a wedge start the tap lines are not cleared. A clk_ch reset clears them, with the tap accumulators.
 
 The timing error of reader r uses the slope at the main tap m (register ``main_tap``, 1 to T - 2): ``s = sign(v_r[m+1] - v_r[m-1])``, the older neighbour less the newer one. ``te_r = 0`` when s is 0. Otherwise ``te_r = s * q_r * g``, where ``q_r`` is the sign of reader r's main tap coefficient ``w[r][m]`` (+1 when it is 0 or more) and g is +1 when e is 0 or more and -1 when it is negative. The factor ``q_r`` keeps the loop's feedback negative for a reader whose main tap has adapted to a negative weight. ``te_r`` is forced to 0 for a symbol that does not adapt (see below), for reader 2 in two-reader mode, and while ``loop_enable`` is low. The frequency term is ``f_r = sat(f_r + te_r * 2^ki_shift, 16)``, updated at edge 9. 
 

@@ -63,15 +63,16 @@ def gains_for(amplitudes, scale=1.0):
     return [min(4095, round(1024 * SAMPLE_TARGET * scale / (8 * abs(amplitude)))) for amplitude in amplitudes]
 
 
-def seed_rows(main=(85, 85, 85), spread=0):
+def seed_rows(main=(85, 85, 85), spread=0, main_tap=MAIN_TAP):
     rows = []
     for reader in range(3):
         side = spread * (reader + 1)
         row = [0] * TAPS
-        row[MAIN_TAP] = main[reader]
+        row[main_tap] = main[reader]
         for distance, value in ((1, -2 * side), (2, side)):
-            row[MAIN_TAP - distance] = value
-            row[MAIN_TAP + distance] = value
+            for tap in (main_tap - distance, main_tap + distance):
+                if 0 <= tap < TAPS:
+                    row[tap] = value
         rows.append(row)
     return rows
 
@@ -133,9 +134,10 @@ def setup(session, indices, zones, fields, control, nco_step=0x10000):
     session.write(CONTROL, control)
 
 
-def wedge_run(session, rng, head, fields, wedges, ratio=1.0, gap=400, lead_in=300, gaps=()):
+def wedge_run(session, rng, head, fields, wedges, ratio=1.0, gap=400, lead_in=300, gaps=(),
+              main_tap=MAIN_TAP):
     # Each entry is (length, zone, track) or a dict with the same keys and options.
-    segment = Segment(rng, head, OFFSET_SUM, MAIN_TAP, ratio)
+    segment = Segment(rng, head, OFFSET_SUM, main_tap, ratio)
     pin = lead_in
     last_end = pin
     for entry in wedges:
@@ -204,6 +206,14 @@ def case_long_wedge(indices):
     setup(session, indices, zones, fields, control_word(loops=1), nco_step=STEP_1002)
     wedge_run(session, rng, head, fields_dict(fields), [(100500, 210, 33333)], ratio=65536 / STEP_1002)
     check_seeds(session, 210)
+
+    # The nominal step sits 0.2% below the written rate, so the loops must
+    # acquire a mean frequency term of about +125, and the step sum sees
+    # frequency sums from 256 to 511.
+    session.write(NCO_STEP, STEP_1002 - 125)
+    session.write(CONTROL, control_word(loops=1, kp_shift=6, ki_shift=2))
+    wedge_run(session, rng, head, fields_dict(fields), [(2500, 210, 33334)], ratio=65536 / STEP_1002)
+    check_seeds(session, 210)
     session.wait()
     session.finish()
     return session
@@ -223,6 +233,19 @@ def case_short_wedges(indices):
         {"length": 500, "zone": 300, "track": 502},
     ])
     for zone in (7, 300):
+        check_seeds(session, zone)
+
+    # A wedge aborted in its preamble, a two-cycle wedge aborted by the next
+    # start, then a full wedge. The first wedge's last symbols reach the taps
+    # after the third wedge's seeds have loaded, and their tag, two wedges
+    # back, must keep them from adapting those taps.
+    load_zone(session, Zone(301, OFFSETS, gains_for(AMPLITUDES), seed_rows(spread=1), 0x5A5A_0000 + 301))
+    wedge_run(session, rng, head, fields_dict(fields), [
+        {"length": 60, "zone": 7, "track": 510, "gap": 0},
+        {"length": 2, "zone": 300, "track": None, "gap": 0},
+        {"length": 600, "zone": 301, "track": 511},
+    ])
+    for zone in (7, 300, 301):
         check_seeds(session, zone)
     session.wait()
     session.finish()
@@ -281,6 +304,17 @@ def case_negative_tap(indices):
     setup(session, indices, zones, fields, control_word(loops=1))
     wedge_run(session, rng, head, fields_dict(fields), [(900, 150, 4000), (900, 151, 4001), (900, 150, 4002)])
     check_seeds(session, 150)
+
+    # Timing loops at the other main taps
+    for main_tap in (1, 2, 4, 5):
+        number = 151 + main_tap
+        zone = Zone(number, OFFSETS, gains_for(amplitudes),
+                    seed_rows((85, -85, 85), spread=1, main_tap=main_tap), 0x5A5A_0000 + number)
+        load_zone(session, zone)
+        session.write(CONTROL, control_word(loops=1, main_tap=main_tap))
+        wedge_run(session, rng, head, fields_dict(fields), [(900, zone.number, 4010 + main_tap)],
+                  main_tap=main_tap)
+        check_seeds(session, zone.number)
     session.wait()
     session.finish()
     return session

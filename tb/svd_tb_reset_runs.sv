@@ -14,12 +14,14 @@ module svd_tb_reset_runs;
   localparam logic [63:0] DIRECTED_CONTROL = 64'h0002_0041;
   localparam logic [63:0] ADAPTING_CONTROL = 64'h0002_0045;
   localparam logic [63:0] FIELDS_RESET = 64'h0100_A5F0_030F_2040;
+  localparam logic [63:0] MARK_AT_ONCE_FIELDS = 64'h0100_FFFF_030F_1000;
   localparam logic [63:0] UNITY_GAINS = {13'd0, 12'h400, 5'd0, 12'h400, 5'd0, 12'h400, 5'd0};
   localparam logic [63:0] PHASE_ZERO_WORD = 64'h0000_0000_1000_0000;
 
   localparam logic [8:0] ZONE_A = 9'd37;
   localparam logic [8:0] ZONE_B = 9'd300;
   localparam logic [8:0] ZONE_C = 9'd301;
+  localparam logic [8:0] ZONE_D = 9'd77;
   localparam logic [15:0] GRAY = 16'h3F17;
   localparam int FRAME_CYCLES = 300;
 
@@ -109,6 +111,39 @@ module svd_tb_reset_runs;
       oeiras_svd_tb.fail($sformatf("%s: seed of zone %0d is %064h after the reset, expected the loaded seed", what, ZONE_A, seed));
     oeiras_svd_tb.servo.expect_quiet(groups, 200.0, what);
     after_ch_reset(DIRECTED_CONTROL);
+
+    // The shortest reset, between two clk_ch edges, while symbols flow. The
+    // tap lines come out of it empty, so in a wedge of zero samples every
+    // decision is +1 even with tap 1 at -4.0. With no preamble, a 16-symbol
+    // window and an all-ones mark, the mark is found at symbol 15.
+    what = "reset_ch shortest reset mid-wedge";
+    seed = '0;
+    for (int reader = 0; reader < 3; reader++)
+      seed[12 * (reader * oeiras_svd_tb.ring.taps + 1) +: 12] = 12'hC00;
+    oeiras_svd_tb.ring.write_seed(ZONE_D, seed);
+    oeiras_svd_tb.ring.write_offsets_gains(ZONE_D, UNITY_GAINS);
+    fork
+      oeiras_svd_tb.channel.plain_wedge(ZONE_A, 300, 20);
+      begin
+        wait_ch_cycles(150);
+        #(0.3 * oeiras_svd_tb.period_ns);
+        oeiras_svd_tb.pulse_ch_reset(0.4 * oeiras_svd_tb.period_ns);
+      end
+    join
+    oeiras_svd_tb.channel.idle(100);
+    oeiras_svd_tb.ring.wait_ready();
+    oeiras_svd_tb.ring.write_register(FIELDS, MARK_AT_ONCE_FIELDS);
+    oeiras_svd_tb.ring.write_register(CONTROL, DIRECTED_CONTROL);
+    next_wedge_number(first);
+    groups = oeiras_svd_tb.servo.group_count;
+    oeiras_svd_tb.channel.plain_wedge(ZONE_D, 120, 0);
+    oeiras_svd_tb.channel.idle(100);
+    oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
+    oeiras_svd_tb.servo.check_header(groups, first, ZONE_D, 0, 0, what);
+    if (oeiras_svd_tb.servo.flag(groups, 48) !== 1'b1 || oeiras_svd_tb.servo.flag(groups, 49) !== 1'b0)
+      oeiras_svd_tb.fail($sformatf("%s: header %016h, expected sam_found and not sam_timeout",
+                                   what, oeiras_svd_tb.servo.word(groups, 0)));
+    oeiras_svd_tb.ring.restore_directed_registers(DIRECTED_CONTROL);
 
     // A ring write in flight takes effect at most once.
     what = "reset_ch write in flight";
