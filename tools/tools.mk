@@ -6,6 +6,10 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 PNR_TOOL ?= laypnr
 PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
+# The router's tree builder spends skew on timing unless -max_skew bounds it. 35 ps keeps the
+# tree well inside the 50 ps skew target of ch_core.
+export PNR_CTS_OPTIONS = -max_skew 35
+
 # SIMULATION
 # tools/simulate.sh runs a bench on the RTL or on a netlist with the kit's cell models.
 SIM_TOOL ?= poppy
