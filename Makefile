@@ -17,9 +17,12 @@ space := $(empty) $(empty)
 comma := ,
 SETTINGS := flow/libraries.tcl flow/settings.tcl
 FUNC_SDC := constraints/oeiras_svd_func.sdc
+SDC_FILES := $(FUNC_SDC) constraints/oeiras_svd_shift.sdc
 
-.PHONY: all ci model-check bench synth floorplan scan pdn global-place detail-place reports picture \
-        ci-flow equivalence early check-floorplan versions clean-flow FORCE
+.PHONY: all ci model-check bench synth floorplan scan pdn global-place detail-place cts global-route route finish \
+        final-picture check-clock-schedule reports picture \
+        ci-flow equivalence early check-floorplan versions clean-flow FORCE \
+        checks check-hold-buffers check-vt-mix check-size four-state scan-shift signoff
 
 all: detail-place reports picture
 
@@ -92,6 +95,73 @@ $(BUILD)/6_detail_place.odb: $(BUILD)/stamps/detail_place
 	IN=$(BUILD)/5_global_place OUT=$(BUILD)/6_detail_place \
 	    $(PNR) flow/detail_place.tcl > $(BUILD)/logs/6_detail_place.log 2>&1 || { tail -20 $(BUILD)/logs/6_detail_place.log; exit 1; }
 
+# CLOCK TREE AND REPAIR
+cts: $(BUILD)/7_cts.odb
+
+CTS_FILES := flow/cts.tcl flow/clock_groups.tcl flow/clock_schedule.tcl flow/corners.tcl flow/reporting.tcl doc/skew_schedule.csv
+
+$(BUILD)/stamps/cts: $(BUILD)/6_detail_place.odb $(CTS_FILES) $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(BUILD)/7_cts.odb: $(BUILD)/stamps/cts
+	IN=$(BUILD)/6_detail_place OUT=$(BUILD)/7_cts \
+	    $(PNR) flow/cts.tcl > $(BUILD)/logs/7_cts.log 2>&1 || { tail -20 $(BUILD)/logs/7_cts.log; exit 1; }
+
+# GLOBAL ROUTE AND REPAIR
+global-route: $(BUILD)/8_global_route.odb
+
+$(BUILD)/stamps/global_route: $(BUILD)/7_cts.odb flow/global_route.tcl flow/corners.tcl flow/reporting.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(BUILD)/8_global_route.odb: $(BUILD)/stamps/global_route
+	IN=$(BUILD)/7_cts OUT=$(BUILD)/8_global_route \
+	    $(PNR) flow/global_route.tcl > $(BUILD)/logs/8_global_route.log 2>&1 || { tail -20 $(BUILD)/logs/8_global_route.log; exit 1; }
+
+# DETAILED ROUTE
+route: $(BUILD)/9_route.odb
+
+$(BUILD)/stamps/route: $(BUILD)/8_global_route.odb flow/route.tcl flow/corners.tcl flow/reporting.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(BUILD)/9_route.odb: $(BUILD)/stamps/route
+	IN=$(BUILD)/8_global_route OUT=$(BUILD)/9_route \
+	    $(PNR) flow/route.tcl > $(BUILD)/logs/9_route.log 2>&1 || { tail -20 $(BUILD)/logs/9_route.log; exit 1; }
+
+# FILL, FINAL DEF AND NETLIST, GDS
+finish: $(BUILD)/final.gds
+
+$(BUILD)/stamps/finish: $(BUILD)/9_route.odb flow/finish.tcl flow/reporting.tcl $(SETTINGS) FORCE
+	$(call stamp)
+
+$(BUILD)/final.def: $(BUILD)/stamps/finish
+	IN=$(BUILD)/9_route OUT=$(BUILD)/final \
+	    $(PNR) flow/finish.tcl > $(BUILD)/logs/10_finish.log 2>&1 || { tail -20 $(BUILD)/logs/10_finish.log; exit 1; }
+
+# KLayout's Python module streams the GDS.
+PYTHON_EXE ?= python3
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/final.def --platform $(FLOW_HOME)/platforms/asap7 \
+	    --out $@ > $(BUILD)/logs/11_gds.log 2>&1 || { tail -20 $(BUILD)/logs/11_gds.log; exit 1; }
+
+# PICTURE OF THE ROUTED DESIGN
+final-picture: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
+	IN=$(BUILD)/final OUT=$(BUILD)/final_full $(VIEW) flow/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
+	convert $(BUILD)/final_full.png -colors 16 PNG8:$@
+
+# CLOCK SCHEDULE ON THE ROUTED DESIGN
+# Arrivals at SS and FF, one corner a session, judged against the written schedule.
+check-clock-schedule: $(BUILD)/9_route.odb scripts/clock_arrivals.tcl scripts/check_clock_schedule.py doc/skew_schedule.csv
+	@mkdir -p $(BUILD)/clock_schedule
+	for corner in ss ff; do \
+	    IN=$(BUILD)/9_route CORNER=$$corner OUT=$(BUILD)/clock_schedule/$$corner.tsv \
+	        $(PNR) scripts/clock_arrivals.tcl > $(BUILD)/logs/clock_arrivals_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 scripts/check_clock_schedule.py --schedule doc/skew_schedule.csv \
+	    --slow $(BUILD)/clock_schedule/ss.tsv --fast $(BUILD)/clock_schedule/ff.tsv
+
 # REPORTS AND PICTURE
 reports: $(BUILD)/reports/5_global_place.txt $(BUILD)/reports/6_detail_place.txt
 
@@ -147,3 +217,35 @@ versions:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# PROJECT CHECKS
+# The targets that the sign-off command does not measure, on the final layout.
+CHECK_DEF ?= $(BUILD)/final.def
+CHECK_NETLIST ?= $(BUILD)/final.v
+CHECK_DIR = build/checks
+RTL_SOURCES = $(filter-out rtl/files.f,$(RTL_FILES))
+
+checks: check-hold-buffers check-vt-mix check-size four-state scan-shift
+
+check-hold-buffers: $(CHECK_DEF)
+	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF)
+
+check-vt-mix: $(CHECK_DEF)
+	python3 scripts/check_vt_mix.py --def $(CHECK_DEF)
+
+check-size: $(CHECK_DEF)
+	python3 scripts/check_size.py --def $(CHECK_DEF) --lms-taps $(LMS_TAPS)
+
+four-state: $(BUILD)/synth/oeiras_svd.v
+	$(SIMULATE) rtl four_state_tb $(CHECK_DIR)/four_state_rtl/sim.log rtl/models/*.sv $(RTL_SOURCES) tb/four_state_tb.sv
+	$(SIMULATE) netlist four_state_tb $(CHECK_DIR)/four_state_synth/sim.log rtl/models/*.sv $(BUILD)/synth/oeiras_svd.v tb/four_state_tb.sv
+
+scan-shift: $(CHECK_NETLIST)
+	$(SIMULATE) netlist scan_shift_tb $(CHECK_DIR)/scan_shift/sim.log rtl/models/*.sv $(CHECK_NETLIST) tb/scan_shift_tb.sv +chains=$(BUILD)/5_global_place.chains
+
+# SIGN-OFF
+# Every stage to GDS, the project's checks on the final layout, then the whole sign-off run.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+signoff: finish check-clock-schedule
+	$(MAKE) checks
+	signoff run signoff/oeiras_svd.toml -j $(SIGNOFF_JOBS) --out build/signoff/oeiras_svd $(SIGNOFF_FLAGS)

@@ -1,0 +1,73 @@
+clk_ch skew schedule
+====================
+
+The clk_ch tree is built to the schedule below. The table is the file ``doc/skew_schedule.csv``, which the clock tree script and the schedule check both read, so the schedule is written in one place only. Offsets count from the mean arrival of ``ch_core``.
+
+.. csv-table::
+   :file: skew_schedule.csv
+   :header-rows: 1
+
+The limits are those of the specification. Every flop and SRAM clock pin must see at most 350 ps of insertion at SS, offsets included. The skew within each group must stay within 80 ps and within the group's target above, and each group's mean must lie within 15 ps of its scheduled offset.
+
+How the tree is built
+---------------------
+
+We build the register tree first, with the nine SRAM clock pins taken off the clock net. The tree builder would otherwise put the SRAMs on a macro tree of their own, clocked far from the registers. The tree uses SLVT buffers and is planned with M5's wire resistance, since clock nets are routed on M5 to M7. The clock gates were SLVT from synthesis.
+
+The tree reaches its second level at about 135 ps, so no tree net near an SRAM is early enough for the -60 ps offset, and hanging SRAMs on the trunk would delay every register. Each SRAM therefore gets a short chain of its own from one buffer beside the tree's root. The tree script measures the register mean, then sets each chain's length and its buffers' drive so that the SRAM's pin lands at the scheduled offset. These buffers are marked so that repair leaves them alone.
+
+The capture registers of ``afe_*`` and ``fmt_*`` need nothing of their own. The tree balances them with ``ch_core``, and their spread stays within a few picoseconds.
+
+How it is measured
+------------------
+
+``make check-clock-schedule`` times the routed database with extracted parasitics, once at SS and once at FF, and hands the arrivals to ``scripts/check_clock_schedule.py``.
+
+- A pin's arrival is the rising edge midway between its early and late arrival, as the port budgets count it. The group mean and the skew (the spread of these arrivals within a group) are taken from it.
+- Insertion is the late arrival, derate included, at the latest pin of a group.
+- The schedule (offsets, skew targets and the 270 ps cap on the ``ch_core`` mean) is judged at SS. At FF every delay shrinks, and the SRAM offset with it (about 36 ps, as the specification expects), so only the 350 ps cap and the 80 ps skew limit are judged there.
+
+The check fails on any miss, on an arrivals file that is missing, cut short or unreadable, and on a count of SRAM pins other than nine.
+
+Latency reached
+---------------
+
+Run route-t7, with LMS_TAPS = 7, after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - mean at SS
+     - offset at SS
+     - skew at SS
+     - latest at SS
+     - offset at FF
+     - skew at FF
+   * - ``ch_core``
+     - 7,534
+     - 189.9 ps
+     - 0
+     - 27.9 ps
+     - 227.8 ps
+     - 0
+     - 23.5 ps
+   * - ``ch_io``
+     - 35
+     - 188.4 ps
+     - -1.5 ps
+     - 5.4 ps
+     - 206.7 ps
+     - -0.4 ps
+     - 4.9 ps
+   * - ``ch_sram``
+     - 9
+     - 133.7 ps
+     - -56.2 ps
+     - 11.0 ps
+     - 150.3 ps
+     - -34.6 ps
+     - 15.9 ps
+
+Every limit and target holds at SS. The largest insertion is 228 ps, which leaves 122 ps of the 350 ps cap.

@@ -1,0 +1,151 @@
+read_db $::env(IN).odb
+source flow/libraries.tcl
+source flow/settings.tcl
+read_sdc constraints/oeiras_svd_func.sdc
+source flow/clock_groups.tcl
+source flow/clock_schedule.tcl
+source flow/reporting.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set schedule [read_clock_schedule doc/skew_schedule.csv]
+
+# SRAM CLOCK PINS
+# The tree builder would put the nine SRAMs on a macro tree of their own, clocked far from
+# the registers. They leave the clock net here and join the register tree after it is built.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend srams $inst
+        [$inst findITerm clk] disconnect
+    }
+}
+
+# CLOCK WIRES
+# Clock nets are routed on M5 to M7 (settings), so the tree is planned with M5's resistance
+# and not the platform's average.
+set_wire_rc -clock -layer M5
+
+# TREES
+# SLVT buffers keep the clk_ch insertion under its 350 ps cap. They are barred elsewhere, so
+# the bar is lifted for the tree alone. The router may add options of its own (tools/).
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+unset_dont_use [concat $clock_buffers BUFx24_ASAP7_75t_SL]
+set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -apply_ndr none {*}$tree_options
+set_dont_use {*_ASAP7_75t_SL}
+report_cts
+
+# SRAMS ON THE REGISTER TREE
+# The tree reaches its second level near 135 ps, so no tree net near an SRAM is early enough
+# for the ch_sram offset, and loading the trunk would delay every register. Each SRAM gets a
+# chain of its own instead, from one buffer beside the root.
+estimate_parasitics -placement
+set root_buffer [tree_root clk_ch]
+lassign [iterm_center [$root_buffer findITerm Y]] root_x root_y
+set sram_root [place_clock_buffer BUFx12f_ASAP7_75t_SL sram_clock_buffer_root [expr {$root_x + 2.0}] $root_y]
+[$sram_root findITerm A] connect [[$root_buffer findITerm Y] getNet]
+set sram_root_net [odb::dbNet_create $block sram_clock_root]
+$sram_root_net setSigType CLOCK
+[$sram_root findITerm Y] connect $sram_root_net
+
+set chain_masters {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set stages [dict create]
+set sizes [dict create]
+foreach sram $srams {
+    lassign [iterm_center [$sram findITerm clk]] pin_x pin_y
+    set distance [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+    dict set stages $sram [expr {max(1, round($distance / 40.0))}]
+    dict set sizes $sram 1
+}
+
+# Five passes. What the first two measure sets each chain's length, and what the next two
+# measure sets its buffers' drive, which moves the arrival in steps of a few picoseconds.
+foreach pass {1 2 3 4 5} {
+    foreach sram $srams {
+        build_sram_chain [lsearch $srams $sram] $sram_root_net $root_x $root_y $sram \
+            [dict get $stages $sram] [lindex $chain_masters [dict get $sizes $sram]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set core_mean [mean_arrival [clock_pins [dict get [clock_groups] ch_core]]]
+    set target [expr {$core_mean + [dict get $schedule ch_sram offset_ps]}]
+    set start [pin_arrival sram_clock_buffer_root/A]
+    foreach sram $srams {
+        set count [dict get $stages $sram]
+        set size [dict get $sizes $sram]
+        set arrival [pin_arrival "[$sram getName]/clk"]
+        puts [format "pass %d %s %d stages of %s at %.1f ps, target %.1f ps" $pass [$sram getName] $count \
+            [lindex $chain_masters $size] $arrival $target]
+        if {$pass < 3} {
+            set stage_delay [expr {($arrival - $start) / $count}]
+            dict set stages $sram [expr {max(1, $count + round(($target - $arrival) / $stage_delay))}]
+        } elseif {$arrival > $target + 4 && $size < [llength $chain_masters] - 1} {
+            dict set sizes $sram [expr {$size + 1}]
+        } elseif {$arrival < $target - 4 && $size > 0} {
+            dict set sizes $sram [expr {$size - 1}]
+        }
+    }
+}
+set_dont_touch [get_cells sram_clock_buffer_*]
+
+# CLOCKS OF THE TREE
+# Port budgets count from the mean arrival at the registers, which the constraints find
+# once the tree is built.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+report_clock_schedule $schedule
+write_db $::env(OUT)_tree.odb
+
+# PORT BUFFERS
+# Every input port drives a buffer of its own and no logic. Placement left none on ports
+# that only reach a synchronizer or a chain's first flop.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [input_iterms $net] {
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -buffer_name port_buffer_$name -net_name port_net_$name
+        puts "port buffer on [$bterm getName]"
+    }
+}
+detailed_placement
+
+# CORNERS AND MODES
+source flow/corners.tcl
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+
+# HOLD REPAIR
+# A small margin, since hold is repaired at both corners and each hold buffer costs area
+# against the 8% budget.
+estimate_parasitics -placement
+set cells_before [llength [$block getInsts]]
+set area_before [cell_area]
+repair_timing -hold -hold_margin 5
+detailed_placement
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+puts "FIGURE hold_buffers $hold_buffers"
+puts "FIGURE hold_buffer_area_um2 [format %.2f [expr {[cell_area] - $area_before}]]"
+
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slacks
+
+global_connect
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+write_verilog $::env(OUT).v

@@ -1,0 +1,44 @@
+read_db $::env(IN).odb
+source flow/libraries.tcl
+source flow/settings.tcl
+set ::clock_tree_built 1
+source flow/corners.tcl
+source flow/reporting.tcl
+
+set block [ord::get_db_block]
+set report_dir [file dirname $::env(OUT)]/reports
+file mkdir $report_dir
+
+# GLOBAL ROUTE
+# M2 and M3 carry most of the cells' short connections and lose capacity to pin access, so
+# they keep a quarter in hand. Higher adjustments on M4 to M7 overflowed at the pin edges of
+# the zone SRAMs, where every channel takes the pins of two SRAMs.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5-M7 0
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/8_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_worst_slacks
+repair_design
+repair_timing -setup
+set cells_before [llength [$block getInsts]]
+set area_before [cell_area]
+repair_timing -hold -hold_margin 5
+puts "FIGURE hold_buffers_global_route [expr {[llength [$block getInsts]] - $cells_before}]"
+puts "FIGURE hold_buffer_area_global_route_um2 [format %.2f [expr {[cell_area] - $area_before}]]"
+
+# ROUTES OF THE REPAIRED CELLS
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/8_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_worst_slacks
+check_placement -verbose
+
+global_connect
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+write_verilog $::env(OUT).v
