@@ -177,9 +177,9 @@ $(BUILD)/6_detail_place.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 	convert $(BUILD)/6_detail_place_full.png -colors 16 PNG8:$@
 
 # CI
-# The README's test command: the model's self-checks, the bench with its mutants, the flow
-# through global placement with its checks, equivalence, the early sign-off and the
-# floorplan check.
+# The README's test command: the model's self-checks, the bench with its coverage and
+# mutants, the flow through global placement with its checks, equivalence, the early
+# sign-off and the floorplan check.
 SIGNOFF_JOBS ?= 8
 
 ci: model-check bench ci-flow equivalence check-floorplan early
@@ -188,7 +188,7 @@ model-check:
 	python3 -m model.selfcheck
 
 bench:
-	signoff run signoff/oeiras_svd.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run signoff/oeiras_svd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 # Through global placement. The checks fail on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply.

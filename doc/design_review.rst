@@ -51,7 +51,7 @@ The plan was read against the requirements three times, each reading after one c
      - The plan chose LVT clock buffers but booked the SLVT insertion figure: 300 + 32 + 40 + 15 is 387 ps against the 350 ps cap.
      - high
      - SLVT clock tree and gates, each group budgeted as its mean plus 15 ps plus its spread above the mean, ch_core skew target 50 ps, no late group, and a trial tree before the outline is frozen.
-     - the skew schedule script on the routed database; not built yet (routing is the next stage of work)
+     - ``make check-clock-schedule`` on the routed database (doc/skew_schedule.rst gives the latency reached per group)
    * - DR-9
      - 12 um channels between zone SRAMs hold 777 row segments with no taps, which fails the tap rule and the early check's 2% bound.
      - high
@@ -61,7 +61,7 @@ The plan was read against the requirements three times, each reading after one c
      - The SRAM clock offset shrinks to about 36 ps at FF while the SRAM hold stays 50 ps. With 80 ps of group skew the SRAM can be clocked after its launching flop, costing up to 4.8% of cell area in hold buffers on top of 2% for scan shift.
      - medium
      - ch_sram skew target 30 ps, SRAM-driving registers beside their SRAM with their skew bounded at FF, and the 8% hold budget written line by line.
-     - the hold-buffer area script and the skew schedule script on the routed database; not built yet
+     - ``make check-hold-buffers`` (the budget line by line) and ``make check-clock-schedule`` on the routed database
    * - DR-11
      - The plan booked 36% area growth from the scan netlist to placement, against the kit's measured 8 to 24%, so the LMS_TAPS rule would aim several thousand cells short.
      - medium

@@ -323,7 +323,7 @@ Signals route on M2 to M7. M1 is left to the cells' pins and rails, and M8 and M
 Power grid
 ----------
 
-M1 and M2 carry the rails. M5 straps (0.12 um at a 2.16 um pitch) and M6 straps (0.288 um at 4.32 um) join them to a mesh of 1.6 um straps on M8 and M9 at a pitch of 21.6 um. The M9 straps are the block's supply pins, so the mesh is fed along their whole length. Over each SRAM a macro grid of M5 straps (0.216 um at 2.16 um) crosses the SRAM's M4 supply bars and joins the M8 mesh.
+M1 and M2 carry the rails. M5 straps (0.12 um at a 2.16 um pitch) and M6 straps (0.288 um at 4.32 um) join them to a mesh of 1.6 um straps on M8 and M9 at a pitch of 21.6 um. Narrow M7 straps (0.544 um) under the M8 straps take the connection from M6 to M8, because vias stacked straight from M5 to M8 drew M6 pads wider than the deck allows. The M9 straps are the block's supply pins, so the mesh is fed along their whole length. Over each SRAM a macro grid of M5 straps (0.216 um at 2.16 um), M6 straps and M7 straps at 4.32 um crosses the SRAM's M4 supply bars and joins the M8 mesh. With M7 straps at only 21.6 um over the SRAMs the drop at coef_ram0 read 3.2%, hence the denser macro grid.
 
 The mesh pitch comes from the densest load, a 256x128 SRAM at its full-rate 6 mW:
 
@@ -332,7 +332,7 @@ The mesh pitch comes from the densest load, a 256x128 SRAM at its full-rate 6 mW
 - an M8 strap of width w fed at both ends every P by M9 drops j P^3 R / (8 w), with R about 0.4 ohm a square; keeping this within a third of the limit needs P of 31 um or less
 - at P = 21.6 um the M8 drop is 2.1 mV, the SRAM's M5 straps add about 1.8 mV between M8 crossings, and the via stacks about 2.3 mV, about 6 mV in all
 
-This estimate rests on the SRAMs' stated power, not on a measured drop. The sign-off drop check runs once the layout is routed.
+This estimate rests on the SRAMs' stated power. The sign-off drop check on the routed layout is the measured figure (runs/).
 
 Clock tree and skew schedule
 ----------------------------
