@@ -32,7 +32,7 @@ The check fails on any miss, on an arrivals file that is missing, cut short or u
 Latency reached
 ---------------
 
-Run route-t7, with LMS_TAPS = 7, after detailed routing.
+Run signoff-1 (commit 075a247), with LMS_TAPS = 7, after detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -47,27 +47,27 @@ Run route-t7, with LMS_TAPS = 7, after detailed routing.
      - skew at FF
    * - ``ch_core``
      - 7,534
-     - 189.9 ps
+     - 190.6 ps
      - 0
-     - 27.9 ps
-     - 227.8 ps
+     - 30.6 ps
+     - 231.0 ps
      - 0
-     - 23.5 ps
+     - 22.4 ps
    * - ``ch_io``
      - 35
-     - 188.4 ps
-     - -1.5 ps
-     - 5.4 ps
-     - 206.7 ps
-     - -0.4 ps
-     - 4.9 ps
+     - 188.8 ps
+     - -1.8 ps
+     - 5.5 ps
+     - 208.4 ps
+     - -1.2 ps
+     - 4.5 ps
    * - ``ch_sram``
      - 9
-     - 133.7 ps
-     - -56.2 ps
-     - 11.0 ps
-     - 150.3 ps
-     - -34.6 ps
-     - 15.9 ps
+     - 130.0 ps
+     - -60.6 ps
+     - 27.2 ps
+     - 151.2 ps
+     - -40.2 ps
+     - 25.8 ps
 
-Every limit and target holds at SS. The largest insertion is 228 ps, which leaves 122 ps of the 350 ps cap.
+Every limit and target holds at SS. The largest insertion is 231 ps, which leaves 119 ps of the 350 ps cap.

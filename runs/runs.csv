@@ -6,3 +6,8 @@ place-t7-trial,09fbdf9,7,detail_place,,,,,,,42148,,"trial on the 5-tap outline, 
 synth-t7,4d745b3,7,synthesis,5,,,,,5623,39686,,"synthesis estimate of the layout; cells include the nine SRAMs"
 place-t7,4d745b3,7,global_place,-270.5,-14792.6,-6.5,,,6661,42918,51.9,"before repair"
 place-t7,4d745b3,7,detail_place,30.3,0,-6.6,,,6721,43130,52.1,"ideal clocks, 207.36 x 138.24 um core"
+route-t7a,3eadbff,7,gds,38.1,0,7.2,6,0,,45380,,"flow timing; whole sign-off failed on a netlist name clash and three unbuffered ports"
+route-t7,3eadbff,7,gds,53.1,0,6.5,4,362,6975,45357,53.0,"sign-off timing; DRC markers on grid vias (M6.W.2, V7.M7.EN.1), record not yet written"
+pdn-trial1,3eadbff,7,gds,45.8,0,6.4,0,0,,45328,,"scratch grid with M7 straps; IR 3.18% on VDD"
+pdn-trial2,3eadbff,7,gds,33.4,0,8.5,0,0,,45201,,"scratch grid with M6 and M7 straps over the SRAMs; ir and drc only: 1.22%, 0 markers"
+signoff-1,075a247,7,gds,39.9,0,8.5,3,0,6938,45201,52.9,"SIGNOFF PASS; IR 1.22%; 1.87% hold buffers; 0.84% SLVT"
