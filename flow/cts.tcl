@@ -118,6 +118,18 @@ foreach bterm [$block getBTerms] {
         puts "port buffer on [$bterm getName]"
     }
 }
+
+# Setup repair removes a buffer whose input and output see the same slack, as on the resets,
+# which carry only a maximum delay. The port buffers are therefore kept from every later repair.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    foreach iterm [input_iterms $net] {
+        [$iterm getInst] setDoNotTouch 1
+    }
+}
 detailed_placement
 
 # CORNERS AND MODES

@@ -5,12 +5,14 @@ link_design oeiras_svd
 read_sdc constraints/oeiras_svd_func.sdc
 
 # OUTLINE
-# The core is fixed at RTL freeze from the synthesized area at 54% utilization with the
-# macros counted, 1.5:1 with the long side east-west. The core's edges and the margin are
-# whole multiples of 2.16 um, on both the row grid and the M4 track grid onto which the
-# macros are put, so that a macro can lie flush with every edge.
-set core_width 207.36
-set core_height 138.24
+# The core is fixed at RTL freeze from the area of the first routed layout at 54%
+# utilization with the macros counted, 1.5:1 with the long side east-west (doc/plan.rst,
+# Floorplan). The height, the west and south edges and the margin are whole multiples of
+# 2.16 um, on both the row grid and the M4 track grid onto which the macros are put, so that
+# a macro can lie flush with the north, south and west edges. The width is 1.5 times the
+# height, a whole number of 0.054 um sites; no macro touches the east edge.
+set core_width 204.12
+set core_height 136.08
 set margin 2.16
 set core_left $margin
 set core_bottom $margin
