@@ -244,8 +244,76 @@ scan-shift: $(CHECK_NETLIST)
 	$(SIMULATE) netlist scan_shift_tb $(CHECK_DIR)/scan_shift/sim.log rtl/models/*.sv $(CHECK_NETLIST) tb/scan_shift_tb.sv +chains=$(BUILD)/5_global_place.chains
 
 # SIGN-OFF
-# Every stage to GDS, the project's checks on the final layout, then the whole sign-off run.
+# Every stage to GDS, the project's checks and the hand-off views on the final layout, then the
+# whole sign-off run.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: finish check-clock-schedule
-	$(MAKE) checks
+	$(MAKE) checks handoff
 	signoff run signoff/oeiras_svd.toml -j $(SIGNOFF_JOBS) --out build/signoff/oeiras_svd $(SIGNOFF_FLAGS)
+
+# HAND-OFF VIEWS
+# Abstract, timing views, constraints, netlist, GDS, parasitics and the skew schedule reached,
+# for the SoC top. HANDOFF_LAYOUT may name another folder that holds the same layout files.
+.PHONY: handoff
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LAYOUT ?= $(BUILD)
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/,final.odb final.v final.gds 9_route.spef)
+HANDOFF_SESSION = IN=$(HANDOFF_LAYOUT)/final SPEF=$(HANDOFF_LAYOUT)/9_route.spef OUT=$(HANDOFF_DIR)
+
+$(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def ;
+$(BUILD)/9_route.spef: $(BUILD)/9_route.odb ;
+
+handoff: $(addprefix $(HANDOFF_DIR)/,oeiras_svd.lef oeiras_svd_func.sdc oeiras_svd_shift.sdc \
+    oeiras_svd_ss.lib oeiras_svd_ff.lib oeiras_svd.v oeiras_svd.gds oeiras_svd.spef \
+    skew_schedule_reached.csv logs/readback_ss.log logs/readback_ff.log)
+
+$(HANDOFF_DIR)/oeiras_svd.lef $(HANDOFF_DIR)/oeiras_svd_func.sdc $(HANDOFF_DIR)/oeiras_svd_shift.sdc &: \
+        $(HANDOFF_INPUTS) flow/handoff.tcl flow/libraries.tcl $(SDC_FILES)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	VIEW=abstract $(HANDOFF_SESSION) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1; }
+
+# write_timing_model counts the clock port's driving cell into every arc, about 25 ps, so the
+# timing views are written from the functional constraints without it.
+$(HANDOFF_DIR)/timing_view.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $(FUNC_SDC) > $@.new
+	@! grep -H set_driving_cell $@.new || { echo "FAIL: a driving cell is left in $@"; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_DIR)/oeiras_svd_%.lib: $(HANDOFF_DIR)/timing_view.sdc $(HANDOFF_INPUTS) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	VIEW=timing CORNER=$* VIEW_SDC=$< $(HANDOFF_SESSION) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/$*.log; exit 1; }
+
+$(HANDOFF_DIR)/oeiras_svd.v: $(HANDOFF_LAYOUT)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/oeiras_svd.gds: $(HANDOFF_LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/oeiras_svd.spef: $(HANDOFF_LAYOUT)/9_route.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The written constraints on the final netlist at each corner, with no name that matches nothing
+$(HANDOFF_DIR)/logs/readback_%.log: $(addprefix $(HANDOFF_DIR)/,oeiras_svd.v oeiras_svd_func.sdc oeiras_svd_shift.sdc) \
+        flow/handoff.tcl
+	@mkdir -p $(@D)
+	VIEW=check CORNER=$* OUT=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@! grep -H -E '$(UNMATCHED_CONSTRAINT)' $@.new || { echo "FAIL: a written constraint matches nothing"; exit 1; }
+	mv $@.new $@
+
+# The arrivals that check-clock-schedule measured on the routed layout, measured again only
+# when that layout is newer.
+$(BUILD)/clock_schedule/ss.tsv $(BUILD)/clock_schedule/ff.tsv &: $(BUILD)/9_route.odb scripts/clock_arrivals.tcl
+	$(MAKE) check-clock-schedule
+
+$(HANDOFF_DIR)/skew_schedule_reached.csv: $(HANDOFF_LAYOUT)/clock_schedule/ss.tsv $(HANDOFF_LAYOUT)/clock_schedule/ff.tsv \
+        scripts/check_clock_schedule.py doc/skew_schedule.csv
+	@mkdir -p $(@D)
+	python3 scripts/check_clock_schedule.py --schedule doc/skew_schedule.csv --slow $(HANDOFF_LAYOUT)/clock_schedule/ss.tsv \
+	    --fast $(HANDOFF_LAYOUT)/clock_schedule/ff.tsv --csv $@

@@ -58,7 +58,7 @@ def read_arrivals(path):
     return arrivals
 
 
-def judge_corner(corner, arrivals, schedule, judge_schedule):
+def judge_corner(corner, arrivals, schedule, judge_schedule, reached):
     failures = []
     middle = {group: [(early + late) / 2 for _, early, late in pins] for group, pins in arrivals.items()}
     means = {group: sum(values) / len(values) for group, values in middle.items()}
@@ -73,6 +73,9 @@ def judge_corner(corner, arrivals, schedule, judge_schedule):
         print(f"CLOCK {corner} {group:8} pins {len(pins):5} mean {means[group]:6.1f} offset {offset:6.1f} "
               f"(schedule {target['offset_ps']:5.0f}) skew {spread:5.1f} (target {target['skew_target_ps']:.0f}) "
               f"insertion {latest:6.1f} at {latest_pin}")
+        reached.setdefault(group, {"pins": len(pins)})
+        reached[group].update({f"{corner}_mean_ps": means[group], f"{corner}_offset_ps": offset,
+                               f"{corner}_skew_ps": spread, f"{corner}_latest_ps": latest})
 
         if latest > INSERTION_MAX_PS:
             failures.append(f"{corner} {group}: insertion {latest:.1f} ps at {latest_pin}, over {INSERTION_MAX_PS:.0f}")
@@ -90,11 +93,25 @@ def judge_corner(corner, arrivals, schedule, judge_schedule):
     return failures
 
 
+def write_reached(path, schedule, reached):
+    columns = ["group", "pins", "scheduled_offset_ps"]
+    for corner in ("ss", "ff"):
+        columns += [f"{corner}_mean_ps", f"{corner}_offset_ps", f"{corner}_skew_ps", f"{corner}_latest_ps"]
+    with open(path, "w", newline="") as file:
+        writer = csv.writer(file, lineterminator="\n")
+        writer.writerow(columns)
+        for group in GROUPS:
+            row = dict(reached[group], group=group, scheduled_offset_ps=schedule[group]["offset_ps"])
+            writer.writerow([row[column] if isinstance(row[column], (str, int)) else f"{row[column]:.1f}"
+                             for column in columns])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--schedule", required=True)
     parser.add_argument("--slow", required=True, help="arrivals at SS, where the schedule is judged")
     parser.add_argument("--fast", required=True, help="arrivals at FF, where the limits alone are judged")
+    parser.add_argument("--csv", help="latency reached per group, written only when every check passes")
     args = parser.parse_args()
 
     try:
@@ -105,12 +122,15 @@ def main():
         return 1
 
     failures = []
+    reached = {}
     for corner, arrivals, judge_schedule in corners:
-        failures += judge_corner(corner, arrivals, schedule, judge_schedule)
+        failures += judge_corner(corner, arrivals, schedule, judge_schedule, reached)
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
         return 1
+    if args.csv:
+        write_reached(args.csv, schedule, reached)
     print("PASS: clk_ch insertion, skew and schedule")
     return 0
 
