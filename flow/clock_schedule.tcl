@@ -85,21 +85,21 @@ proc place_clock_buffer {master name x y} {
     return $inst
 }
 
-# SRAM CLOCK CHAIN
-# A chain of buffers on a straight line from the given net's place to an SRAM's clock pin,
-# replacing the chain that the SRAM had. Buffers and nets take different names, since a
+# CLOCK CHAINS
+# A chain of buffers on a straight line from the given net's place to one clock pin, replacing
+# the chain of the same name that the pin had. Buffers and nets take different names, since a
 # Verilog netlist can't give one name to a cell and a wire.
-proc build_sram_chain {index source_net from_x from_y sram count master} {
+proc build_clock_chain {buffer_prefix net_prefix source_net from_x from_y clock_pin count master} {
     set block [ord::get_db_block]
     set old_insts {}
     foreach inst [$block getInsts] {
-        if {[string match "sram_clock_buffer_${index}_*" [$inst getName]]} {
+        if {[string match "${buffer_prefix}_*" [$inst getName]]} {
             lappend old_insts $inst
         }
     }
     set old_nets {}
     foreach net [$block getNets] {
-        if {[string match "sram_clock_${index}_*" [$net getName]]} {
+        if {[string match "${net_prefix}_*" [$net getName]]} {
             lappend old_nets $net
         }
     }
@@ -109,7 +109,6 @@ proc build_sram_chain {index source_net from_x from_y sram count master} {
     foreach net $old_nets {
         odb::dbNet_destroy $net
     }
-    set clock_pin [$sram findITerm clk]
     $clock_pin disconnect
     lassign [iterm_center $clock_pin] to_x to_y
     set net $source_net
@@ -117,13 +116,18 @@ proc build_sram_chain {index source_net from_x from_y sram count master} {
         set share [expr {double($stage) / $count}]
         set x [expr {$from_x + $share * ($to_x - $from_x)}]
         set y [expr {$from_y + $share * ($to_y - $from_y)}]
-        set buffer [place_clock_buffer $master "sram_clock_buffer_${index}_$stage" $x $y]
+        set buffer [place_clock_buffer $master "${buffer_prefix}_$stage" $x $y]
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block "sram_clock_${index}_$stage"]
+        set net [odb::dbNet_create $block "${net_prefix}_$stage"]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
     }
     $clock_pin connect $net
+}
+
+proc build_sram_chain {index source_net from_x from_y sram count master} {
+    build_clock_chain "sram_clock_buffer_$index" "sram_clock_$index" $source_net $from_x $from_y \
+        [$sram findITerm clk] $count $master
 }
 
 # GROUP REPORT

@@ -89,6 +89,64 @@ foreach pass {1 2 3 4 5} {
 }
 set_dont_touch [get_cells sram_clock_buffer_*]
 
+# SHIFT BALANCE
+# In shift mode scan_clk drives all three trees, and the port budgets count from the mean
+# arrival over all of them, which the clk_ch tree sets. The clk_svc and clk_ring trees are
+# some 90 ps shorter, so their output ports and the paths between the domains would take hold
+# buffers. A chain ahead of each root brings its mean to the clk_ch register mean.
+set balance_masters {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+foreach port {clk_svc clk_ring} {
+    set root [tree_root $port]
+    set port_net [[$block findBTerm $port] getNet]
+    set sink_pins [clock_pins [clock_sinks $port]]
+    set port_box [[$block findBTerm $port] getBBox]
+    set from_x [expr {[$port_box xCenter] / double($dbu)}]
+    set from_y [expr {[$port_box yCenter] / double($dbu)}]
+
+    # Three passes set the chain's length from the measured delay of a stage, and two more
+    # its buffers' drive. The closest chain is built again at the end.
+    set count 1
+    set size 1
+    set best {}
+    foreach pass {1 2 3 4 5 6} {
+        build_clock_chain "${port}_balance_buffer" "${port}_balance" $port_net $from_x $from_y \
+            [$root findITerm A] $count [lindex $balance_masters $size]
+        detailed_placement
+        estimate_parasitics -placement
+        set core_mean [mean_arrival [clock_pins [dict get [clock_groups] ch_core]]]
+        set mean [mean_arrival $sink_pins]
+        puts [format "pass %d %s %d stages of %s, mean %.1f ps, clk_ch mean %.1f ps" $pass $port $count \
+            [lindex $balance_masters $size] $mean $core_mean]
+        set miss [expr {abs($mean - $core_mean)}]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss $count $size]
+        }
+        if {$pass < 4} {
+            set start [pin_arrival "${port}_balance_buffer_1/A"]
+            set stage_delay [expr {max(1.0, [pin_arrival "${port}_balance_buffer_$count/Y"] - $start) / $count}]
+            if {$pass > 1 && $count != $last_count} {
+                set stage_delay [expr {max(1.0, ($mean - $last_mean) / ($count - $last_count))}]
+            }
+            set last_count $count
+            set last_mean $mean
+            set count [expr {max(1, $count + round(($core_mean - $mean) / $stage_delay))}]
+        } elseif {$mean > $core_mean + 4 && $size < [llength $balance_masters] - 1} {
+            incr size
+        } elseif {$mean < $core_mean - 4 && $size > 0} {
+            incr size -1
+        }
+    }
+    lassign $best miss count size
+    build_clock_chain "${port}_balance_buffer" "${port}_balance" $port_net $from_x $from_y \
+        [$root findITerm A] $count [lindex $balance_masters $size]
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "%s balanced with %d stages of %s, mean %.1f ps, clk_ch mean %.1f ps" $port $count \
+        [lindex $balance_masters $size] [mean_arrival $sink_pins] \
+        [mean_arrival [clock_pins [dict get [clock_groups] ch_core]]]]
+}
+set_dont_touch [get_cells *_balance_buffer_*]
+
 # CLOCKS OF THE TREE
 # Port budgets count from the mean arrival at the registers, which the constraints find
 # once the tree is built.
