@@ -1,0 +1,271 @@
+Oeiras-SVD integration notes
+============================
+
+Oeiras-SVD goes into the SoC top as one flat hard block with nine SRAMs inside it. It has no partitions, and every input is registered at its pin and every output comes from a register, so no path crosses the block without a register. ``make handoff`` writes the views below into build/handoff from the final layout, and checks that the written constraints read back on the final netlist at SS and at FF with no name that matches nothing.
+
+The figures in these notes come from run signoff-5 (commit 7691f11), the layout on the frozen outline whose figures stand under Targets and results in the project's overview, except where a section names another run.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - file
+     - contents
+     - corner and mode
+   * - ``oeiras_svd.gds``
+     - final layout with fill, in which the nine SRAMs stand as their LEF abstracts, since the kit has no layout for them
+     -
+   * - ``oeiras_svd.lef``
+     - abstract with the signal pins, the supply pins on M9, and M1 to M8 blocked over the whole block
+     -
+   * - ``oeiras_svd_ss.lib``
+     - timing view
+     - SS 0.63 V 100 C, func
+   * - ``oeiras_svd_ff.lib``
+     - timing view
+     - FF 0.77 V 0 C, func
+   * - ``oeiras_svd.v``
+     - final netlist, without fill
+     -
+   * - ``oeiras_svd.spef``
+     - routed parasitics, from the kit's one set of extraction rules, for both corners
+     -
+   * - ``oeiras_svd_func.sdc``, ``oeiras_svd_shift.sdc``
+     - the block's constraints as signed off, with the reference register of every port budget written out
+     - func and shift, both corners
+   * - ``timing_view.sdc``
+     - the functional constraints without port drivers, from which both timing views were written
+     - func
+   * - ``skew_schedule_reached.csv``
+     - each clk_ch group's scheduled offset, and its mean, offset, skew and latest arrival at SS and FF
+     -
+
+- Each timing view was written in a session that held only its own corner's libraries. Shift mode has no timing view. Its paths are timed flat with ``oeiras_svd_shift.sdc``.
+- The timing views hold no driving cell at the ports, because the model writer would count it into every arc. The top's own driver of each pin takes its place.
+- The delay arcs of the views (clock to output, clock tree paths) carry no OCV derate, while their setup and hold checks already include the block's 5% derates. Keep the top's 5% cell derate on the oeiras_svd instance as on every other cell. Without it the output arcs read 3 to 10 ps optimistic against flat timing.
+- The views leave out the block's crossing exceptions. None of them ends at a port, so no port arc depends on them.
+- The two SDC files name registers inside the block, so they serve flat timing with the netlist and its parasitics, not the abstract. The budgets in the section below give the same constraints in numbers.
+
+Supply pins and IR drop
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - direction
+     - straps
+     - width
+     - pitch
+   * - ``VSS``
+     - M9
+     - north-south, the block's full height
+     - 10
+     - 1.6 um
+     - 21.6 um
+   * - ``VDD``
+     - M9
+     - north-south, the block's full height
+     - 10
+     - 1.6 um
+     - 21.6 um
+
+Each VDD strap lies 4.32 um east of a VSS strap, centre to centre. M8 straps at the same pitch run east-west under them, and M1 to M8 belong to the block, so the top routes nothing over it below M9. The abstract leaves M9 open between the pins, so the top's grid can join each strap along its length, with M9 straps of its own on the same tracks or from the layer above.
+
+The requirements allow a static drop of 3% per rail, and the drops of the top and the block add. The block's own drop was 1.26% on VDD and 0.94% on VSS in run signoff-5, with every SRAM at its full-rate power (3, 4 and 6 mW, which are estimates) and each M9 strap held at the supply over its whole length. The top's drop up to the block's straps must therefore stay within 1.74% on VDD (11.0 mV) and 2.06% on VSS (13.0 mV). Where the top feeds the straps at fewer points, the block's share grows and must be measured again at the top. The block drew 75.7 mW at TT on the testbench's workload, 66.4 mW of it in the SRAMs at full rate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - side and layer
+     - period
+     - mean arrival at the registers, SS
+     - mean arrival at the registers, FF
+   * - ``clk_ch``
+     - north, M5
+     - 1.0 ns
+     - 188.5 ps
+     - 124.4 ps
+   * - ``clk_svc``
+     - east, M4
+     - 2.5 ns
+     - 192.8 ps
+     - 121.7 ps
+   * - ``clk_ring``
+     - north, M5
+     - 10 ns
+     - 184.3 ps
+     - 116.0 ps
+
+The mean arrivals are those that sign-off measured in run signoff-5, from the clock pin to the registers' clock pins, midway between early and late arrival. The three clocks are asynchronous to each other, and every crossing between them lies inside the block. In shift mode the tester applies scan_clk (100 MHz) at all three clock pins, so the clk_svc and clk_ring trees carry a buffer chain ahead of their roots that brings them to the clk_ch mean. The top should feed the three pins of one scan clock with equal latency.
+
+The clk_ch tree follows the written skew schedule (clk_ch skew schedule, Latency reached), and ``skew_schedule_reached.csv`` gives what each group reached. In run signoff-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - scheduled offset
+     - mean at SS
+     - offset at SS
+     - skew at SS
+     - latest at SS
+     - mean at FF
+     - offset at FF
+   * - ``ch_core``
+     - 0
+     - 187.7 ps
+     - 0
+     - 20.8 ps
+     - 217.6 ps
+     - 123.4 ps
+     - 0
+   * - ``ch_io``
+     - 0
+     - 187.3 ps
+     - -0.4 ps
+     - 6.8 ps
+     - 207.2 ps
+     - 123.9 ps
+     - 0.5 ps
+   * - ``ch_sram``
+     - -60 ps
+     - 132.2 ps
+     - -55.5 ps
+     - 23.9 ps
+     - 152.9 ps
+     - 87.1 ps
+     - -36.3 ps
+
+The AFE and the formatter are built to the clk_ch latency at the block's registers, which must stay within 350 ps at SS. The timing views carry the insertion of each clock as its clock tree paths (earliest and latest), so the top's tree can balance the block's clock pins against its own registers.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers on that clock, at the corner being timed, and not from the clock pin. An input delay of 450 ps thus lets the data reach the pin up to 450 ps after the clock reaches the block's registers, about 640 ps after the edge at the clk_ch pin at SS, and a minimum of 0 ps asks it to hold until the clock has reached them. The constraint files name the register nearest that mean at both corners, and the timer takes that register's late arrival for setup and its early arrival for hold. Each input is assumed to be driven by BUFx2_ASAP7_75t_R, and each output to carry 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - side
+     - clock
+     - input delay, min and max
+     - output delay, min and max
+   * - AFE
+     - ``afe_sample[20:0]``, ``afe_valid``
+     - west
+     - clk_ch
+     - 0 and 450 ps
+     -
+   * - formatter
+     - ``fmt_servo_gate``, ``fmt_wedge_start``, ``fmt_zone[8:0]``
+     - north
+     - clk_ch
+     - 0 and 550 ps
+     -
+   * - register ring
+     - ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_out_data[7:0]``, ``ring_out_valid``
+     - north
+     - clk_ring
+     - 0 and 4.5 ns
+     - 0 and 4.5 ns
+   * - servo controller
+     - ``svc_data[63:0]``, ``svc_valid``, ``svc_ready``
+     - east
+     - clk_svc
+     - 0 and 1.0 ns (``svc_ready``)
+     - 0 and 1.0 ns
+   * - scan, func mode
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - the chain's clock
+     - 0 and half its period
+     - 0 and half its period
+   * - every data and scan port, shift mode
+     -
+     -
+     - scan_clk
+     - 0 and 5.0 ns
+     - 0 and 5.0 ns
+
+In func mode chains 0 to 13 run on clk_ch (500 ps each side), chain 14 on clk_svc (1.25 ns) and chain 15 on clk_ring (5.0 ns).
+
+Scan and shift mode
+-------------------
+
+``scan_en`` (south) is low in func mode. In shift mode it is high, scan_clk drives ``clk_ch``, ``clk_svc`` and ``clk_ring``, and the three resets are held high. The clock gates then pass the clock, and every SRAM's chip enable is held low, so shifting writes no SRAM.
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. In run signoff-5 they held the following flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - group
+     - flops each
+   * - 0 to 12
+     - ``ch_core``
+     - 579 or 580
+   * - 13
+     - ``ch_io``
+     - 35
+   * - 14
+     - clk_svc
+     - 82
+   * - 15
+     - clk_ring
+     - 255
+
+The kit's scan flop has only an inverted output, so a chain of odd length returns its pattern inverted. Shift mode was signed off with 4.34 ns of setup slack at SS and 6.2 ps of hold slack at FF (run signoff-5).
+
+Resets
+------
+
+``rst_ch_n`` (north), ``rst_svc_n`` (east) and ``rst_ring_n`` (north) are active low, one for each clock domain. Each asserts asynchronously at its own synchronizer's first stage and is released on its own clock inside the block. From the pin each is bounded at one period of its clock (1.0, 2.5 and 10 ns) with no hold check. At power-up all three must be asserted together for at least four clk_ring cycles. What a reset of one domain alone does is given in the interface specification (Oeiras-SVD interface, Resets).
+
+Accuracy of the views
+---------------------
+
+We timed a top that holds only the block, from the abstract and each corner's timing view, with ``oeiras_svd_func.sdc`` in which every reference register was replaced by its arrival at that corner. We compared its slack with flat timing of the routed block (netlist and parasitics) at the same corner with the same constraints, on the layout of commit 075a247, for two to four ports of each interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - corner
+     - setup, view less flat
+     - hold, view less flat
+   * - AFE, formatter, ring and servo inputs
+     - SS
+     - -0.10 to -0.03 ps
+     - -0.03 to +0.02 ps
+   * - AFE, formatter, ring and servo inputs
+     - FF
+     - +0.03 to +0.11 ps
+     - -0.18 to -0.06 ps
+   * - scan inputs
+     - SS and FF
+     - -1.7 to -0.5 ps
+     - +0.6 to +1.8 ps
+   * - outputs
+     - SS
+     - -11.0 to -10.5 ps
+     - -11.7 to -10.6 ps
+   * - outputs
+     - FF
+     - -6.5 to -6.1 ps
+     - -6.5 to -5.9 ps
+
+The outputs read pessimistic in the view by the part of the clock tree that the launching register shares with the reference register, which flat timing credits and a view can't. The scan inputs read up to 1.8 ps optimistic for hold in the view.
+
+The SRAMs have a typical view only, which the block's timing takes at both corners with a 10% derate. No port arc passes through an SRAM, but every figure inside the block that touches one is an estimate. Hold inside the block can also read a few picoseconds worse in flat timing at the top than in the block alone, since the top's clocks and parasitics at the pins differ. The block's worst hold slack was 6.2 ps at FF in run signoff-5, so the top is timed flat (the final netlist with ``oeiras_svd.spef`` read for the instance) before its sign-off.
