@@ -234,7 +234,7 @@ check-vt-mix: $(CHECK_DEF)
 	python3 scripts/check_vt_mix.py --def $(CHECK_DEF)
 
 check-size: $(CHECK_DEF)
-	python3 scripts/check_size.py --def $(CHECK_DEF) --lms-taps $(LMS_TAPS)
+	python3 scripts/check_size.py --def $(CHECK_DEF) --lms-taps $(LMS_TAPS) --frozen
 
 four-state: $(BUILD)/synth/oeiras_svd.v
 	$(SIMULATE) rtl four_state_tb $(CHECK_DIR)/four_state_rtl/sim.log rtl/models/*.sv $(RTL_SOURCES) tb/four_state_tb.sv

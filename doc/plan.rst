@@ -302,14 +302,14 @@ The plan estimated 32,000 cells at synthesis with 5 taps. The first placements m
 Floorplan
 ---------
 
-The core is 207.36 x 138.24 um (1.5:1, long side east-west) inside a margin of 2.16 um. Its sides are whole multiples of 2.16 um, on both the row grid and the M4 track grid on which the macros stand, so a macro can lie flush with any edge. The size follows from the 7-tap placement:
+The outline was frozen at RTL freeze from the first routed layout (run signoff-1 in runs/), whose cells, taps and SRAMs take 15,162 um2. The core is 204.12 x 136.08 um, exactly 1.5:1 with the long side east-west, inside a margin of 2.16 um:
 
-- standard cells after placement with repair: 6,721 um2, plus about 7% for the clock tree and hold buffers, 7,190 um2
-- taps and end caps: about 120 um2
-- SRAMs: 8,106 um2
-- at 54% utilization: (7,190 + 120 + 8,106) / 0.54 = 28,548 um2, which at 1.5:1 and on the 2.16 um grid gives 207.36 x 138.24 um (28,665 um2)
+- at 54% utilization the core needs 15,162 / 0.54 = 28,078 um2, which at 1.5:1 is 205.2 x 136.8 um
+- the height is rounded down to the 2.16 um grid (63 pitches, 136.08 um), because ``coef_ram0`` lies flush with the north edge and the macros stand on the M4 track grid, and the width is 1.5 times that, 204.12 um (3,780 sites of 0.054 um); no macro touches the east edge
+- the core is 27,777 um2, 54.6% at the area of signoff-1
+- the die is 208.44 x 140.40 um, 29,265 um2 (0.0293 mm2)
 
-The placed design fills 52.1% of it. The outline is frozen at RTL freeze from the measured area of that layout.
+The west and south edges, the height and the margin are whole multiples of 2.16 um, so a macro can lie flush with the north, south and west edges. The layout at RTL freeze fills 54.3% of the core (run signoff-4). The 7-tap placement that sized the trial outline of 207.36 x 138.24 um is in runs/.
 
 The SRAMs are placed from the data flow:
 
@@ -361,7 +361,11 @@ The insertion delay of clk_ch must stay within 350 ps at every flop and SRAM clo
 
 Each group is budgeted as its scheduled mean plus 15 ps plus its spread above the mean, and that sum must stay within 350 ps. The limits are 80 ps of skew within each group and each group's mean within 15 ps of the schedule. The early SRAM clock gives the coefficient read 60 ps more and covers most of the SRAMs' 50 ps hold, which their typical-only view keeps at every corner while the offset shrinks to about 36 ps at FF.
 
-Hold buffers must stay under 8% of the standard-cell area. The budget is 2% for scan shift, 1% for SRAM inputs, 0.1% for the ports with their 0 ns minimum delays and 2% for functional paths at FF, about 5% in all.
+Hold buffers must stay under 8% of the standard-cell area. The budget is 2% for scan shift, 1% for SRAM inputs, 0.3% for the ports and 2% for functional paths at FF, about 5% in all.
+
+The port line is set by the inputs. Their minimum delay of 0 ns counts from the register nearest the mean clock arrival, and the capture registers lie at about that mean, so each input needs the register's hold time and the hold uncertainty in delay, two or three buffers. That is the 33 inputs on clk_ch and the 16 scan inputs in both modes, and in shift mode the 10 inputs on clk_svc and clk_ring as well. The first estimate of 0.1% left the scan and shift inputs and the uncertainty out.
+
+In shift mode scan_clk drives all three trees, and every port counts from its mean arrival over all registers, which the clk_ch tree sets. The clk_svc and clk_ring trees are built with a buffer chain ahead of their roots that brings their register mean to the clk_ch mean. Without it their outputs and the paths between the domains took hold buffers against a clock about 100 ps later than their own at SS (runs/, signoff-4).
 
 The block is flat, so timing across a hierarchy of hardened partitions does not arise.
 

@@ -18,6 +18,8 @@ The tree reaches its second level at about 135 ps, so no tree net near an SRAM i
 
 The capture registers of ``afe_*`` and ``fmt_*`` need nothing of their own. The tree balances them with ``ch_core``, and their spread stays within a few picoseconds.
 
+The clk_svc and clk_ring trees are not part of the schedule. Each gets a buffer chain ahead of its root that brings its register mean to the ``ch_core`` mean, because in shift mode scan_clk drives all three trees and every port counts from one mean arrival.
+
 How it is measured
 ------------------
 
@@ -32,7 +34,7 @@ The check fails on any miss, on an arrivals file that is missing, cut short or u
 Latency reached
 ---------------
 
-Run signoff-1 (commit 075a247), with LMS_TAPS = 7, after detailed routing.
+Run signoff-5 (commit 7691f11), with LMS_TAPS = 7 on the frozen outline, after detailed routing. ``make handoff`` writes the same figures to ``skew_schedule_reached.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -47,27 +49,27 @@ Run signoff-1 (commit 075a247), with LMS_TAPS = 7, after detailed routing.
      - skew at FF
    * - ``ch_core``
      - 7,534
-     - 190.6 ps
+     - 187.7 ps
      - 0
-     - 30.6 ps
-     - 231.0 ps
+     - 20.8 ps
+     - 217.6 ps
      - 0
-     - 22.4 ps
+     - 16.8 ps
    * - ``ch_io``
      - 35
-     - 188.8 ps
-     - -1.8 ps
-     - 5.5 ps
-     - 208.4 ps
-     - -1.2 ps
-     - 4.5 ps
+     - 187.3 ps
+     - -0.4 ps
+     - 6.8 ps
+     - 207.2 ps
+     - 0.5 ps
+     - 8.1 ps
    * - ``ch_sram``
      - 9
-     - 130.0 ps
-     - -60.6 ps
-     - 27.2 ps
-     - 151.2 ps
-     - -40.2 ps
-     - 25.8 ps
+     - 132.2 ps
+     - -55.5 ps
+     - 23.9 ps
+     - 152.9 ps
+     - -36.3 ps
+     - 25.5 ps
 
-Every limit and target holds at SS. The largest insertion is 231 ps, which leaves 119 ps of the 350 ps cap.
+Every limit and target holds at SS. The largest insertion is 217.6 ps, which leaves 132 ps of the 350 ps cap.

@@ -11,3 +11,7 @@ route-t7,3eadbff,7,gds,53.1,0,6.5,4,362,6975,45357,53.0,"sign-off timing; DRC ma
 pdn-trial1,3eadbff,7,gds,45.8,0,6.4,0,0,,45328,,"scratch grid with M7 straps; IR 3.18% on VDD"
 pdn-trial2,3eadbff,7,gds,33.4,0,8.5,0,0,,45201,,"scratch grid with M6 and M7 straps over the SRAMs; ir and drc only: 1.22%, 0 markers"
 signoff-1,075a247,7,gds,39.9,0,8.5,3,0,6938,45201,52.9,"SIGNOFF PASS; IR 1.22%; 1.87% hold buffers; 0.84% SLVT"
+signoff-2,1662128,7,gds,36.5,0,3.2,,0,6878.2,44879,54.36,"frozen outline 204.12 x 136.08 um (flow/floorplan.tcl as in dce254e); FAIL electrical: repair removed the rst_*_n port buffers"
+signoff-3,dce254e,7,gds,,,,,,,,54.42,"with shift port budgets on each domain's own register (constraint change not committed); stopped after FAIL sdc; hold buffers 1.95% (ports 0.16%)"
+signoff-4,adc0b8f,7,gds,37.3,0,6.8,,0,6862.4,44872,54.31,"SIGNOFF PASS; RTL freeze; IR 1.26%; 2.14% hold buffers (ports 0.47%); 0.99% SLVT"
+signoff-5,7691f11,7,gds,37.7,0,6.2,1,0,6878.7,44688,54.36,"SIGNOFF PASS; clk_svc and clk_ring balanced to clk_ch for shift; 1.92% hold buffers (ports 0.22%); IR 1.26%; 1.03% SLVT"

@@ -8,7 +8,7 @@ from collections import defaultdict
 
 HOLD_LIMIT = 8.0
 # Hold budget in percent of standard-cell area, line by line
-BUDGET = {"scan": 2.0, "sram": 1.0, "ports": 0.1, "functional": 2.0}
+BUDGET = {"scan": 2.0, "sram": 1.0, "ports": 0.3, "functional": 2.0}
 LINE_NAMES = {
     "scan": "scan shift (scan inputs of flops)",
     "sram": "SRAM inputs",
