@@ -45,7 +45,7 @@ Views
 
 - Each timing view was written in a session that held only its own corner's libraries. Shift mode has no timing view. Its paths are timed flat with ``oeiras_svd_shift.sdc``.
 - The timing views hold no driving cell at the ports, because the model writer would count it into every arc. The top's own driver of each pin takes its place.
-- The delay arcs of the views (clock to output, clock tree paths) carry no OCV derate, while their setup and hold checks already include the block's 5% derates. Keep the top's 5% cell derate on the oeiras_svd instance as on every other cell. Without it the output arcs read 3 to 10 ps optimistic against flat timing.
+- The delay arcs of the views (clock to output, clock tree paths) carry no OCV derate, while their setup and hold checks already include the block's 5% derates. Keep the top's 5% cell derate on the oeiras_svd instance as on every other cell. Without it the output arcs read up to 7 ps optimistic against flat timing (run signoff-5).
 - The views leave out the block's crossing exceptions. None of them ends at a port, so no port arc depends on them.
 - The two SDC files name registers inside the block, so they serve flat timing with the netlist and its parasitics, not the abstract. The budgets in the section below give the same constraints in numbers.
 
@@ -236,36 +236,42 @@ Resets
 Accuracy of the views
 ---------------------
 
-We timed a top that holds only the block, from the abstract and each corner's timing view, with ``oeiras_svd_func.sdc`` in which every reference register was replaced by its arrival at that corner. We compared its slack with flat timing of the routed block (netlist and parasitics) at the same corner with the same constraints, on the layout of commit 075a247, for two to four ports of each interface.
+We timed a top that holds only the block, from the abstract and each corner's timing view, with ``oeiras_svd_func.sdc`` in which every reference register was replaced by its arrival at that corner, and 5% OCV at the top as well. We compared its slack with flat timing of the routed block (netlist and parasitics) at the same corner with the same constraints, on the views of run signoff-5, for two to six ports of each interface.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - corner
-     - setup, view less flat
-     - hold, view less flat
-   * - AFE, formatter, ring and servo inputs
-     - SS
-     - -0.10 to -0.03 ps
-     - -0.03 to +0.02 ps
-   * - AFE, formatter, ring and servo inputs
-     - FF
-     - +0.03 to +0.11 ps
-     - -0.18 to -0.06 ps
-   * - scan inputs
-     - SS and FF
-     - -1.7 to -0.5 ps
-     - +0.6 to +1.8 ps
-   * - outputs
-     - SS
-     - -11.0 to -10.5 ps
-     - -11.7 to -10.6 ps
-   * - outputs
-     - FF
-     - -6.5 to -6.1 ps
-     - -6.5 to -5.9 ps
+     - SS setup, view less flat
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``afe_sample[3]``, ``afe_valid``, ``fmt_zone[0]``, ``fmt_wedge_start``, ``svc_ready``, ``ring_in_data[0]``
+     - -0.16 to -0.03 ps
+     - -0.02 to +0.11 ps
+     - -0.10 to +0.04 ps
+     - -0.09 to +0.04 ps
+   * - ``scan_in[0]``, ``scan_in[14]``
+     - -0.09 to -0.06 ps
+     - 0 to +0.04 ps
+     - -0.04 to +0.03 ps
+     - -0.08 to 0 ps
+   * - ``svc_data[3]``, ``svc_valid``
+     - -27.1 to -22.9 ps
+     - -27.5 to -23.0 ps
+     - -15.8 to -13.0 ps
+     - -16.0 to -13.0 ps
+   * - ``ring_out_data[0]``, ``ring_out_valid``, ``scan_out[15]``
+     - -22.7 to -18.4 ps
+     - -22.3 to -18.7 ps
+     - -13.1 to -10.8 ps
+     - -13.0 to -10.9 ps
+   * - ``scan_out[0]``
+     - -10.5 ps
+     - -10.3 ps
+     - -6.0 ps
+     - -5.6 ps
 
-The outputs read pessimistic in the view by the part of the clock tree that the launching register shares with the reference register, which flat timing credits and a view can't. The scan inputs read up to 1.8 ps optimistic for hold in the view.
+The outputs read pessimistic in the view by the part of the clock tree that the launching register shares with the reference register, which flat timing credits and a view can't. For every output the difference equals the flat path's reconvergence credit within 0.5 ps. It is largest on clk_svc and clk_ring, whose balance chains ahead of the tree lie on both paths. The inputs match within 0.2 ps.
 
 The SRAMs have a typical view only, which the block's timing takes at both corners with a 10% derate. No port arc passes through an SRAM, but every figure inside the block that touches one is an estimate. Hold inside the block can also read a few picoseconds worse in flat timing at the top than in the block alone, since the top's clocks and parasitics at the pins differ. The block's worst hold slack was 6.2 ps at FF in run signoff-5, so the top is timed flat (the final netlist with ``oeiras_svd.spef`` read for the instance) before its sign-off.

@@ -145,5 +145,5 @@ The port line fell by half and no output port took a hold buffer. The rest of th
 What was not checked
 --------------------
 
-- The hand-off views were written and read back on signoff-5, but their accuracy against flat timing was measured on signoff-1 only (doc/integration.rst).
+- The hand-off views of signoff-5 were compared with flat timing for 13 ports only (doc/integration.rst, Accuracy of the views), not for every port.
 - Global-route overflow was not kept for signoff-2 and signoff-4. signoff-5 ended global routing with 1 track of overflow on 1 gcell edge, which detailed routing cleared.
