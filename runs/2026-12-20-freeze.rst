@@ -142,6 +142,11 @@ The stages from the clock tree were rebuilt in 3 minutes by ``make final-picture
 
 The port line fell by half and no output port took a hold buffer. The rest of the port line is on the inputs, two or three buffers each, since their minimum delay of 0 ns counts from the register nearest the mean (doc/plan.rst, Clock tree and skew schedule). The scan line rose by 0.18 points. A short script over the final DEF traced the clock of every scan input behind a hold buffer: 1,485 are on clk_ch and 2 on clk_svc, so the rise is not on the balanced trees. signoff-2 and signoff-3, with the same clk_ch tree settings, gave 1.41% and 1.48%, and we have not found what moved it further. Every other figure stayed within a few tenths: 54.36% utilization, 44,688 placed cells, 1.03% SLVT, clk_ch insertion 217.6 ps, drop 1.26% on VDD, 75.7 mW. The clk_svc and clk_ring trees gained 15 buffers, and the clock power on the workload rose from 2.80 to 2.82 mW.
 
+Hand-off views
+--------------
+
+``make handoff`` ran inside ``make signoff`` in about a minute. Its own checks were each seen to fail once on a bad input, with no view written: the read-back of the written constraints on a copy with one cell renamed (a constraint that matches nothing), the same read-back at FF on a file that still named the slow library in ``set_driving_cell`` (STA-0115), the guard on the view constraints with an indented ``set_driving_cell`` left in, and the schedule table on an unreadable arrivals file.
+
 What was not checked
 --------------------
 
