@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 import argparse
-import glob
-import os
 import re
 import sys
 from collections import defaultdict, deque
+
+from layout_files import CheckError, kit_lefs, read_lef, section, unescape
 
 UTILIZATION_TARGET = 54.0
 UTILIZATION_TOLERANCE = 4.0
@@ -28,46 +28,6 @@ ZONE_ORDER = ["g_bank[0].u_og_ram", "g_bank[1].u_og_ram", "g_bank[0].u_seed_ram_
 ZONE_ORIENTATIONS = ["FN", "N", "FN", "N", "FN", "N"]
 
 
-class CheckError(Exception):
-    pass
-
-
-def unescape(name):
-    return name.replace("\\", "")
-
-
-def read_lef(paths):
-    masters = {}
-    name = pin = None
-    for path in paths:
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    masters[name] = {"size": None, "class": None, "pins": {}}
-                elif name and words[0] == "SIZE":
-                    masters[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[0] == "CLASS" and masters[name]["class"] is None:
-                    masters[name]["class"] = words[1]
-                elif name and words[0] == "PIN":
-                    pin = words[1]
-                elif name and pin and words[0] == "DIRECTION":
-                    masters[name]["pins"][pin] = words[1]
-                elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = pin = None
-    return masters
-
-
-def statements(text, section):
-    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
-    if not match:
-        raise CheckError(f"no {section} section")
-    return [s.split() for s in match.group(1).split(";") if s.strip()]
-
-
 def read_def(path):
     text = open(path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -81,7 +41,7 @@ def read_def(path):
         x, y, count_x, count_y, step_x, step_y = (int(v) for v in row.groups())
         design["rows"].append((x / scale, y / scale, (x + count_x * step_x) / scale, y / scale))
 
-    for words in statements(text, "COMPONENTS"):
+    for words in section(text, "COMPONENTS", path=path):
         name, master = unescape(words[1]), words[2]
         place = None
         for index, word in enumerate(words):
@@ -89,7 +49,7 @@ def read_def(path):
                 place = (int(words[index + 2]) / scale, int(words[index + 3]) / scale, words[index + 5], word)
         design["components"][name] = {"master": master, "place": place}
 
-    for words in statements(text, "PINS"):
+    for words in section(text, "PINS", path=path):
         name = unescape(words[1])
         pin = {"net": None, "layer": None, "place": None, "use": None}
         for index, word in enumerate(words):
@@ -103,7 +63,7 @@ def read_def(path):
                 pin["use"] = words[index + 1]
         design["pins"][name] = pin
 
-    for words in statements(text, "NETS"):
+    for words in section(text, "NETS", path=path):
         name = unescape(words[1])
         terms = []
         index = 2
@@ -114,7 +74,7 @@ def read_def(path):
         design["nets"][name] = {"terms": terms, "layers": routed}
 
     supply_layers = set()
-    for words in statements(text, "SPECIALNETS"):
+    for words in section(text, "SPECIALNETS", path=path):
         supply_layers.update(words[i + 1] for i, word in enumerate(words) if word in ("ROUTED", "NEW"))
     design["supply_layers"] = supply_layers
     return design
@@ -227,8 +187,7 @@ def main():
         for problem in problems:
             failures.append(f"{name}: {problem}")
 
-    lef_paths = args.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef/*.lef")))
-    masters = read_lef(lef_paths)
+    masters, _ = read_lef(kit_lefs(args.lef))
     design = read_def(args.def_path)
     netlist = Netlist(design, masters)
     components = design["components"]

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 import argparse
-import glob
-import os
 import re
 import sys
 from collections import defaultdict
+
+from layout_files import CheckError, kit_lefs, read_lef, section, unescape
 
 HOLD_LIMIT = 8.0
 # Hold budget in percent of standard-cell area, line by line
@@ -20,59 +20,12 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 HOLD_MASTER = re.compile(r"^(BUF|HB)")
 
 
-class CheckError(Exception):
-    pass
-
-
-def unescape(name):
-    return name.replace("\\", "")
-
-
-def read_lef(paths):
-    masters = {}
-    name = pin = None
-    for path in paths:
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name, pin = words[1], None
-                    masters[name] = {"size": None, "class": None, "subclass": "", "pins": {}}
-                elif name and words[0] == "SIZE":
-                    masters[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[0] == "CLASS" and masters[name]["class"] is None:
-                    masters[name]["class"] = words[1]
-                    masters[name]["subclass"] = words[2] if len(words) > 3 else ""
-                elif name and words[0] == "PIN":
-                    pin = words[1]
-                elif name and pin and words[0] == "DIRECTION":
-                    masters[name]["pins"][pin] = words[1]
-                elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = pin = None
-    return masters
-
-
-def section(text, name):
-    match = re.search(rf"^{name} (\d+) ;(.*?)^END {name}", text, re.S | re.M)
-    if not match:
-        raise CheckError(f"no {name} section")
-    statements = [s.split() for s in match.group(2).split(";") if s.strip()]
-    for words in statements:
-        if words[0] != "-" or len(words) < 2:
-            raise CheckError(f"unparsed {name} statement: {' '.join(words)[:80]}")
-    if len(statements) != int(match.group(1)):
-        raise CheckError(f"{name} announces {match.group(1)} and holds {len(statements)}")
-    return statements
-
-
 class Design:
     def __init__(self, path, masters):
         text = open(path).read()
         self.masters = masters
         self.components = {}
-        for words in section(text, "COMPONENTS"):
+        for words in section(text, "COMPONENTS", path=path):
             if len(words) < 3:
                 raise CheckError(f"unparsed component {' '.join(words)}")
             self.components[unescape(words[1])] = words[2]
@@ -80,14 +33,14 @@ class Design:
                 raise CheckError(f"{words[1]} is a {words[2]}, which no LEF holds")
 
         self.port_direction = {}
-        for words in section(text, "PINS"):
+        for words in section(text, "PINS", path=path):
             if "DIRECTION" in words:
                 self.port_direction[unescape(words[1])] = words[words.index("DIRECTION") + 1]
 
         self.pin_net = {}
         self.drivers = defaultdict(list)
         self.loads = defaultdict(list)
-        for words in section(text, "NETS"):
+        for words in section(text, "NETS", path=path):
             net = unescape(words[1])
             index = 2
             while index < len(words) and words[index] == "(":
@@ -193,10 +146,8 @@ def main():
     parser.add_argument("--pattern", default=r"hold\d+", help="instance names that the hold repair gives its buffers")
     args = parser.parse_args()
 
-    lef_paths = args.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef/*.lef")))
-    if not lef_paths:
-        raise CheckError("no LEF found")
-    design = Design(args.def_path, read_lef(lef_paths))
+    masters, _ = read_lef(kit_lefs(args.lef))
+    design = Design(args.def_path, masters)
 
     # HOLD BUFFERS
     pattern = re.compile(rf"^{args.pattern}$")

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 import argparse
-import glob
-import os
 import re
 import sys
+
+from layout_files import CheckError, kit_lefs, read_lef, section
 
 ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.01
@@ -13,50 +13,6 @@ PLANNED_CELLS = 50000
 LMS_TAPS_RANGE = (4, 7)
 PHYSICAL_CLASSES = {"WELLTAP", "SPACER", "ENDCAP", "ANTENNACELL"}
 TAP_UNIT = re.compile(r"u_combiner\.lane\[(\d+)\]\.tap_unit\[(\d+)\]")
-
-
-class CheckError(Exception):
-    pass
-
-
-def read_lef(paths):
-    masters = {}
-    sites = {}
-    name = site = None
-    for path in paths:
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    masters[name] = {"size": None, "class": None, "subclass": ""}
-                elif words[0] == "SITE" and name is None and len(words) == 2:
-                    site = words[1]
-                elif site and words[0] == "SIZE":
-                    sites[site] = (float(words[1]), float(words[3]))
-                elif name and words[0] == "SIZE":
-                    masters[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[0] == "CLASS" and masters[name]["class"] is None:
-                    masters[name]["class"] = words[1]
-                    masters[name]["subclass"] = words[2] if len(words) > 3 else ""
-                elif words[0] == "END" and len(words) > 1 and words[1] in (name, site):
-                    name = site = None
-    return masters, sites
-
-
-def section(text, name):
-    match = re.search(rf"^{name} (\d+) ;(.*?)^END {name}", text, re.S | re.M)
-    if not match:
-        raise CheckError(f"no {name} section")
-    statements = [s.split() for s in match.group(2).split(";") if s.strip()]
-    for words in statements:
-        if words[0] != "-" or len(words) < 3:
-            raise CheckError(f"unparsed {name} statement: {' '.join(words)[:80]}")
-    if len(statements) != int(match.group(1)):
-        raise CheckError(f"{name} announces {match.group(1)} and holds {len(statements)}")
-    return statements
 
 
 def read_def(path):
@@ -74,7 +30,7 @@ def read_def(path):
     if len(rows) != len(re.findall(r"^ROW ", text, re.M)):
         raise CheckError("unparsed ROW statement")
     components = []
-    for words in section(text, "COMPONENTS"):
+    for words in section(text, "COMPONENTS", 3, path):
         status = next((word for word in words if word in ("PLACED", "FIXED", "COVER", "UNPLACED")), None)
         components.append((words[1].replace("\\", ""), words[2], status))
     return [int(v) / scale for v in die.groups()], rows, components
@@ -88,10 +44,7 @@ def main():
     parser.add_argument("--frozen", action="store_true", help="the outline is frozen, so utilization is held to its target")
     args = parser.parse_args()
 
-    lef_paths = args.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef/*.lef")))
-    if not lef_paths:
-        raise CheckError("no LEF found")
-    masters, sites = read_lef(lef_paths)
+    masters, sites = read_lef(kit_lefs(args.lef))
     die, rows, components = read_def(args.def_path)
     failures = []
 

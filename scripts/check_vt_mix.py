@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 import argparse
-import glob
-import os
 import re
 import sys
 from collections import Counter
+
+from layout_files import CheckError, kit_lefs, read_lef, section
 
 SLVT_LIMIT = 32.0
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
@@ -13,44 +13,9 @@ VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 PHYSICAL_CLASSES = {"WELLTAP", "SPACER", "ENDCAP", "ANTENNACELL"}
 
 
-class CheckError(Exception):
-    pass
-
-
-def read_lef_classes(paths):
-    classes = {}
-    name = None
-    for path in paths:
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                elif name and words[0] == "CLASS" and name not in classes:
-                    classes[name] = (words[1], words[2] if len(words) > 3 else "")
-                elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
-    return classes
-
-
 def read_components(path):
     text = open(path).read()
-    match = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    if not match:
-        raise CheckError(f"{path} has no COMPONENTS section")
-    components = []
-    for statement in match.group(2).split(";"):
-        words = statement.split()
-        if not words:
-            continue
-        if words[0] != "-" or len(words) < 3:
-            raise CheckError(f"unparsed component statement: {statement.strip()[:80]}")
-        components.append((words[1], words[2]))
-    if len(components) != int(match.group(1)):
-        raise CheckError(f"COMPONENTS announces {match.group(1)} and holds {len(components)}")
-    return components
+    return [(words[1], words[2]) for words in section(text, "COMPONENTS", 3, path)]
 
 
 def main():
@@ -59,10 +24,8 @@ def main():
     parser.add_argument("--lef", nargs="*")
     args = parser.parse_args()
 
-    lef_paths = args.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef/*.lef")))
-    if not lef_paths:
-        raise CheckError("no LEF found")
-    classes = read_lef_classes(lef_paths)
+    masters, _ = read_lef(kit_lefs(args.lef))
+    classes = {name: (master["class"], master["subclass"]) for name, master in masters.items() if master["class"]}
     components = read_components(args.def_path)
 
     # COUNT
