@@ -90,3 +90,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.0
+
+# OUTLINE FIXED AT RTL FREEZE
+# Core 204.12 x 136.08 um (54% utilization, 1.5:1, long side east-west) in a die of 208.44 x 140.40 um.
+[[goal]]
+figure = "die_area_um2"
+min = 29264
+max = 29266
