@@ -9,6 +9,33 @@ set block [ord::get_db_block]
 set report_dir [file dirname $::env(OUT)]/reports
 file mkdir $report_dir
 
+# CLOCK TRUNK RULE
+# Trunk nets, from each clock port down to the last buffer ahead of the registers, get double
+# width and spacing on M5 to M7. The leaf nets keep the default rule, since they must reach the
+# register pins on M1. The rule is given here and not by the tree builder, because repair after
+# the tree stops on ruled nets.
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ([regexp {^(DFF|SDF)} [$master getName]] && [$iterm getMTerm] ne "NULL"
+                && [[$iterm getMTerm] getName] eq "CLK")} {
+            set leaf 1
+            break
+        }
+    }
+    if {!$leaf} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "FIGURE clock_trunk_nets $trunk_nets"
+
 # GLOBAL ROUTE
 # M2 and M3 carry most of the cells' short connections and lose capacity to pin access, so
 # they keep a quarter in hand. Higher adjustments on M4 to M7 overflowed at the pin edges of
