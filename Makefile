@@ -19,8 +19,8 @@ SETTINGS := flow/libraries.tcl flow/settings.tcl
 FUNC_SDC := constraints/oeiras_svd_func.sdc
 SDC_FILES := $(FUNC_SDC) constraints/oeiras_svd_shift.sdc
 
-.PHONY: all ci model-check bench synth floorplan scan pdn global-place detail-place cts global-route route finish \
-        final-picture check-clock-schedule reports picture \
+.PHONY: all ci model-check bench synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
+        final-picture check-clock-schedule sram-paths reports picture \
         ci-flow equivalence early check-floorplan versions clean-flow FORCE \
         checks check-hold-buffers check-vt-mix check-size four-state scan-shift signoff
 
@@ -127,22 +127,34 @@ $(BUILD)/9_route.odb: $(BUILD)/stamps/route
 	IN=$(BUILD)/8_global_route OUT=$(BUILD)/9_route \
 	    $(PNR) flow/route.tcl > $(BUILD)/logs/9_route.log 2>&1 || { tail -20 $(BUILD)/logs/9_route.log; exit 1; }
 
+# POST-ROUTE ECO
+# Repairs what extraction shows on the routed layout and routes the changed nets again.
+eco: $(BUILD)/10_eco.odb
+
+$(BUILD)/stamps/eco: $(BUILD)/9_route.odb flow/eco.tcl flow/corners.tcl flow/reporting.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(BUILD)/10_eco.odb: $(BUILD)/stamps/eco
+	IN=$(BUILD)/9_route OUT=$(BUILD)/10_eco \
+	    $(PNR) flow/eco.tcl > $(BUILD)/logs/10_eco.log 2>&1 || { tail -20 $(BUILD)/logs/10_eco.log; exit 1; }
+	@grep -E '^(FIGURE eco_|ECO nothing)' $(BUILD)/logs/10_eco.log
+
 # FILL, FINAL DEF AND NETLIST, GDS
 finish: $(BUILD)/final.gds
 
-$(BUILD)/stamps/finish: $(BUILD)/9_route.odb flow/finish.tcl flow/reporting.tcl $(SETTINGS) FORCE
+$(BUILD)/stamps/finish: $(BUILD)/10_eco.odb flow/finish.tcl flow/reporting.tcl $(SETTINGS) FORCE
 	$(call stamp)
 
 $(BUILD)/final.def: $(BUILD)/stamps/finish
-	IN=$(BUILD)/9_route OUT=$(BUILD)/final \
-	    $(PNR) flow/finish.tcl > $(BUILD)/logs/10_finish.log 2>&1 || { tail -20 $(BUILD)/logs/10_finish.log; exit 1; }
+	IN=$(BUILD)/10_eco OUT=$(BUILD)/final \
+	    $(PNR) flow/finish.tcl > $(BUILD)/logs/11_finish.log 2>&1 || { tail -20 $(BUILD)/logs/11_finish.log; exit 1; }
 
 # KLayout's Python module streams the GDS.
 PYTHON_EXE ?= python3
 
 $(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/final.def --platform $(FLOW_HOME)/platforms/asap7 \
-	    --out $@ > $(BUILD)/logs/11_gds.log 2>&1 || { tail -20 $(BUILD)/logs/11_gds.log; exit 1; }
+	    --out $@ > $(BUILD)/logs/12_gds.log 2>&1 || { tail -20 $(BUILD)/logs/12_gds.log; exit 1; }
 
 # PICTURE OF THE ROUTED DESIGN
 final-picture: $(BUILD)/final.png
@@ -153,14 +165,26 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
 
 # CLOCK SCHEDULE ON THE ROUTED DESIGN
 # Arrivals at SS and FF, one corner a session, judged against the written schedule.
-check-clock-schedule: $(BUILD)/9_route.odb scripts/clock_arrivals.tcl scripts/check_clock_schedule.py doc/skew_schedule.csv
+check-clock-schedule: $(BUILD)/10_eco.odb scripts/clock_arrivals.tcl scripts/check_clock_schedule.py doc/skew_schedule.csv
 	@mkdir -p $(BUILD)/clock_schedule
 	for corner in ss ff; do \
-	    IN=$(BUILD)/9_route CORNER=$$corner OUT=$(BUILD)/clock_schedule/$$corner.tsv \
+	    IN=$(BUILD)/10_eco CORNER=$$corner OUT=$(BUILD)/clock_schedule/$$corner.tsv \
 	        $(PNR) scripts/clock_arrivals.tcl > $(BUILD)/logs/clock_arrivals_$$corner.log 2>&1 || exit 1; \
 	done
 	python3 scripts/check_clock_schedule.py --schedule doc/skew_schedule.csv \
 	    --slow $(BUILD)/clock_schedule/ss.tsv --fast $(BUILD)/clock_schedule/ff.tsv
+
+# SRAM PATHS
+# The worst setup and hold path into and out of every SRAM at SS and FF, on the final layout.
+# The SRAMs have a typical view only, so these slacks are estimates.
+sram-paths: $(BUILD)/final.def scripts/sram_paths.tcl
+	@mkdir -p $(BUILD)/sram_paths
+	for corner in ss ff; do \
+	    IN=$(BUILD)/final SPEF=$(BUILD)/10_eco.spef CORNER=$$corner OUT=$(BUILD)/sram_paths/$$corner.tsv \
+	        $(PNR) scripts/sram_paths.tcl > $(BUILD)/logs/sram_paths_$$corner.log 2>&1 || exit 1; \
+	    grep -q '^end.36$$' $(BUILD)/sram_paths/$$corner.tsv || { echo "FAIL: $$corner SRAM paths cut short"; exit 1; }; \
+	    echo "$$corner"; cut -f1-4 $(BUILD)/sram_paths/$$corner.tsv | column -t; \
+	done
 
 # REPORTS AND PICTURE
 reports: $(BUILD)/reports/5_global_place.txt $(BUILD)/reports/6_detail_place.txt
@@ -247,7 +271,7 @@ scan-shift: $(CHECK_NETLIST)
 # Every stage to GDS, the project's checks and the hand-off views on the final layout, then the
 # whole sign-off run.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-signoff: finish check-clock-schedule
+signoff: finish check-clock-schedule sram-paths
 	$(MAKE) checks handoff
 	signoff run signoff/oeiras_svd.toml -j $(SIGNOFF_JOBS) --out build/signoff/oeiras_svd $(SIGNOFF_FLAGS)
 
@@ -258,11 +282,11 @@ signoff: finish check-clock-schedule
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LAYOUT ?= $(BUILD)
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/,final.odb final.v final.gds 9_route.spef)
-HANDOFF_SESSION = IN=$(HANDOFF_LAYOUT)/final SPEF=$(HANDOFF_LAYOUT)/9_route.spef OUT=$(HANDOFF_DIR)
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/,final.odb final.v final.gds 10_eco.spef)
+HANDOFF_SESSION = IN=$(HANDOFF_LAYOUT)/final SPEF=$(HANDOFF_LAYOUT)/10_eco.spef OUT=$(HANDOFF_DIR)
 
 $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def ;
-$(BUILD)/9_route.spef: $(BUILD)/9_route.odb ;
+$(BUILD)/10_eco.spef: $(BUILD)/10_eco.odb ;
 
 handoff: $(addprefix $(HANDOFF_DIR)/,oeiras_svd.lef oeiras_svd_func.sdc oeiras_svd_shift.sdc \
     oeiras_svd_ss.lib oeiras_svd_ff.lib oeiras_svd.v oeiras_svd.gds oeiras_svd.spef \
@@ -295,7 +319,7 @@ $(HANDOFF_DIR)/oeiras_svd.gds: $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/oeiras_svd.spef: $(HANDOFF_LAYOUT)/9_route.spef
+$(HANDOFF_DIR)/oeiras_svd.spef: $(HANDOFF_LAYOUT)/10_eco.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -309,7 +333,7 @@ $(HANDOFF_DIR)/logs/readback_%.log: $(addprefix $(HANDOFF_DIR)/,oeiras_svd.v oei
 
 # The arrivals that check-clock-schedule measured on the routed layout, measured again only
 # when that layout is newer.
-$(BUILD)/clock_schedule/ss.tsv $(BUILD)/clock_schedule/ff.tsv &: $(BUILD)/9_route.odb scripts/clock_arrivals.tcl
+$(BUILD)/clock_schedule/ss.tsv $(BUILD)/clock_schedule/ff.tsv &: $(BUILD)/10_eco.odb scripts/clock_arrivals.tcl
 	$(MAKE) check-clock-schedule
 
 $(HANDOFF_DIR)/skew_schedule_reached.csv: $(HANDOFF_LAYOUT)/clock_schedule/ss.tsv $(HANDOFF_LAYOUT)/clock_schedule/ff.tsv \
