@@ -341,3 +341,49 @@ $(HANDOFF_DIR)/skew_schedule_reached.csv: $(HANDOFF_LAYOUT)/clock_schedule/ss.ts
 	@mkdir -p $(@D)
 	python3 scripts/check_clock_schedule.py --schedule doc/skew_schedule.csv --slow $(HANDOFF_LAYOUT)/clock_schedule/ss.tsv \
 	    --fast $(HANDOFF_LAYOUT)/clock_schedule/ff.tsv --csv $@
+
+# VIEWS AGAINST FLAT TIMING
+# Every port at SS and FF: a top of one instance from the abstract and the corner's view,
+# against flat timing of the routed block with the parasitics that the views were written
+# from, both with the written constraints. The reference registers of those constraints are
+# replaced by their arrivals in flat timing, since the top holds no register of the block.
+# The views are read as they stand, not rebuilt, and every session runs again each time.
+.PHONY: check-views check-abstract
+
+VIEW_COMPARE = $(HANDOFF_DIR)/compare
+VIEW_SESSION = VIEWS=$(HANDOFF_DIR) LAYOUT=$(HANDOFF_LAYOUT) SPEF=$(HANDOFF_DIR)/oeiras_svd.spef $(PNR) scripts/view_timing.tcl
+VIEW_SCRIPTS = scripts/view_timing.tcl scripts/view_constraints.py scripts/view_files.py scripts/layout_files.py
+
+# Arguments: folder, corner
+define time_view_top
+	SIDE=flat CORNER=$(2) OUT=$(1)/flat_$(2).tsv $(VIEW_SESSION) > $(1)/flat_$(2).log 2>&1 \
+	    || { tail -20 $(1)/flat_$(2).log; exit 1; }
+	python3 scripts/view_constraints.py --constraints $(HANDOFF_DIR)/oeiras_svd_func.sdc \
+	    --arrivals $(1)/flat_$(2).references.tsv --out $(1)/top_$(2).sdc
+endef
+
+check-views: $(VIEW_SCRIPTS) scripts/compare_views.py
+	rm -rf $(VIEW_COMPARE) && mkdir -p $(VIEW_COMPARE)
+	$(call time_view_top,$(VIEW_COMPARE),ss)
+	SIDE=top CORNER=ss OUT=$(VIEW_COMPARE)/top_ss.tsv TOP_SDC=$(VIEW_COMPARE)/top_ss.sdc $(VIEW_SESSION) \
+	    > $(VIEW_COMPARE)/top_ss.log 2>&1 || { tail -20 $(VIEW_COMPARE)/top_ss.log; exit 1; }
+	$(call time_view_top,$(VIEW_COMPARE),ff)
+	SIDE=top CORNER=ff OUT=$(VIEW_COMPARE)/top_ff.tsv TOP_SDC=$(VIEW_COMPARE)/top_ff.sdc $(VIEW_SESSION) \
+	    > $(VIEW_COMPARE)/top_ff.log 2>&1 || { tail -20 $(VIEW_COMPARE)/top_ff.log; exit 1; }
+	@! grep -H -E '$(UNMATCHED_CONSTRAINT)' $(VIEW_COMPARE)/*.log || { echo "FAIL: a constraint matches nothing"; exit 1; }
+	python3 scripts/compare_views.py --constraints $(HANDOFF_DIR)/oeiras_svd_func.sdc --folder $(VIEW_COMPARE) \
+	    > $(VIEW_COMPARE)/compare.log; status=$$?; cat $(VIEW_COMPARE)/compare.log; exit $$status
+
+# ABSTRACT IN A TOP
+# The abstract and the SS view in a top of one instance at the origin: pins against the final
+# DEF, supply straps and blockages against the integration notes, and every port constrained.
+ABSTRACT_CHECK = $(HANDOFF_DIR)/abstract
+
+check-abstract: $(VIEW_SCRIPTS) scripts/check_abstract.py
+	rm -rf $(ABSTRACT_CHECK) && mkdir -p $(ABSTRACT_CHECK)
+	$(call time_view_top,$(ABSTRACT_CHECK),ss)
+	SIDE=abstract CORNER=ss OUT=$(ABSTRACT_CHECK)/abstract.tsv TOP_SDC=$(ABSTRACT_CHECK)/top_ss.sdc $(VIEW_SESSION) \
+	    > $(ABSTRACT_CHECK)/abstract.log 2>&1 || { tail -20 $(ABSTRACT_CHECK)/abstract.log; exit 1; }
+	@! grep -H -E '$(UNMATCHED_CONSTRAINT)' $(ABSTRACT_CHECK)/*.log || { echo "FAIL: a constraint matches nothing"; exit 1; }
+	python3 scripts/check_abstract.py --abstract $(ABSTRACT_CHECK)/abstract.tsv --ports $(ABSTRACT_CHECK)/abstract.ports.tsv \
+	    --def $(HANDOFF_LAYOUT)/final.def --constraints $(HANDOFF_DIR)/oeiras_svd_func.sdc

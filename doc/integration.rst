@@ -236,42 +236,116 @@ Resets
 Accuracy of the views
 ---------------------
 
-We timed a top that holds only the block, from the abstract and each corner's timing view, with ``oeiras_svd_func.sdc`` in which every reference register was replaced by its arrival at that corner, and 5% OCV at the top as well. We compared its slack with flat timing of the routed block (netlist and parasitics) at the same corner with the same constraints, on the views of run signoff-5, for two to six ports of each interface.
+``make check-views`` times every port of the block twice at SS and at FF, one corner a session. One side is a top that holds a single ``oeiras_svd`` instance, read from the abstract and that corner's timing view. The other is flat timing of the routed block, the final database with the parasitics that the views were written from. Both read ``oeiras_svd_func.sdc``. In the top, each reference register of a port budget is replaced by its arrival in flat timing at the same corner, the late arrival for an input's setup and an output's hold and the early one for the other two, and the constraints on the block's own cells are left out, since they lie inside the view. The 5% derates stay on the instance. Every check of every port is compared by its worst slack: setup and hold of each input, and the late and early arcs of each output. The tables and logs go to ``compare/`` beside the views.
+
+The figures below come from the layout of run signoff-5 (commit 7691f11), whose views ``make handoff`` wrote again from a copy of that layout. Each figure is the view's slack less flat timing's, so a positive figure is optimistic.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - SS setup, view less flat
+     - SS setup
      - SS hold
      - FF setup
      - FF hold
-   * - ``afe_sample[3]``, ``afe_valid``, ``fmt_zone[0]``, ``fmt_wedge_start``, ``svc_ready``, ``ring_in_data[0]``
+   * - ``afe_*``, 22 inputs
+     - -0.10 to -0.03 ps
+     - -0.03 to +0.08 ps
+     - -0.04 to +0.04 ps
+     - -0.09 to 0 ps
+   * - ``fmt_*``, 11 inputs
      - -0.16 to -0.03 ps
-     - -0.02 to +0.11 ps
+     - -0.01 to +0.11 ps
      - -0.10 to +0.04 ps
      - -0.09 to +0.04 ps
-   * - ``scan_in[0]``, ``scan_in[14]``
-     - -0.09 to -0.06 ps
-     - 0 to +0.04 ps
-     - -0.04 to +0.03 ps
-     - -0.08 to 0 ps
-   * - ``svc_data[3]``, ``svc_valid``
-     - -27.1 to -22.9 ps
-     - -27.5 to -23.0 ps
-     - -15.8 to -13.0 ps
-     - -16.0 to -13.0 ps
-   * - ``ring_out_data[0]``, ``ring_out_valid``, ``scan_out[15]``
-     - -22.7 to -18.4 ps
-     - -22.3 to -18.7 ps
-     - -13.1 to -10.8 ps
-     - -13.0 to -10.9 ps
-   * - ``scan_out[0]``
-     - -10.5 ps
-     - -10.3 ps
-     - -6.0 ps
-     - -5.6 ps
+   * - ``ring_in_*``, 9 inputs
+     - -0.08 to -0.07 ps
+     - +0.01 to +0.05 ps
+     - -0.04 to -0.02 ps
+     - 0 ps
+   * - ``ring_out_*``, 9 outputs
+     - -22.8 to -18.9 ps
+     - -22.8 to -18.7 ps
+     - -13.1 to -11.0 ps
+     - -13.2 to -10.9 ps
+   * - ``svc_ready``
+     - -0.08 ps
+     - +0.04 ps
+     - -0.03 ps
+     - 0 ps
+   * - ``svc_data[63:0]``, ``svc_valid``
+     - -27.2 to -22.7 ps
+     - -27.7 to -22.9 ps
+     - -15.9 to -12.9 ps
+     - -16.2 to -12.9 ps
+   * - ``scan_in[15:0]``
+     - -1.96 to -0.04 ps
+     - -0.02 to +1.59 ps
+     - -2.27 to +0.05 ps
+     - -0.09 to +2.41 ps
+   * - ``scan_out[15:0]``
+     - -23.8 to -10.1 ps
+     - -25.4 to -10.2 ps
+     - -15.1 to -5.7 ps
+     - -15.4 to -5.6 ps
+   * - ``scan_en``
+     - held at 0 on both sides
+     - held at 0 on both sides
+     - held at 0 on both sides
+     - held at 0 on both sides
+   * - ``rst_ch_n``, ``rst_svc_n``, ``rst_ring_n``
+     - +162.3 to +174.0 ps
+     - no check on either side
+     - +105.1 to +110.9 ps
+     - no check on either side
 
-The outputs read pessimistic in the view by the part of the clock tree that the launching register shares with the reference register, which flat timing credits and a view can't. For every output the difference equals the flat path's reconvergence credit within 0.5 ps. It is largest on clk_svc and clk_ring, whose balance chains ahead of the tree lie on both paths. The inputs match within 0.2 ps.
+- The outputs read pessimistic in the view by the part of the clock tree that the launching register shares with the reference register, which flat timing credits and a view can't. On every output at both corners the difference equals the flat path's reconvergence credit within 0.9 ps. It is largest on clk_svc and clk_ring, whose balance chains ahead of the tree lie on both paths.
+- The functional inputs agree within 0.2 ps, which is the interpolation of the view's tables between their slew points.
+- The scan inputs read late at the pin in the view, by up to 2.4 ps on ``scan_in[15]`` at FF, which makes hold optimistic and setup pessimistic by the same amount. Their wires run from the south edge to the first buffer of each chain, and the view folds each wire into the pin's capacitance. The top's driver is then timed into the whole 12.3 fF of the ``scan_in[15]`` wire instead of the smaller load that the wire's resistance lets it see, and its delay grows by 3 ps.
+- The reset arcs read 105 to 174 ps optimistic, and ``make check-views`` fails on them. The block bounds each reset from its pin to its synchronizer at one period with clock latency ignored. A view can write that bound only as a setup check against the clock pin, with the synchronizer's clock insertion inside it, so the top reads the bound loose by that insertion.
+
+Until the views carry the reset bound, the top must not take it from them. It must bring each reset to the pin within the slack that flat timing leaves, counted from its own launching edge with clock latency ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - bound
+     - flat slack at SS
+     - flat slack at FF
+   * - ``rst_ch_n``
+     - 1.0 ns
+     - 980.9 ps
+     - 991.4 ps
+   * - ``rst_svc_n``
+     - 2.5 ns
+     - 2,481.6 ps
+     - 2,491.7 ps
+   * - ``rst_ring_n``
+     - 10 ns
+     - 9,977.4 ps
+     - 9,989.8 ps
+
+Bound on optimism
+~~~~~~~~~~~~~~~~~
+
+A view differs from flat timing of the same layout in four ways: it has no reconvergence credit, its tables are interpolated, each input wire is folded into the pin's capacitance, and it cannot hold a bound that ignores clock latency. The first only makes it pessimistic. The others can make it optimistic.
+
+The top closes the paths at the block's pins against the views. We ask it to keep at least 5 ps of setup and hold slack there, the margin with which the block repairs its own hold. A view that reads at most 5 ps more slack than flat timing then leaves every such path met in flat timing, while a larger optimism lets a path that the top closed at its margin miss. ``make check-views`` therefore fails when any check of any port reads more than 5 ps more slack in the view than in flat timing at either corner. Pessimism is reported and not failed. The interpolation and the folded wires gave at most 2.4 ps on this layout. A port missing on either side, a check without a slack where the constraints do not remove it, a table cut short and a corner that did not run are failures too.
+
+Abstract check
+~~~~~~~~~~~~~~
+
+``make check-abstract`` reads the abstract and the SS timing view into a top of one ``oeiras_svd`` instance placed at the origin, and fails on any of the following.
+
+- A pin of the final DEF, supply pins included, is missing from the abstract or lies on another layer or at another position, or the abstract has a pin or shape that the DEF lacks.
+- VDD or VSS is not ten M9 straps, 1.6 um wide at a pitch of 21.6 um over the full height of the rows, with each VDD strap 4.32 um east of a VSS strap.
+- A layer from M1 to M8 is not blocked over the whole block, another layer is blocked, or a signal pin lies off M2 to M7 or away from the block's edge.
+- The timing view's pins differ from the abstract's in name or direction.
+- A port of the top reaches no constrained check with the constraints of the comparison above, apart from the checks that those constraints remove (``scan_en`` and the resets' hold).
+
+It passed on the views of run signoff-5.
+
+The top routes nothing over the block below M9. The block routes signals on M2 to M7 across the whole core, its grid adds straps on M5 to M7 and the M8 mesh at 21.6 um, and no channel is kept free for the top, so the abstract blocks M1 to M8 over the whole outline. On M9 the top may route between the supply straps, in gaps of 2.72 um between each VSS strap and the VDD strap east of it and of 15.68 um between each VDD strap and the next VSS strap. Opening a lower layer to the top would need channels kept free in the block's routing and described in the abstract.
 
 The SRAMs have a typical view only, which the block's timing takes at both corners with a 10% derate. No port arc passes through an SRAM, but every figure inside the block that touches one is an estimate. Hold inside the block can also read a few picoseconds worse in flat timing at the top than in the block alone, since the top's clocks and parasitics at the pins differ. The block's worst hold slack was 6.2 ps at FF in run signoff-5, so the top is timed flat (the final netlist with ``oeiras_svd.spef`` read for the instance) before its sign-off.
