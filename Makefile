@@ -306,10 +306,13 @@ $(HANDOFF_DIR)/timing_view.sdc: $(FUNC_SDC)
 	@! grep -H set_driving_cell $@.new || { echo "FAIL: a driving cell is left in $@"; exit 1; }
 	mv $@.new $@
 
-$(HANDOFF_DIR)/oeiras_svd_%.lib: $(HANDOFF_DIR)/timing_view.sdc $(HANDOFF_INPUTS) flow/handoff.tcl
+$(HANDOFF_DIR)/oeiras_svd_%.lib: $(HANDOFF_DIR)/timing_view.sdc $(HANDOFF_INPUTS) flow/handoff.tcl scripts/view_reset_arcs.py
 	@mkdir -p $(HANDOFF_DIR)/logs
 	VIEW=timing CORNER=$* VIEW_SDC=$< $(HANDOFF_SESSION) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/logs/$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/logs/$*.log; exit 1; }
+	python3 scripts/view_reset_arcs.py --model $(HANDOFF_DIR)/logs/timing_model_$*.lib \
+	    --arrivals $(HANDOFF_DIR)/logs/reset_arrivals_$*.tsv --constraints $< --out $@.new
+	mv $@.new $@
 
 $(HANDOFF_DIR)/oeiras_svd.v: $(HANDOFF_LAYOUT)/final.v
 	@mkdir -p $(@D)

@@ -294,42 +294,22 @@ The figures below come from the layout of run signoff-5 (commit 7691f11), whose 
      - held at 0 on both sides
      - held at 0 on both sides
    * - ``rst_ch_n``, ``rst_svc_n``, ``rst_ring_n``
-     - +162.3 to +174.0 ps
+     - -0.16 to -0.15 ps
      - no check on either side
-     - +105.1 to +110.9 ps
+     - -0.09 to -0.08 ps
      - no check on either side
 
 - The outputs read pessimistic in the view by the part of the clock tree that the launching register shares with the reference register, which flat timing credits and a view can't. On every output at both corners the difference equals the flat path's reconvergence credit within 0.9 ps. It is largest on clk_svc and clk_ring, whose balance chains ahead of the tree lie on both paths.
 - The functional inputs agree within 0.2 ps, which is the interpolation of the view's tables between their slew points.
 - The scan inputs read late at the pin in the view, by up to 2.4 ps on ``scan_in[15]`` at FF, which makes hold optimistic and setup pessimistic by the same amount. Their wires run from the south edge to the first buffer of each chain, and the view folds each wire into the pin's capacitance. The top's driver is then timed into the whole 12.3 fF of the ``scan_in[15]`` wire instead of the smaller load that the wire's resistance lets it see, and its delay grows by 3 ps.
-- The reset arcs read 105 to 174 ps optimistic, and ``make check-views`` fails on them. The block bounds each reset from its pin to its synchronizer at one period with clock latency ignored. A view can write that bound only as a setup check against the clock pin, with the synchronizer's clock insertion inside it, so the top reads the bound loose by that insertion.
+- The reset arcs agree within 0.2 ps. The block bounds each reset from its pin to its synchronizer at one period with clock latency ignored. The model writer can only write that bound as a setup check against the clock pin, and it subtracts the synchronizer's early clock arrival from the check, which left the resets 105 to 174 ps optimistic. ``make handoff`` therefore measures that arrival in the session that writes each view, at the clock pin of the register that the arc ends on, and adds it back to the reset's constraint table (``scripts/view_reset_arcs.py``). The arrival is taken at each clock slew that the table is indexed by, 157.7 to 189.3 ps at SS and 103.5 to 123.4 ps at FF, so each table reads the same at every clock slew, as the bound does. The arrival at zero slew alone would leave the resets up to 4.6 ps optimistic at SS, because the top's driver gives the clock pin a slew and the insertion grows with it. The step fails when a reset has no arc, a table can't be read or an arrival is missing.
 
-Until the views carry the reset bound, the top must not take it from them. It must bring each reset to the pin within the slack that flat timing leaves, counted from its own launching edge with clock latency ignored.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - bound
-     - flat slack at SS
-     - flat slack at FF
-   * - ``rst_ch_n``
-     - 1.0 ns
-     - 980.9 ps
-     - 991.4 ps
-   * - ``rst_svc_n``
-     - 2.5 ns
-     - 2,481.6 ps
-     - 2,491.7 ps
-   * - ``rst_ring_n``
-     - 10 ns
-     - 9,977.4 ps
-     - 9,989.8 ps
+The top can take the reset bounds from the views like any other check.
 
 Bound on optimism
 ~~~~~~~~~~~~~~~~~
 
-A view differs from flat timing of the same layout in four ways: it has no reconvergence credit, its tables are interpolated, each input wire is folded into the pin's capacitance, and it cannot hold a bound that ignores clock latency. The first only makes it pessimistic. The others can make it optimistic.
+A view differs from flat timing of the same layout in three ways: it has no reconvergence credit, its tables are interpolated, and each input wire is folded into the pin's capacitance. The first only makes it pessimistic. The others can make it optimistic. The model writer's own reset arcs would be a fourth, since they cannot hold a bound that ignores clock latency, but the hand-off corrects them as described above.
 
 The top closes the paths at the block's pins against the views. We ask it to keep at least 5 ps of setup and hold slack there, the margin with which the block repairs its own hold. A view that reads at most 5 ps more slack than flat timing then leaves every such path met in flat timing, while a larger optimism lets a path that the top closed at its margin miss. ``make check-views`` therefore fails when any check of any port reads more than 5 ps more slack in the view than in flat timing at either corner. Pessimism is reported and not failed. The interpolation and the folded wires gave at most 2.4 ps on this layout. A port missing on either side, a check without a slack where the constraints do not remove it, a table cut short and a corner that did not run are failures too.
 

@@ -115,7 +115,69 @@ switch $view {
         read_spef $::env(SPEF)
 
         # TIMING VIEW
-        write_timing_model -library_name oeiras_svd_$::env(CORNER) $out/oeiras_svd_$::env(CORNER).lib
+        set corner $::env(CORNER)
+        set model $out/logs/timing_model_$corner.lib
+        write_timing_model -library_name oeiras_svd_$corner $model
+
+        # RESET ARCS
+        # The model writer subtracts the synchronizer's clock arrival from each reset arc, although
+        # the reset's bound ignores clock latency. That arrival is measured here and added back.
+        set source [open $::env(VIEW_SDC)]
+        set bounds [regexp -all -inline -line {^set_max_delay \S+ -ignore_clock_latency -from \[get_ports \{?([^\]\}]+)\}?\]$} [read $source]]
+        close $source
+        set reset_ports [dict values $bounds]
+        if {![llength $reset_ports]} {
+            error "no port is bounded with clock latency ignored in $::env(VIEW_SDC)"
+        }
+
+        set endpoints {}
+        foreach port $reset_ports {
+            set ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+            if {![llength $ends] || [llength $ends] >= 1000} {
+                error "$port reaches [llength $ends] timed end points"
+            }
+            foreach end $ends {
+                set clock_pin [get_property $end endpoint_clock_pin]
+                if {$clock_pin eq ""} {
+                    error "$port ends at [get_full_name [get_property $end endpoint]] without a clock pin"
+                }
+                set clock_port [get_full_name [get_property [get_property $end endpoint_clock] sources]]
+                lappend endpoints [list $port $clock_port [get_full_name $clock_pin]]
+            }
+        }
+
+        # The insertion grows with the slew at the clock pin, so it is measured at each clock slew
+        # that the model's tables are indexed by.
+        set source [open $model]
+        set text [read $source]
+        close $source
+        set slews {}
+        foreach {template body} [regexp -all -inline {lu_table_template\s*\(\w+\)\s*\{([^\}]*)\}} $text] {
+            if {[regexp {variable_(\d)\s*:\s*related_pin_transition} $body -> axis]
+                    && [regexp "index_$axis\\s*\\(\"(\[^\"\]+)\"\\)" $body -> values]} {
+                lappend slews {*}[split $values ,]
+            }
+        }
+        if {![llength $slews]} {
+            error "$model has no table indexed by the clock pin's slew"
+        }
+
+        set clock_ports [concat {*}[lmap clock [all_clocks] {get_property $clock sources}]]
+        set table [open $out/logs/reset_arrivals_$corner.tsv w]
+        puts $table "port\tclock_port\tclock_pin\tslew_ps\tearly_rise_ps"
+        set count 0
+        foreach slew [lsort -unique -real $slews] {
+            set_input_transition $slew $clock_ports
+            foreach endpoint [lsort -unique $endpoints] {
+                lassign $endpoint port clock_port clock_pin
+                set pin [get_pins $clock_pin]
+                puts $table [format "%s\t%s\t%s\t%s\t%.4f" $port $clock_port $clock_pin $slew \
+                    [get_property $pin arrival_min_rise]]
+                incr count
+            }
+        }
+        puts $table "end\t$count"
+        close $table
     }
     check {
         set platform $::env(FLOW_HOME)/platforms/asap7
