@@ -20,7 +20,7 @@ FUNC_SDC := constraints/oeiras_svd_func.sdc
 SDC_FILES := $(FUNC_SDC) constraints/oeiras_svd_shift.sdc
 
 .PHONY: all ci model-check bench synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
-        final-picture check-clock-schedule sram-paths reports picture \
+        pictures check-clock-schedule sram-paths reports picture \
         ci-flow equivalence early check-floorplan versions clean-flow FORCE \
         checks check-hold-buffers check-vt-mix check-size four-state scan-shift signoff
 
@@ -156,12 +156,35 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/final.def --platform $(FLOW_HOME)/platforms/asap7 \
 	    --out $@ > $(BUILD)/logs/12_gds.log 2>&1 || { tail -20 $(BUILD)/logs/12_gds.log; exit 1; }
 
-# PICTURE OF THE ROUTED DESIGN
-final-picture: $(BUILD)/final.png
+# PICTURES OF THE FINAL LAYOUT
+# The floorplan by unit, the routing by layer and the clock trees, drawn from the final DEF
+# and copied to doc/. PICTURE_LAYOUT may name another folder that holds the same layout files.
+PICTURE_LAYOUT ?= $(BUILD)
+PICTURE_DIR = $(PICTURE_LAYOUT)/pictures
+PICTURES = layout.png layout_routed.png clock_tree.png
+PICTURE_PALETTES = layout_palette.png clock_tree_palette.png
+PICTURE_PNG = -define png:exclude-chunks=date,time -set comment "Drawn by make pictures from the final DEF"
 
-$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
-	IN=$(BUILD)/final OUT=$(BUILD)/final_full $(VIEW) flow/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
-	convert $(BUILD)/final_full.png -colors 16 PNG8:$@
+pictures: $(addprefix doc/,$(PICTURES))
+
+$(addprefix $(PICTURE_DIR)/drawn/,$(PICTURES) $(PICTURE_PALETTES)) &: $(PICTURE_LAYOUT)/final.def \
+        scripts/layout_pictures.py scripts/layout_files.py
+	@mkdir -p $(PICTURE_DIR)/drawn
+	$(PYTHON_EXE) scripts/layout_pictures.py --def $< --out $(PICTURE_DIR)/drawn > $(PICTURE_DIR)/pictures.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/pictures.log; exit 1; }
+
+# The floorplan and the clock trees are cut down to their own colours, which keeps the README's
+# picture near 70 kB. The routed picture is drawn at four times its size and averaged down, so
+# that dense wiring reads as a mix of its layers' colours.
+$(PICTURE_DIR)/layout.png $(PICTURE_DIR)/clock_tree.png: $(PICTURE_DIR)/%.png: $(PICTURE_DIR)/drawn/%.png \
+        $(PICTURE_DIR)/drawn/%_palette.png
+	convert $< +dither -remap $(word 2,$^) $(PICTURE_PNG) PNG8:$@
+
+$(PICTURE_DIR)/layout_routed.png: $(PICTURE_DIR)/drawn/layout_routed.png
+	convert $< -filter Box -resize 25% +dither -colors 64 $(PICTURE_PNG) PNG8:$@
+
+doc/%.png: $(PICTURE_DIR)/%.png
+	cp $< $@
 
 # CLOCK SCHEDULE ON THE ROUTED DESIGN
 # Arrivals at SS and FF, one corner a session, judged against the written schedule.
