@@ -20,7 +20,7 @@ FUNC_SDC := constraints/oeiras_svd_func.sdc
 SDC_FILES := $(FUNC_SDC) constraints/oeiras_svd_shift.sdc
 
 .PHONY: all ci model-check bench synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
-        pictures check-clock-schedule sram-paths reports picture \
+        pictures check-clock-schedule sram-paths hold-trace reports picture \
         ci-flow equivalence early check-floorplan versions clean-flow FORCE \
         checks check-hold-buffers check-vt-mix check-size four-state scan-shift signoff
 
@@ -98,7 +98,7 @@ $(BUILD)/6_detail_place.odb: $(BUILD)/stamps/detail_place
 # CLOCK TREE AND REPAIR
 cts: $(BUILD)/7_cts.odb
 
-CTS_FILES := flow/cts.tcl flow/clock_groups.tcl flow/clock_schedule.tcl flow/corners.tcl flow/reporting.tcl doc/skew_schedule.csv
+CTS_FILES := flow/cts.tcl flow/scan_reorder.tcl flow/clock_groups.tcl flow/clock_schedule.tcl flow/corners.tcl flow/reporting.tcl doc/skew_schedule.csv
 
 $(BUILD)/stamps/cts: $(BUILD)/6_detail_place.odb $(CTS_FILES) $(SETTINGS) $(SDC_FILES) FORCE
 	$(call stamp)
@@ -209,6 +209,16 @@ sram-paths: $(BUILD)/final.def scripts/sram_paths.tcl
 	    echo "$$corner"; cut -f1-4 $(BUILD)/sram_paths/$$corner.tsv | column -t; \
 	done
 
+# HOLD BUFFER TRACE
+# Where the hold buffers of the final layout sit: each scan link and input port path with its
+# leaf buffers, clock arrivals at FF, wire and buffers. It also follows every chain from its
+# scan input to its scan output.
+hold-trace: $(BUILD)/10_eco.odb $(CHECK_CHAINS) scripts/trace_hold_buffers.tcl
+	@mkdir -p $(BUILD)/hold_trace
+	IN=$(BUILD)/10_eco PARASITICS=$(BUILD)/10_eco.spef CHAINS=$(CHECK_CHAINS) OUT=$(BUILD)/hold_trace/final \
+	    $(PNR) scripts/trace_hold_buffers.tcl > $(BUILD)/logs/hold_trace.log 2>&1 || { tail -20 $(BUILD)/logs/hold_trace.log; exit 1; }
+	grep -E '^(FIGURE|PASS|FAIL)' $(BUILD)/logs/hold_trace.log
+
 # REPORTS AND PICTURE
 reports: $(BUILD)/reports/5_global_place.txt $(BUILD)/reports/6_detail_place.txt
 
@@ -287,15 +297,20 @@ four-state: $(BUILD)/synth/oeiras_svd.v
 	$(SIMULATE) rtl four_state_tb $(CHECK_DIR)/four_state_rtl/sim.log rtl/models/*.sv $(RTL_SOURCES) tb/four_state_tb.sv
 	$(SIMULATE) netlist four_state_tb $(CHECK_DIR)/four_state_synth/sim.log rtl/models/*.sv $(BUILD)/synth/oeiras_svd.v tb/four_state_tb.sv
 
-scan-shift: $(CHECK_NETLIST)
-	$(SIMULATE) netlist scan_shift_tb $(CHECK_DIR)/scan_shift/sim.log rtl/models/*.sv $(CHECK_NETLIST) tb/scan_shift_tb.sv +chains=$(BUILD)/5_global_place.chains
+# The chains as the tree stage ordered them again
+CHECK_CHAINS ?= $(BUILD)/7_cts.chains
+
+$(BUILD)/7_cts.chains: $(BUILD)/7_cts.odb ;
+
+scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	$(SIMULATE) netlist scan_shift_tb $(CHECK_DIR)/scan_shift/sim.log rtl/models/*.sv $(CHECK_NETLIST) tb/scan_shift_tb.sv +chains=$(CHECK_CHAINS)
 
 # SIGN-OFF
-# Every stage to GDS, the project's checks and the hand-off views on the final layout, then the
-# whole sign-off run.
+# Every stage to GDS, the project's checks, the hand-off views with their comparison against flat
+# timing and the pictures of the final layout, then the whole sign-off run.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-signoff: finish check-clock-schedule sram-paths
-	$(MAKE) checks handoff
+signoff: finish check-clock-schedule sram-paths hold-trace
+	$(MAKE) checks handoff check-views check-abstract pictures
 	signoff run signoff/oeiras_svd.toml -j $(SIGNOFF_JOBS) --out build/signoff/oeiras_svd $(SIGNOFF_FLAGS)
 
 # HAND-OFF VIEWS

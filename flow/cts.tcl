@@ -155,6 +155,11 @@ set_propagated_clock [all_clocks]
 report_clock_schedule $schedule
 write_db $::env(OUT)_tree.odb
 
+# SCAN CHAIN ORDER
+# The chains were stitched before the tree, by location alone. Each is ordered again by leaf
+# cluster, which takes most of the scan-shift hold buffers away, and $OUT.chains lists them.
+source flow/scan_reorder.tcl
+
 # PORT BUFFERS
 # Every input port drives a buffer of its own and no logic. Placement left none on ports
 # that only reach a synchronizer or a chain's first flop.
