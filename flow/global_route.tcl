@@ -36,6 +36,41 @@ foreach net [$block getNets] {
 }
 puts "FIGURE clock_trunk_nets $trunk_nets"
 
+# MARGIN BESIDE THE MACROS
+# A macro flush with the core's edge leaves a margin of 2.16 um between itself and the die edge,
+# with no cell in it. Global routing counted M2 and M3 there with the quarter that they keep for
+# pin access, packed the strip under the zone SRAMs with M2 wires round them and ended over that
+# reduced capacity (signoff-6, six edges). The lowest layer that runs along such a strip is kept
+# out of it, so these wires take M4 and above.
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set margin_blockages 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set strips {}
+    if {[$box yMin] == [$core yMin]} {
+        lappend strips M2 [list [$box xMin] [$die yMin] [$box xMax] [$core yMin]]
+    }
+    if {[$box yMax] == [$core yMax]} {
+        lappend strips M2 [list [$box xMin] [$core yMax] [$box xMax] [$die yMax]]
+    }
+    if {[$box xMin] == [$core xMin]} {
+        lappend strips M3 [list [$die xMin] [$box yMin] [$core xMin] [$box yMax]]
+    }
+    if {[$box xMax] == [$core xMax]} {
+        lappend strips M3 [list [$core xMax] [$box yMin] [$die xMax] [$box yMax]]
+    }
+    foreach {layer strip} $strips {
+        odb::dbObstruction_create $block [$tech findLayer $layer] {*}$strip
+        incr margin_blockages
+    }
+}
+puts "FIGURE margin_blockages $margin_blockages"
+
 # GLOBAL ROUTE
 # M2 and M3 carry most of the cells' short connections and lose capacity to pin access, so
 # they keep a quarter in hand. Higher adjustments on M4 to M7 overflowed at the pin edges of
