@@ -1,15 +1,15 @@
 name,figure,value
 oeiras_svd,bench_samples_per_cycle,1
-oeiras_svd,cell_area_um2,6878.65
+oeiras_svd,cell_area_um2,6770.88
 oeiras_svd,core_area_um2,27776.6
 oeiras_svd,die_area_um2,29265
 oeiras_svd,excepted_endpoints,2048
 oeiras_svd,exceptions,25
-oeiras_svd,hold_slack_ns,0.006189
+oeiras_svd,hold_slack_ns,0.008853
 oeiras_svd,max_delays_ns,14.3
 oeiras_svd,period_ns,1
-oeiras_svd,power_mw,75.7234
-oeiras_svd,setup_slack_ns,0.037688
+oeiras_svd,power_mw,75.6651
+oeiras_svd,setup_slack_ns,0.046023
 oeiras_svd,synth_cells,39677
 oeiras_svd,timed_endpoints,33532
-oeiras_svd,wire_length_um,413101
+oeiras_svd,wire_length_um,409811
