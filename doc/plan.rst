@@ -365,6 +365,8 @@ Hold buffers must stay under 8% of the standard-cell area. The budget is 2% for 
 
 The port line is set by the inputs. Their minimum delay of 0 ns counts from the register nearest the mean clock arrival, and the capture registers lie at about that mean, so each input needs the register's hold time and the hold uncertainty in delay, two or three buffers. That is the 33 inputs on clk_ch and the 16 scan inputs in both modes, and in shift mode the 10 inputs on clk_svc and clk_ring as well. The first estimate of 0.1% left the scan and shift inputs and the uncertainty out.
 
+The trunk of each tree, every clock net from the port down to the last buffer ahead of the registers, is routed with a non-default rule of double width and double spacing on M5 to M7. The wider wire halves the trunk's resistance, and the spacing keeps coupling off the nets whose skew the schedule depends on. The leaf nets keep the default rule, since they must reach the register pins on M1 and a wide rule would cost pin access and tracks among the cells. About a quarter of the leaf wire lies on M5 to M7, and the rest on M2 to M4 over the short hops between neighbouring registers.
+
 In shift mode scan_clk drives all three trees, and every port counts from its mean arrival over all registers, which the clk_ch tree sets. The clk_svc and clk_ring trees are built with a buffer chain ahead of their roots that brings their register mean to the clk_ch mean. Without it their outputs and the paths between the domains took hold buffers against a clock about 100 ps later than their own at SS (runs/, signoff-4).
 
 The block is flat, so timing across a hierarchy of hardened partitions does not arise.
@@ -373,3 +375,12 @@ Scan
 ----
 
 The flops are swapped for scan flops after the floorplan, 7,900 of them with 7 taps. The three asynchronous first stages of the reset synchronizers have no scan twin and stay out of the chains. After the first global placement 16 chains are stitched by location: 13 in ``ch_core`` of about 580 flops each, one in ``ch_io``, one on clk_svc and one on clk_ring. ``scan_en`` gets its own buffer tree.
+
+Once the tree is built, each chain is ordered again with the same flops, length and ports. The first order knows nothing of the tree, and in shift mode a link from one leaf buffer to another sees the derated clock of two branches, which made almost every such link take a hold buffer. The new order walks the leaf clusters one after the next. A jump between clusters is priced by its wire and by the hold skew above 8 ps at SS, and the flops inside a cluster follow their nearest neighbour. No chain ends on a synchronizer's first stage. The order is written to ``7_cts.chains``, which the scan shift simulation reads.
+
+Post-route ECO
+--------------
+
+A last stage works on the routed and extracted layout. It reads the extraction at SS and at FF and repairs whatever is left: slew, capacitance and fanout, setup to 40 ps at SS and hold to 5 ps at FF. The setup margin is what sign-off reads about 6 ps better than the flow's timer, so the block is handed over with some 45 ps on clk_ch. Cells are only resized or buffered where they stand. Every unchanged cell is locked while the changed ones are legalized, the touched nets are routed again incrementally and the layout is extracted once more. The stage prints every cell that it adds or resizes, and where nothing is left to repair it passes the routed layout on unchanged. Fill, the GDS and the hand-off views come from its database.
+
+A change asked for after the freeze goes the same way. The frozen RTL and scripts stay as they are, so that ``make`` rebuilds the database, and the change is a script on that database, with any RTL or test change as a patch in eco/ and a sign-off configuration of its own with the same limits.
