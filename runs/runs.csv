@@ -14,4 +14,9 @@ signoff-1,075a247,7,gds,39.9,0,8.5,3,0,6938,45201,52.9,"SIGNOFF PASS; IR 1.22%; 
 signoff-2,1662128,7,gds,36.5,0,3.2,,0,6878.2,44879,54.36,"frozen outline 204.12 x 136.08 um (flow/floorplan.tcl as in dce254e); FAIL electrical: repair removed the rst_*_n port buffers"
 signoff-3,dce254e,7,gds,,,,,,,,54.42,"with shift port budgets on each domain's own register (constraint change not committed); stopped after FAIL sdc; hold buffers 1.95% (ports 0.16%)"
 signoff-4,adc0b8f,7,gds,37.3,0,6.8,,0,6862.4,44872,54.31,"SIGNOFF PASS; RTL freeze; IR 1.26%; 2.14% hold buffers (ports 0.47%); 0.99% SLVT"
-signoff-5,7691f11,7,gds,37.7,0,6.2,1,0,6878.7,44688,54.36,"SIGNOFF PASS; clk_svc and clk_ring balanced to clk_ch for shift; 1.92% hold buffers (ports 0.22%); IR 1.26%; 1.03% SLVT"
+signoff-5,7691f11,7,gds,37.7,0,6.2,0,0,6878.7,44688,54.36,"SIGNOFF PASS; clk_svc and clk_ring balanced to clk_ch for shift; 1.92% hold buffers (ports 0.22%); IR 1.26%; 1.03% SLVT; overflow first given as 1, an interim line of global routing whose final report had none"
+ndr-1,e3959ee,7,route,17.3,0,1.3,4,0,,,,"flow timer; trunk rule of double width and spacing on M5 to M7; group means within 0.1 ps of signoff-5; global routing 4 tracks over the adjusted M2 capacity"
+ndr-eco-1,88a1864,7,eco,46.3,0,8.1,4,0,,,,"sign-off --only slack,electrical,clocks passed; ECO resized 114 cells and added 316 hold buffers (flow +39.9 ps, +8.3 ps); 2.43% hold buffers"
+signoff-6,b5f068b,7,gds,43.8,0,8.9,6,0,6771.2,43556,53.98,"SIGNOFF PASS; chains ordered again by leaf cluster; 0.73% hold buffers (scan 0.18%); global routing 6 tracks over the adjusted M2 capacity in the south margin"
+margin-1,b5f068b,7,route,,,,0,8,,,,"M2 to M7 kept out of the margins beside the macros, on the tree of signoff-6 (script change not committed); 8 router violations over the SRAMs; dropped for M2 and M3 alone"
+signoff-7,de310f1,7,gds,46.0,0,8.9,0,0,6770.9,43551,53.98,"SIGNOFF PASS; M2 and M3 kept out of the margins beside the macros; ECO 46 resized and 58 added; 0.72% hold buffers; IR 1.26%; 1.05% SLVT"
