@@ -36,7 +36,7 @@ The check fails on any miss, on an arrivals file that is missing, cut short or u
 Latency reached
 ---------------
 
-Run signoff-5 (commit 7691f11), with LMS_TAPS = 7 on the frozen outline, after detailed routing. ``make handoff`` writes the same figures to ``skew_schedule_reached.csv``.
+Run release-1.0 (commit c39194c), with LMS_TAPS = 7 on the frozen outline, after the post-route ECO stage. ``make handoff`` writes the same figures to ``skew_schedule_reached.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -51,27 +51,27 @@ Run signoff-5 (commit 7691f11), with LMS_TAPS = 7 on the frozen outline, after d
      - skew at FF
    * - ``ch_core``
      - 7,534
-     - 187.7 ps
+     - 187.8 ps
      - 0
-     - 20.8 ps
-     - 217.6 ps
+     - 22.1 ps
+     - 218.0 ps
      - 0
-     - 16.8 ps
+     - 16.1 ps
    * - ``ch_io``
      - 35
      - 187.3 ps
-     - -0.4 ps
-     - 6.8 ps
-     - 207.2 ps
+     - -0.5 ps
+     - 7.8 ps
+     - 207.9 ps
      - 0.5 ps
-     - 8.1 ps
+     - 8.7 ps
    * - ``ch_sram``
      - 9
      - 132.2 ps
-     - -55.5 ps
-     - 23.9 ps
-     - 152.9 ps
+     - -55.6 ps
+     - 23.4 ps
+     - 152.3 ps
      - -36.3 ps
-     - 25.5 ps
+     - 25.2 ps
 
-Every limit and target holds at SS. The largest insertion is 217.6 ps, which leaves 132 ps of the 350 ps cap.
+Every limit and target holds at SS. The largest insertion is 218.0 ps, which leaves 132 ps of the 350 ps cap.

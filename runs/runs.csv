@@ -20,3 +20,5 @@ ndr-eco-1,88a1864,7,eco,46.3,0,8.1,4,0,,,,"sign-off --only slack,electrical,cloc
 signoff-6,b5f068b,7,gds,43.8,0,8.9,6,0,6771.2,43556,53.98,"SIGNOFF PASS; chains ordered again by leaf cluster; 0.73% hold buffers (scan 0.18%); global routing 6 tracks over the adjusted M2 capacity in the south margin"
 margin-1,b5f068b,7,route,,,,0,8,,,,"M2 to M7 kept out of the margins beside the macros, on the tree of signoff-6 (script change not committed); 8 router violations over the SRAMs; dropped for M2 and M3 alone"
 signoff-7,de310f1,7,gds,46.0,0,8.9,0,0,6770.9,43551,53.98,"SIGNOFF PASS; M2 and M3 kept out of the margins beside the macros; ECO 46 resized and 58 added; 0.72% hold buffers; IR 1.26%; 1.05% SLVT"
+release-1.0a,c39194c,7,gds,46.0,0,8.9,0,0,6770.9,43551,53.98,"fresh clone outside the project's folder, empty build folder, 34 minutes; SIGNOFF PASS with 27 checks, lock not applicable (no locked limits beside that clone); repeated as release-1.0"
+release-1.0,c39194c,7,gds,46.0,0,8.9,0,0,6770.9,43551,53.98,"RELEASE 1.0; fresh clone beside the project's folder, empty build folder, 30 minutes; SIGNOFF PASS, 28 checks; layout identical to signoff-7; 0.72% hold buffers; IR 1.26%; 1.05% SLVT"
