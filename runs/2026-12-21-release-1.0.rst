@@ -67,6 +67,18 @@ The layout is the one of signoff-7. The final DEF, netlist, parasitics, chain fi
 
 A first run (release-1.0a) from a clone outside the project's folder gave the same figures and SIGNOFF PASS with 27 checks, but its lock check had nothing to compare (``N/A lock: there is no ../shared/lock``), since the locked limits lie beside the project's folder. The run was repeated from a clone in that place, so that the lock was compared too.
 
+Hand-off checks seen to fail
+----------------------------
+
+Each new hand-off check was run once on a bad input made from the views of the signoff-5 layout, in a scratch folder, and failed as it should:
+
+- ``make check-views`` on the views as the model writer wrote them, before the reset arcs were corrected: ``FAIL: ss: rst_svc_n setup view 2655.55 ps, flat 2481.57 ps, optimistic by 173.99 ps`` and five more reset lines, exit 2. With an SS view whose ``afe_sample[3]`` setup tables were lowered by 6 ps: ``optimistic by 5.97 ps``. Without the FF view, the FF session stopped and make failed. ``scripts/compare_views.py`` failed on a table with its end line cut off, on a port missing from one side, on a missing corner and on a check with no slack.
+- ``make check-abstract`` on a LEF with ``afe_sample[0]`` moved by 48 nm, one VSS strap removed and M9 blocked, and on constraints without the input delays of ``afe_valid``: a FAIL line for each fault.
+- ``scripts/view_reset_arcs.py`` on a model without the ``rst_svc_n`` arc, with a table row cut short, with a value that is not a number, and on an arrivals table cut short or missing a slew: exit 1 with the fault named each time.
+- ``scripts/trace_hold_buffers.tcl`` on a chain file with one count off and on a layout with ``scan_out[5]`` cut: ``FAIL chain ...``, exit 1.
+- ``make sram-paths``'s count of rows on a table cut after 19 lines: ``FAIL: ss SRAM paths cut short``. ``scripts/clock_wire.py`` on the final DEF with the wire of one leaf net removed: ``FAIL: clock net clknet_leaf_1__08746_ has no routed wire``, exit 1.
+- ``scripts/layout_pictures.py`` on a DEF with a net deleted, a wire moved to M8 and a register without a hierarchical name: ``FAIL`` each time, and doc/ left unchanged.
+
 What was not run
 ----------------
 
