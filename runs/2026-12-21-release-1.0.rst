@@ -65,7 +65,7 @@ The project checks on the same layout::
 
 The layout is the one of signoff-7. The final DEF, netlist, parasitics, chain file and pictures of this run are identical to those of signoff-7, built from commit de310f1 in the project's own build folder, and so are every sign-off figure and project check above.
 
-A first run (release-1.0a) from a clone outside the project's folder gave the same figures and SIGNOFF PASS with 27 checks, but its lock check had nothing to compare (``N/A lock: there is no ../shared/lock``), since the locked limits lie beside the project's folder. The run was repeated from a clone in that place, so that the lock was compared too.
+A first run (release-1.0a) from a clone outside the project's folder gave the same figures and SIGNOFF PASS with 27 checks, but its lock check had nothing to compare and stood as not applicable, since the locked limits lie beside the project's folder and that clone stood elsewhere. The run was repeated from a clone in that place, so that the lock was compared too.
 
 Hand-off checks seen to fail
 ----------------------------
