@@ -197,5 +197,5 @@ Not checked
 - Why the hold repair's padding reached 1 ps higher in signoff-5 than in signoff-4 was not found. With the chains in the new order the padding meets few scan inputs.
 - The reorder prices skew at SS only, the one corner loaded at that point of the tree stage.
 - Clock power and DRC were not run on ndr-1 and ndr-eco-1.
-- The ECO stage's branch for a layout with nothing to repair has not run on a real layout. A second round on the layout of signoff-7, in a scratch folder, still resized 2 cells and added 11 buffers on 26 nets, with setup at SS and hold at FF unchanged at +40.0 and +8.9 ps in the flow's timing, so the stage's own margins keep it from settling to no change at all.
+- A second ECO round on the layout of signoff-7, in a scratch folder, still resized 2 cells and added 11 hold buffers on 26 nets, ends that the first round's new extraction left just under the 5 ps hold margin, with setup at SS and hold at FF unchanged at +40.0 and +8.9 ps in the flow's timing. A third round found nothing, printed ``ECO nothing to repair`` and passed the layout and its extraction on unchanged. The flow runs one round, so the released layout carries those 11 ends a little under the stage's own hold margin, all with positive slack.
 
