@@ -197,5 +197,5 @@ Not checked
 - Why the hold repair's padding reached 1 ps higher in signoff-5 than in signoff-4 was not found. With the chains in the new order the padding meets few scan inputs.
 - The reorder prices skew at SS only, the one corner loaded at that point of the tree stage.
 - Clock power and DRC were not run on ndr-1 and ndr-eco-1.
-- A second ECO round on the layout of signoff-7, in a scratch folder, still resized 2 cells and added 11 hold buffers on 26 nets, ends that the first round's new extraction left just under the 5 ps hold margin, with setup at SS and hold at FF unchanged at +40.0 and +8.9 ps in the flow's timing. A third round found nothing, printed ``ECO nothing to repair`` and passed the layout and its extraction on unchanged. The flow runs one round, so the released layout carries those 11 ends a little under the stage's own hold margin, all with positive slack.
+- A second ECO round on the layout of signoff-7, in a scratch folder, found no end under its margins but still resized 2 cells and added 11 hold buffers on 26 nets. Hold repair padded 13 ends that it judged to meet hold too narrowly for coupling and variation (the padding that the scan trace above describes), and setup at SS and hold at FF stayed at +40.0 and +8.9 ps in the flow's timing. A third round found nothing, printed ``ECO nothing to repair`` and passed the layout and its extraction on unchanged. The flow runs one round.
 
