@@ -2,6 +2,12 @@
 SYNTH_TOOL ?= gatesyn
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 
+# The script reads rtl/files.f and the constraints from where it runs, so a patched copy of the
+# sources (first argument) is synthesized from its own folder. Second argument: output folder.
+define synthesize
+$(if $(1),(cd $(1) && $(SYNTH_TOOL) $(CURDIR)/tools/synth.tcl $(CURDIR)/$(2) $(LMS_TAPS) $(THREADS)),$(SYNTH) $(2) $(LMS_TAPS) $(THREADS))
+endef
+
 # PLACE AND ROUTE
 PNR_TOOL ?= laypnr
 PNR = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
