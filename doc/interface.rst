@@ -417,6 +417,9 @@ Each wedge that ends normally gives eight 64-bit words, sent in order on ``svc_d
    * - 5
      - 53 to 51
      - ``pes_invalid``, one bit per reader
+   * - 5
+     - 63 to 56
+     - gap count: gate-high cycles of the wedge in which ``afe_valid`` was low, saturating at 255 (release 1.1)
    * - 6
      - 47 to 0
      - ``tau_r[20:5]`` of readers 0, 1, 2 at the end of the wedge
@@ -431,6 +434,8 @@ Each wedge that ends normally gives eight 64-bit words, sent in order on ``svc_d
      - symbols of the wedge, saturating
 
 Unlisted bits are 0. In two-reader mode the fields of reader 2 in words 4 to 6 are 0. ``afe_gap`` is set when ``afe_valid`` was low in a gate-high cycle.
+
+The gap count takes the same cycles as the gate-high count in word 7, so it is nonzero exactly when ``afe_gap`` is set. It restarts with every wedge, and like the other per-wedge counts it is lost with an aborted wedge and needs no reset. Release 1.0 leaves word 5 bits 63 to 56 at 0. Every other bit of the result group is the same in both releases.
 
 Resets
 ------
