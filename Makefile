@@ -1,6 +1,33 @@
 THREADS ?= 8
 LMS_TAPS ?= 7
-BUILD := build/flow
+
+# RELEASE AND ECO BUILDS
+# Release 1.0 builds in build/flow from the committed sources. An ECO (make ECO=gap_count ...)
+# builds in build/ECO from a copy of the sources with the ECO's patches, and its layout starts
+# from release 1.0's routed database. Release 1.1 is the gap_count ECO.
+RELEASE_BUILD := build/flow
+ECOS := gap_count
+RELEASE_ECO := gap_count
+ECO ?=
+
+ifeq ($(ECO),)
+BUILD := $(RELEASE_BUILD)
+SOURCE :=
+CHAINS := $(BUILD)/7_cts.chains
+SIGNOFF_NAME := oeiras_svd
+CHECK_DIR = build/checks
+HANDOFF_DIR ?= build/handoff
+else
+BUILD := build/$(ECO)/flow
+SOURCE := build/$(ECO)/src/
+CHAINS := $(BUILD)/10_eco.chains
+SIGNOFF_NAME := oeiras_svd_$(ECO)
+CHECK_DIR = build/$(ECO)/checks
+HANDOFF_DIR ?= build/$(ECO)/handoff
+ifeq ($(wildcard $(SOURCE)rtl/files.f),)
+$(error $(SOURCE) holds no patched sources: run make eco-sources first)
+endif
+endif
 PLACED_DEF ?= $(BUILD)/5_global_place.def
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -8,7 +35,7 @@ export THREADS
 
 include tools/tools.mk
 
-RTL_FILES := rtl/files.f $(shell cat rtl/files.f 2>/dev/null)
+RTL_FILES := $(SOURCE)rtl/files.f $(addprefix $(SOURCE),$(shell cat $(SOURCE)rtl/files.f 2>/dev/null))
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
               $(foreach macro,fakeram7_128x64 fakeram_256x64 fakeram_256x128,$(LIB_DIR)/$(macro).lib)
@@ -19,7 +46,7 @@ SETTINGS := flow/libraries.tcl flow/settings.tcl
 FUNC_SDC := constraints/oeiras_svd_func.sdc
 SDC_FILES := $(FUNC_SDC) constraints/oeiras_svd_shift.sdc
 
-.PHONY: all ci model-check bench synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
+.PHONY: all ci model-check bench bench-ecos eco-sources functional-ecos handoff-views handoff-release-1.0 synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
         pictures check-clock-schedule sram-paths hold-trace reports picture \
         ci-flow equivalence early check-floorplan versions clean-flow FORCE \
         checks check-hold-buffers check-vt-mix check-size four-state scan-shift signoff
@@ -43,7 +70,7 @@ $(BUILD)/stamps/synth: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) FORCE
 
 $(BUILD)/synth/oeiras_svd.v: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/logs
-	$(SYNTH) $(BUILD)/synth $(LMS_TAPS) $(THREADS) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
+	$(call synthesize,$(SOURCE),$(BUILD)/synth) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
 
 # FLOORPLAN
 floorplan: $(BUILD)/2_floorplan.odb
@@ -128,8 +155,11 @@ $(BUILD)/9_route.odb: $(BUILD)/stamps/route
 	    $(PNR) flow/route.tcl > $(BUILD)/logs/9_route.log 2>&1 || { tail -20 $(BUILD)/logs/9_route.log; exit 1; }
 
 # POST-ROUTE ECO
-# Repairs what extraction shows on the routed layout and routes the changed nets again.
+# Repairs what extraction shows on the routed layout and routes the changed nets again. In an ECO
+# build the functional ECO stage below writes 10_eco in its place.
 eco: $(BUILD)/10_eco.odb
+
+ifeq ($(ECO),)
 
 $(BUILD)/stamps/eco: $(BUILD)/9_route.odb flow/eco.tcl flow/corners.tcl flow/reporting.tcl $(SETTINGS) $(SDC_FILES) FORCE
 	$(call stamp)
@@ -138,6 +168,7 @@ $(BUILD)/10_eco.odb: $(BUILD)/stamps/eco
 	IN=$(BUILD)/9_route OUT=$(BUILD)/10_eco \
 	    $(PNR) flow/eco.tcl > $(BUILD)/logs/10_eco.log 2>&1 || { tail -20 $(BUILD)/logs/10_eco.log; exit 1; }
 	@grep -E '^(FIGURE eco_|ECO nothing)' $(BUILD)/logs/10_eco.log
+endif
 
 # FILL, FINAL DEF AND NETLIST, GDS
 finish: $(BUILD)/final.gds
@@ -239,13 +270,20 @@ $(BUILD)/6_detail_place.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 # sign-off and the floorplan check.
 SIGNOFF_JOBS ?= 8
 
-ci: model-check bench ci-flow equivalence check-floorplan early
+ci: model-check bench bench-ecos ci-flow equivalence check-floorplan early
 
 model-check:
 	python3 -m model.selfcheck
 
 bench:
 	signoff run signoff/oeiras_svd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+# Each ECO's bench on its patched copy of the sources
+bench-ecos: eco-sources
+	for eco in $(ECOS); do \
+	    signoff run signoff/oeiras_svd_$$eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_$$eco \
+	        || exit 1; \
+	done
 
 # Through global placement. The checks fail on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply.
@@ -279,7 +317,6 @@ clean-flow:
 # The targets that the sign-off command does not measure, on the final layout.
 CHECK_DEF ?= $(BUILD)/final.def
 CHECK_NETLIST ?= $(BUILD)/final.v
-CHECK_DIR = build/checks
 RTL_SOURCES = $(filter-out rtl/files.f,$(RTL_FILES))
 
 checks: check-hold-buffers check-vt-mix check-size four-state scan-shift
@@ -294,31 +331,43 @@ check-size: $(CHECK_DEF)
 	python3 scripts/check_size.py --def $(CHECK_DEF) --lms-taps $(LMS_TAPS) --frozen
 
 four-state: $(BUILD)/synth/oeiras_svd.v
-	$(SIMULATE) rtl four_state_tb $(CHECK_DIR)/four_state_rtl/sim.log rtl/models/*.sv $(RTL_SOURCES) tb/four_state_tb.sv
-	$(SIMULATE) netlist four_state_tb $(CHECK_DIR)/four_state_synth/sim.log rtl/models/*.sv $(BUILD)/synth/oeiras_svd.v tb/four_state_tb.sv
+	$(SIMULATE) rtl four_state_tb $(CHECK_DIR)/four_state_rtl/sim.log $(SOURCE)rtl/models/*.sv $(RTL_SOURCES) \
+	    $(SOURCE)tb/four_state_tb.sv
+	$(SIMULATE) netlist four_state_tb $(CHECK_DIR)/four_state_synth/sim.log $(SOURCE)rtl/models/*.sv $(BUILD)/synth/oeiras_svd.v \
+	    $(SOURCE)tb/four_state_tb.sv
 
 # The chains as the tree stage ordered them again
-CHECK_CHAINS ?= $(BUILD)/7_cts.chains
+CHECK_CHAINS ?= $(CHAINS)
 
 $(BUILD)/7_cts.chains: $(BUILD)/7_cts.odb ;
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
-	$(SIMULATE) netlist scan_shift_tb $(CHECK_DIR)/scan_shift/sim.log rtl/models/*.sv $(CHECK_NETLIST) tb/scan_shift_tb.sv +chains=$(CHECK_CHAINS)
+	$(SIMULATE) netlist scan_shift_tb $(CHECK_DIR)/scan_shift/sim.log $(SOURCE)rtl/models/*.sv $(CHECK_NETLIST) \
+	    $(SOURCE)tb/scan_shift_tb.sv +chains=$(CHECK_CHAINS)
 
 # SIGN-OFF
 # Every stage to GDS, the project's checks, the hand-off views with their comparison against flat
 # timing and the pictures of the final layout, then the whole sign-off run.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Without ECO, release 1.0 is signed off first and then each ECO. The pictures are drawn from
+# the layout of the latest release.
+ifeq ($(ECO),)
 signoff: finish check-clock-schedule sram-paths hold-trace
-	$(MAKE) checks handoff check-views check-abstract pictures
-	signoff run signoff/oeiras_svd.toml -j $(SIGNOFF_JOBS) --out build/signoff/oeiras_svd $(SIGNOFF_FLAGS)
+	$(MAKE) checks handoff-views check-views check-abstract
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-sources
+	for eco in $(ECOS); do $(MAKE) ECO=$$eco signoff || exit 1; done
+else
+signoff: finish check-clock-schedule sram-paths hold-trace
+	$(MAKE) checks handoff-views check-views check-abstract pictures
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
+endif
 
 # HAND-OFF VIEWS
 # Abstract, timing views, constraints, netlist, GDS, parasitics and the skew schedule reached,
 # for the SoC top. HANDOFF_LAYOUT may name another folder that holds the same layout files.
 .PHONY: handoff
 
-HANDOFF_DIR ?= build/handoff
 HANDOFF_LAYOUT ?= $(BUILD)
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/,final.odb final.v final.gds 10_eco.spef)
 HANDOFF_SESSION = IN=$(HANDOFF_LAYOUT)/final SPEF=$(HANDOFF_LAYOUT)/10_eco.spef OUT=$(HANDOFF_DIR)
@@ -326,7 +375,15 @@ HANDOFF_SESSION = IN=$(HANDOFF_LAYOUT)/final SPEF=$(HANDOFF_LAYOUT)/10_eco.spef 
 $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def ;
 $(BUILD)/10_eco.spef: $(BUILD)/10_eco.odb ;
 
-handoff: $(addprefix $(HANDOFF_DIR)/,oeiras_svd.lef oeiras_svd_func.sdc oeiras_svd_shift.sdc \
+# make handoff writes the views of release 1.1 from the ECO's layout, and make handoff-release-1.0
+# those of release 1.0.
+handoff: finish eco-sources
+	$(MAKE) ECO=$(RELEASE_ECO) handoff-views
+
+handoff-release-1.0: finish
+	$(MAKE) handoff-views
+
+handoff-views: $(addprefix $(HANDOFF_DIR)/,oeiras_svd.lef oeiras_svd_func.sdc oeiras_svd_shift.sdc \
     oeiras_svd_ss.lib oeiras_svd_ff.lib oeiras_svd.v oeiras_svd.gds oeiras_svd.spef \
     skew_schedule_reached.csv logs/readback_ss.log logs/readback_ff.log)
 
@@ -428,3 +485,48 @@ check-abstract: $(VIEW_SCRIPTS) scripts/check_abstract.py
 	@! grep -H -E '$(UNMATCHED_CONSTRAINT)' $(ABSTRACT_CHECK)/*.log || { echo "FAIL: a constraint matches nothing"; exit 1; }
 	python3 scripts/check_abstract.py --abstract $(ABSTRACT_CHECK)/abstract.tsv --ports $(ABSTRACT_CHECK)/abstract.ports.tsv \
 	    --def $(HANDOFF_LAYOUT)/final.def --constraints $(HANDOFF_DIR)/oeiras_svd_func.sdc
+
+# ECO SOURCES
+# The committed sources are copied to build/ECO/src and the ECO's patches applied to the copy.
+COPIED_SOURCES = design.json $(shell find rtl tb model tests constraints -type f -not -path '*/__pycache__/*' 2>/dev/null)
+
+define eco_sources
+build/$(1)/stamps/source: $(wildcard eco/$(1)/*.patch) scripts/eco_source.py $(COPIED_SOURCES) FORCE
+	$$(call stamp)
+
+build/$(1)/src/rtl/files.f: build/$(1)/stamps/source
+	python3 scripts/eco_source.py --eco eco/$(1) --out build/$(1)/src
+endef
+$(foreach eco,$(ECOS),$(eval $(call eco_sources,$(eco))))
+
+eco-sources: $(foreach eco,$(ECOS),build/$(eco)/src/rtl/files.f)
+
+# Every ECO's layout through fill and GDS
+functional-ecos: finish eco-sources
+	for eco in $(ECOS); do $(MAKE) ECO=$$eco finish || exit 1; done
+
+# FUNCTIONAL ECO
+# The patched netlist's new registers and changed inputs, with the new logic before them, are put
+# into release 1.0's routed database, placed, clocked, stitched, routed and repaired. The fill and
+# the checks that follow are the release's own.
+ifneq ($(ECO),)
+ECO_PREFIX := eco_$(ECO)_
+
+$(BUILD)/eco_plan.tcl: $(RELEASE_BUILD)/10_eco.v $(BUILD)/synth/oeiras_svd.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --start $(RELEASE_BUILD)/10_eco.v --patched $(BUILD)/synth/oeiras_svd.v \
+	    --liberty $(LIB_DIR) --prefix $(ECO_PREFIX) --out $@.new > $(BUILD)/logs/eco_plan.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/eco_plan.log; exit 1; }
+	mv $@.new $@
+
+$(BUILD)/stamps/functional_eco: $(RELEASE_BUILD)/10_eco.odb $(RELEASE_BUILD)/7_cts.chains $(BUILD)/eco_plan.tcl \
+        flow/functional_eco.tcl flow/clock_groups.tcl flow/corners.tcl flow/reporting.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(BUILD)/10_eco.odb: $(BUILD)/stamps/functional_eco
+	START=$(RELEASE_BUILD)/10_eco PLAN=$(BUILD)/eco_plan.tcl PREFIX=$(ECO_PREFIX) CHAINS=$(RELEASE_BUILD)/7_cts.chains \
+	    OUT=$(BUILD)/10_eco $(PNR) flow/functional_eco.tcl > $(BUILD)/logs/10_functional_eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/10_functional_eco.log; exit 1; }
+	@grep -E '^(FIGURE|ECO nothing)' $(BUILD)/logs/10_functional_eco.log
+
+$(BUILD)/10_eco.chains: $(BUILD)/10_eco.odb ;
+endif
