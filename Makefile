@@ -317,7 +317,7 @@ clean-flow:
 # The targets that the sign-off command does not measure, on the final layout.
 CHECK_DEF ?= $(BUILD)/final.def
 CHECK_NETLIST ?= $(BUILD)/final.v
-RTL_SOURCES = $(filter-out rtl/files.f,$(RTL_FILES))
+RTL_SOURCES = $(filter-out $(SOURCE)rtl/files.f,$(RTL_FILES))
 
 checks: check-hold-buffers check-vt-mix check-size four-state scan-shift
 

@@ -210,14 +210,16 @@ foreach inst [dict get $groups ch_core] {
     dict set core_names [$inst getName] 1
 }
 
-proc gate_sinks {source} {
+# The sinks that a clock port or a clock gate's output reaches through tree buffers alone, so
+# that a register on the ungated clock never takes a gated leaf.
+proc tree_sinks {source} {
     set block [ord::get_db_block]
     if {[lindex $source 0] eq "port"} {
-        return [clock_sinks [lindex $source 1]]
+        set nets [list [[$block findBTerm [lindex $source 1]] getNet]]
+    } else {
+        set nets [list [[[$block findInst [lindex $source 1]] findITerm GCLK] getNet]]
     }
-    set gate [$block findInst [lindex $source 1]]
     set sinks {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
     set seen {}
     while {[llength $nets]} {
         set nets [lassign $nets net]
@@ -290,7 +292,7 @@ dict for {name source} $new_registers {
     set inst [$block findInst $name]
     set candidates {}
     if {![dict exists $sinks_of $source]} {
-        dict set sinks_of $source [gate_sinks $source]
+        dict set sinks_of $source [tree_sinks $source]
     }
     foreach sink [dict get $sinks_of $source] {
         if {![is_register [[$sink getMaster] getName]] || [dict exists $new_registers [$sink getName]]} {
