@@ -384,3 +384,5 @@ Post-route ECO
 A last stage works on the routed and extracted layout. It reads the extraction at SS and at FF and repairs whatever is left: slew, capacitance and fanout, setup to 40 ps at SS and hold to 5 ps at FF. The setup margin is what sign-off reads about 6 ps better than the flow's timer, so the block is handed over with some 45 ps on clk_ch. Cells are only resized or buffered where they stand. Every unchanged cell is locked while the changed ones are legalized, the touched nets are routed again incrementally and the layout is extracted once more. The stage prints every cell that it adds or resizes, and where nothing is left to repair it passes the routed layout on unchanged. Fill, the GDS and the hand-off views come from its database.
 
 A change asked for after the freeze goes the same way. The frozen RTL and scripts stay as they are, so that ``make`` rebuilds the database, and the change is a script on that database, with any RTL or test change as a patch in eco/ and a sign-off configuration of its own with the same limits.
+
+A functional change (``make ECO=NAME``) starts from release 1.0's post-route database. The patched copy of the sources is synthesized as a whole, and its netlist is compared with the database's netlist by random simulation at every register, SRAM and clock gate input and every output port, since synthesis restructures logic far from the change. New registers and inputs whose function changed get the patched netlist's logic in front of them, where a net of the database with the same function is not already there. Logic of the database that then drives nothing is removed. New cells start at the mean position of the cells on their nets and are legalized into free sites with every release cell locked. A new register takes its clock from the leaf net of the nearest register of the same clock source and skew group, reached through tree buffers alone, and goes into the ch_core chain link that it lengthens least. The changed nets are routed incrementally and extracted, and repair then works only on the new cells and the nets that reach them, with the margins above. The stage prints every cell that it adds, removes or resizes and every net that it routes again. Fill, the GDS, the project's checks and the views then follow as for the release, in build/NAME.

@@ -334,7 +334,9 @@ foreach inst $new_insts {
 
 # SCAN CHAINS
 # Each new flop goes into the chain link, away from the chain's ends, that it lengthens least.
-# The link's scan input takes the new flop's output, and the new flop takes what drove it.
+# A link end on another leaf net than the new flop's counts 20 um more, since the skew between
+# two leaves is what the hold repair pads on a scan link. The link's scan input takes the new
+# flop's output, and the new flop takes what drove it.
 # A chain file line: index, group, length, head and tail, with the names as the database
 # gives them.
 set chains [dict create]
@@ -412,12 +414,19 @@ foreach inst [dict get $groups ch_core] {
     }
 }
 
+set other_leaf_cost [expr {20 * $dbu}]
 dict for {name source} $new_registers {
     set inst [$block findInst $name]
+    set leaf [[$inst findITerm CLK] getNet]
     set best {}
     foreach link $links {
         lassign $link previous next
         set cost [expr {[distance $previous $inst] + [distance $inst $next] - [distance $previous $next]}]
+        foreach end [list $previous $next] {
+            if {[[$end findITerm CLK] getNet] ne $leaf} {
+                set cost [expr {$cost + $other_leaf_cost}]
+            }
+        }
         if {$best eq {} || $cost < [lindex $best 0]} {
             set best [list $cost $previous $next]
         }
@@ -434,7 +443,7 @@ dict for {name source} $new_registers {
     lappend links [list $previous $inst] [list $inst $next]
     set fields [dict get $chains $chain]
     dict set chains $chain [lreplace $fields 2 2 [expr {[lindex $fields 2] + 1}]]
-    puts "ECO scan $name into chain $chain between [$previous getName] and [$next getName], [expr {$cost / double($dbu)}] um longer"
+    puts "ECO scan $name into chain $chain between [$previous getName] and [$next getName], cost [expr {$cost / double($dbu)}] um"
 }
 
 set chain_out [open $::env(OUT).chains w]

@@ -9,10 +9,10 @@ from pathlib import Path
 COPIED = ["rtl", "tb", "model", "tests", "constraints", "design.json"]
 
 
-def rebase(path, copy):
+def rebase(path, copy, final):
     # Paths inside the copy move with it; the rest stay with the project.
     if (copy / path).exists():
-        return str(copy / path)
+        return str(final / path)
     return path
 
 
@@ -23,7 +23,8 @@ def main():
     args = parser.parse_args()
 
     eco = Path(args.eco)
-    copy = Path(args.out)
+    final = Path(args.out)
+    copy = final.with_name(final.name + ".new")
     patches = sorted(eco.glob("*.patch"))
     if not patches:
         sys.exit(f"FAIL: {eco} holds no patch")
@@ -56,19 +57,24 @@ def main():
     # The bench runs from the project's root, so the copy's cases are named by a plusarg.
     design_file = copy / "design.json"
     design = json.loads(design_file.read_text())
-    design["files"] = [rebase(name, copy) for name in design["files"]]
-    design["inc"] = [rebase(name, copy) for name in design["inc"]]
+    design["files"] = [rebase(name, copy, final) for name in design["files"]]
+    design["inc"] = [rebase(name, copy, final) for name in design["inc"]]
     bench = design["bench"]
-    bench["files"] = [rebase(name, copy) for name in bench["files"]]
-    bench["inc"] = [rebase(name, copy) for name in bench["inc"]]
-    bench["data"] = [rebase(name, copy) for name in bench["data"]]
-    case_dir = copy / "tests" / "cases"
+    bench["files"] = [rebase(name, copy, final) for name in bench["files"]]
+    bench["inc"] = [rebase(name, copy, final) for name in bench["inc"]]
+    bench["data"] = [rebase(name, copy, final) for name in bench["data"]]
+    case_dir = final / "tests" / "cases"
     bench["plusargs"] = [f"{entry} +case_dir={case_dir}" for entry in bench["plusargs"]]
-    design["model"] = rebase(design["model"], copy)
-    design["flow"]["sdc"] = [rebase(name, copy) for name in design["flow"]["sdc"]]
+    design["model"] = rebase(design["model"], copy, final)
+    design["flow"]["sdc"] = [rebase(name, copy, final) for name in design["flow"]["sdc"]]
     design_file.write_text(json.dumps(design, indent=2) + "\n")
 
-    print(f"patched copy in {copy}: {', '.join(patch.name for patch in patches)}")
+    # The finished copy takes the old one's place in one step.
+    if final.exists():
+        shutil.rmtree(final)
+    copy.rename(final)
+
+    print(f"patched copy in {final}: {', '.join(patch.name for patch in patches)}")
 
 
 if __name__ == "__main__":
