@@ -40,9 +40,24 @@ global_route -start_incremental
 # NETS OF THE PLAN
 # A source is a new net, an output pin of a kept or new cell, or a port. An input port's loads
 # sit behind its port buffer, so new logic is hung on the buffer's output.
+# The database keeps the brackets of register names escaped, as synthesis wrote them, and
+# parasitics are matched to instances by those names.
+proc database_name {name} {
+    string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
+}
+
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [database_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [find_inst $name]
+    }
+    return $inst
+}
+
 proc pin_net {inst_name pin} {
     set block [ord::get_db_block]
-    set inst [$block findInst $inst_name]
+    set inst [find_inst $inst_name]
     if {$inst eq "NULL"} {
         error "ECO: $inst_name is not in the database"
     }
@@ -104,7 +119,7 @@ foreach entry $eco_new_registers {
     if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} $master -> edge drive flavour]} {
         error "ECO: register $name is a $master, which has no scan twin"
     }
-    set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour] $name]
+    set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour] [database_name $name]]
     dict set new_registers $name $clock
     puts "ECO added $name [[$inst getMaster] getName]"
 }
@@ -131,7 +146,7 @@ foreach entry $new_logic {
 set rewired_nets {}
 foreach entry $eco_connections {
     lassign $entry name pin source
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     if {$inst eq "NULL"} {
         error "ECO: $name is not in the database"
     }
@@ -217,7 +232,7 @@ proc tree_sinks {source} {
     if {[lindex $source 0] eq "port"} {
         set nets [list [[$block findBTerm [lindex $source 1]] getNet]]
     } else {
-        set nets [list [[[$block findInst [lindex $source 1]] findITerm GCLK] getNet]]
+        set nets [list [[[find_inst [lindex $source 1]] findITerm GCLK] getNet]]
     }
     set sinks {}
     set seen {}
@@ -242,7 +257,7 @@ proc tree_sinks {source} {
 # PLACEMENT
 # Each new cell starts at the mean of the placed cells on its nets, taken in rounds so that
 # cells between new cells follow, then only new cells are legalized into free sites.
-set new_insts [concat [lmap name [dict keys $new_registers] {$block findInst $name}] [lmap entry $new_logic {lindex $entry 0}]]
+set new_insts [concat [lmap name [dict keys $new_registers] {find_inst $name}] [lmap entry $new_logic {lindex $entry 0}]]
 set placed [dict create]
 for {set round 0} {$round < 4} {incr round} {
     foreach inst $new_insts {
@@ -289,7 +304,7 @@ proc distance {a b} {
 
 set sinks_of [dict create]
 dict for {name source} $new_registers {
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     set candidates {}
     if {![dict exists $sinks_of $source]} {
         dict set sinks_of $source [tree_sinks $source]
@@ -416,7 +431,7 @@ foreach inst [dict get $groups ch_core] {
 
 set other_leaf_cost [expr {20 * $dbu}]
 dict for {name source} $new_registers {
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     set leaf [[$inst findITerm CLK] getNet]
     set best {}
     foreach link $links {

@@ -66,7 +66,6 @@ def main():
     case_dir = final / "tests" / "cases"
     bench["plusargs"] = [f"{entry} +case_dir={case_dir}" for entry in bench["plusargs"]]
     design["model"] = rebase(design["model"], copy, final)
-    design["flow"]["sdc"] = [rebase(name, copy, final) for name in design["flow"]["sdc"]]
     design_file.write_text(json.dumps(design, indent=2) + "\n")
 
     # The finished copy takes the old one's place in one step.
