@@ -1,9 +1,9 @@
 Oeiras-SVD integration notes
 ============================
 
-Oeiras-SVD goes into the SoC top as one flat hard block with nine SRAMs inside it. It has no partitions, and every input is registered at its pin and every output comes from a register, so no path crosses the block without a register. ``make handoff`` writes the views below into build/handoff from the final layout, and checks that the written constraints read back on the final netlist at SS and at FF with no name that matches nothing.
+Oeiras-SVD goes into the SoC top as one flat hard block with nine SRAMs inside it. It has no partitions, and every input is registered at its pin and every output comes from a register, so no path crosses the block without a register. ``make handoff`` writes the views below from the final layout of the latest release, release 1.1, into build/gap_count/handoff (``make handoff-release-1.0`` writes those of release 1.0 into build/handoff), and checks that the written constraints read back on the final netlist at SS and at FF with no name that matches nothing.
 
-The figures in these notes come from run release-1.0 (commit c39194c), the layout of release 1.0 on the frozen outline, whose figures stand under Targets and results in the project's overview.
+The figures in these notes come from run release-1.0 (commit c39194c), the layout of release 1.0 on the frozen outline, whose figures stand under Targets and results in the project's overview. Release 1.1 changes the layout only where the gap count was added, and its own section below gives what changes for the top.
 
 Views
 -----
@@ -417,6 +417,19 @@ ECOs
 The flow ends in a post-route ECO stage (``flow/eco.tcl``), which reads the extracted parasitics at SS and FF, repairs what is left of slew, capacitance, fanout, setup (to 40 ps at SS) and hold (to 5 ps), routes the changed nets again and extracts once more. In run release-1.0 it resized 46 cells and added 58 hold buffers, and the routed layout had no slew, capacitance or fanout miss before or after it.
 
 A change that the top's team needs after release 1.0 is asked for as an ECO on this release, with the reason (a failing path at the top with its report, a changed budget, or a functional change with its test), the ports or registers it touches and the corner and mode that show it. The frozen RTL and scripts stay as they are, so that ``make`` still rebuilds the release database. The change is a script on that database, with any RTL or test change as a patch in eco/ that make applies to a copy, and it is signed off with a configuration of its own that keeps the same limits and lists the frozen design. The views are then written again by ``make handoff`` from the changed layout, and ``make check-views`` and ``make check-abstract`` are run on them.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the gap count to result word 5, bits 63 to 56 (doc/interface.rst, Result group), as a functional ECO on the release 1.0 layout (plan, Post-route ECO). The top sees it only in the data on ``svc_data``. Nothing changes at the pins.
+
+- The abstract LEF of release 1.1 is the same file as that of release 1.0, so pins, outline, blockages and supply straps are unchanged.
+- The budgets of the written constraints are unchanged. Each still counts from the register nearest the mean clock arrival, and since the means moved by 0.1 ps or less, some budgets name another register.
+- The clk_ch group means and skews at SS are those of release 1.0 within 0.1 ps (ch_io -0.6 ps, ch_sram -55.7 ps against the schedule's -60 ps), and sign-off read the same setup and hold slack (+46.0 ps at SS, +8.9 ps at FF, run release-1.1).
+- The 24 new registers are scan flops in chains 2, 3 and 5, which now hold 588, 588 and 586 flops (build/gap_count/flow/10_eco.chains). The longest chain is 8 flops longer, so scan patterns need 8 more shift cycles.
+- The timing views and the SPEF are written again from the ECO's layout. ``make handoff`` writes those of release 1.1 into build/gap_count/handoff, and ``make handoff-release-1.0`` those of release 1.0 into build/handoff.
+
+The ECO is signed off with signoff/oeiras_svd_gap_count.toml, which keeps the limits of release 1.0 and lists what the ECO may change in its ``[frozen]`` table: the 16 tie cells that it removes and the 24 registers that join the clock tree. No other cell of release 1.0 was moved, removed or resized.
 
 What release 1.0 leaves open
 ----------------------------
