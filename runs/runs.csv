@@ -22,3 +22,9 @@ margin-1,b5f068b,7,route,,,,0,8,,,,"M2 to M7 kept out of the margins beside the 
 signoff-7,de310f1,7,gds,46.0,0,8.9,0,0,6770.9,43551,53.98,"SIGNOFF PASS; M2 and M3 kept out of the margins beside the macros; ECO 46 resized and 58 added; 0.72% hold buffers; IR 1.26%; 1.05% SLVT"
 release-1.0a,c39194c,7,gds,46.0,0,8.9,0,0,6770.9,43551,53.98,"fresh clone outside the project's folder, empty build folder, 34 minutes; SIGNOFF PASS with 27 checks, lock not applicable (no locked limits beside that clone); repeated as release-1.0"
 release-1.0,c39194c,7,gds,46.0,0,8.9,0,0,6770.9,43551,53.98,"RELEASE 1.0; fresh clone beside the project's folder, empty build folder, 30 minutes; SIGNOFF PASS, 28 checks; layout identical to signoff-7; 0.72% hold buffers; IR 1.26%; 1.05% SLVT"
+eco-1,e047382,7,gds,,,,,,,,,"gap-count ECO on release 1.0's database; sign-off equiv and rtl failed: the counter took a FIFO entry's gated clock leaf"
+eco-2,444ccdc,7,gds,46.0,0,-2.4,,,,,,"leaf reached through tree buffers alone; equiv, rtl and frozen passed; 107 added (22 repair hold buffers on scan links); parasitics failed on 78 nets (unescaped names of new registers)"
+eco-3,47b803c,7,gds,,,,,,,,,"scan link chosen on the new flop's own leaf; no repair, 85 added; not judged by sign-off"
+eco-4,5e957b6,7,gds,46.0,0,8.9,,,6783.7,43620,54.02,"new registers under escaped names; parasitics, slack, frozen and equiv passed; 85 added, 16 removed, 0 moved"
+release-1.1,44a070b,7,gds,46.0,0,8.9,,0,6783.7,43620,54.02,"RELEASE 1.1; fresh clone, empty build folder, 66 minutes; release 1.0 rebuilt to the same GDS, SIGNOFF PASS (28 checks); gap-count ECO SIGNOFF PASS (29 checks); 85 added, 16 removed, 0 moved or resized"
+drc-seeds-1.1,44a070b,7,gds,,,,,0,,,,"drc alone on release 1.1's GDS with seeds 3 to 8 and the default draw: 196 of 315 windows, no violation"

@@ -13,3 +13,17 @@ oeiras_svd,setup_slack_ns,0.046023
 oeiras_svd,synth_cells,39677
 oeiras_svd,timed_endpoints,33532
 oeiras_svd,wire_length_um,409811
+oeiras_svd_gap_count,bench_samples_per_cycle,1
+oeiras_svd_gap_count,cell_area_um2,6783.74
+oeiras_svd_gap_count,core_area_um2,27776.6
+oeiras_svd_gap_count,die_area_um2,29265
+oeiras_svd_gap_count,excepted_endpoints,2048
+oeiras_svd_gap_count,exceptions,25
+oeiras_svd_gap_count,hold_slack_ns,0.008853
+oeiras_svd_gap_count,max_delays_ns,14.3
+oeiras_svd_gap_count,period_ns,1
+oeiras_svd_gap_count,power_mw,75.6783
+oeiras_svd_gap_count,setup_slack_ns,0.046024
+oeiras_svd_gap_count,synth_cells,39607
+oeiras_svd_gap_count,timed_endpoints,33660
+oeiras_svd_gap_count,wire_length_um,411400
