@@ -104,6 +104,20 @@ Flow timer after the ECO stage, except the last two rows, which are sign-off's.
      - -2.4 ps (no parasitics on the new pins)
      - +8.9 ps
 
+Tests of the change
+-------------------
+
+eco/gap_count/tests.patch carries the model, the regenerated cases and the bench. The model puts the count in word 5 and its self-checks gain ``gap_count``, which recounts the dropouts of each group from the stimulus alone. The cases add dropouts of 1,000, 256 and 3 cycles to ``long_wedge`` (both long ones read 255), two that add to exactly 255 and dropouts across a wedge's start and end to ``bursts``, dropouts in every wedge of ``two_reader``, and one through the abort chain of ``short_wedges``. The bench reads the copy's cases through ``+case_dir=`` and checks the field in every group that it checks. The reset runs cut a wedge in mid-dropout with each domain's reset, and check the first wedge after each reset with a dropout of its own. In ``contention`` a new wedge starts inside a dropout and must count only its own four cycles. The bench still has 12 runs, which take 12.7 s of simulation together.
+
+Each check was seen to fail once:
+
+- The patched bench on a scratch RTL whose counter does not saturate fails ``long_wedge`` with ``case long_wedge: group 0 word 5 (expect.hex line 6) is eb0627e93d6d27ff, expected ff0627e93d6d27ff``, and on one that misses the wedge's first cycle fails ``reset_ch`` with ``group 0 word 5 is 0638000000000000, expected a gap count of 7``.
+- A model that wraps the count fails its self-check with ``FAIL gap_count: ... 'wedge 1: 300 gaps, word 5 2c03d79dc8a7d705 ...'``.
+- The release 1.0 bench fails on the patched RTL in ``workload`` and ``smoke``, the two runs whose wedges have a dropout (``group 2 differs from the model in 1 of 8 words``).
+- scripts/eco_source.py stops with ``FAIL: /tmp/bad_eco/rtl.patch does not apply`` on a patch whose context no longer matches the sources.
+
+Nine mutants of the counter and its pipeline, built by hand and chosen by a plusarg (no saturation, saturation at 254, the first cycle missed, no restart at a wedge start, every gate-high cycle counted, a stuck result or staging bit, the field at bits 61 to 54, one stage early), were each caught by one to eleven runs.
+
 What failed or went unchecked
 -----------------------------
 

@@ -135,6 +135,6 @@ The drc check runs the deck on 63 of the die's 315 windows, drawn by seed. On th
 What failed or went unchecked
 -----------------------------
 
-- Mutants at seeds 2 and 3 missed the 85% bar on all modules (83.3% and 73.3%), on the ECO's bench and equally on release 1.0's, with the same survivors in the burst DFT, ACS, interpolator, LMS tap, capture and ring logic. No drawn mutant at seeds 1 to 3 fell in the new logic. The default draw put two there, both caught, and ten mutants of the counter built by hand were all caught.
+- Mutants at seeds 2 and 3 missed the 85% bar on all modules (83.3% and 73.3%), on the ECO's bench and equally on release 1.0's, with the same survivors in the burst DFT, ACS, interpolator, LMS tap, capture and ring logic. No drawn mutant at seeds 1 to 3 fell in the new logic. The default draw put two there, both caught, and nine mutants of the counter built by hand were all caught.
 - 119 of the 315 windows, 37.8% of the die, were not checked by DRC on this layout, most of them sparse or over SRAMs.
 - The SRAM views remain typical only, so the SRAM paths and power are estimates, as in release 1.0.
