@@ -37,9 +37,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# NETS OF THE PLAN
-# A source is a new net, an output pin of a kept or new cell, or a port. An input port's loads
-# sit behind its port buffer, so new logic is hung on the buffer's output.
+# NAMES
 # The database keeps the brackets of register names escaped, as synthesis wrote them, and
 # parasitics are matched to instances by those names.
 proc database_name {name} {
@@ -50,11 +48,14 @@ proc find_inst {name} {
     set block [ord::get_db_block]
     set inst [$block findInst [database_name $name]]
     if {$inst eq "NULL"} {
-        set inst [find_inst $name]
+        set inst [$block findInst $name]
     }
     return $inst
 }
 
+# NETS OF THE PLAN
+# A source is a new net, an output pin of a kept or new cell, or a port. An input port's loads
+# sit behind its port buffer, so new logic is hung on the buffer's output.
 proc pin_net {inst_name pin} {
     set block [ord::get_db_block]
     set inst [find_inst $inst_name]
@@ -184,11 +185,19 @@ proc net_driver {net} {
     return {}
 }
 
+# Candidates go by name, since a cell may be reached twice and be gone the second time.
 set removed {}
-set candidates [lmap net $rewired_nets {net_driver $net}]
+set candidates [lmap net $rewired_nets {
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+        continue
+    }
+    $driver getName
+}]
 while {[llength $candidates]} {
-    set candidates [lassign $candidates inst]
-    if {$inst eq {} || [lsearch -exact [lmap entry $removed {lindex $entry 0}] [$inst getName]] >= 0} {
+    set candidates [lassign $candidates name]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
         continue
     }
     set master [$inst getMaster]
@@ -199,16 +208,19 @@ while {[llength $candidates]} {
         continue
     }
     set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
-    lappend removed [list [$inst getName] [$master getName]]
+    lappend removed [list $name [$master getName]]
     odb::dbInst_destroy $inst
     foreach net $nets {
-        if {$net eq "NULL"} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
         if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
             odb::dbNet_destroy $net
         } else {
-            lappend candidates [net_driver $net]
+            set driver [net_driver $net]
+            if {$driver ne {}} {
+                lappend candidates [$driver getName]
+            }
         }
     }
 }

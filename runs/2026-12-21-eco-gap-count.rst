@@ -115,6 +115,7 @@ Each check was seen to fail once:
 - A model that wraps the count fails its self-check with ``FAIL gap_count: ... 'wedge 1: 300 gaps, word 5 2c03d79dc8a7d705 ...'``.
 - The release 1.0 bench fails on the patched RTL in ``workload`` and ``smoke``, the two runs whose wedges have a dropout (``group 2 differs from the model in 1 of 8 words``).
 - scripts/eco_source.py stops with ``FAIL: /tmp/bad_eco/rtl.patch does not apply`` on a patch whose context no longer matches the sources.
+- The ECO stage stops with ``ECO: u_no_such.register[0]$_DFF_P_ is not in the database`` on a plan that names a register which the database lacks.
 
 Nine mutants of the counter and its pipeline, built by hand and chosen by a plusarg (no saturation, saturation at 254, the first cycle missed, no restart at a wedge start, every gate-high cycle counted, a stuck result or staging bit, the field at bits 61 to 54, one stage early), were each caught by one to eleven runs.
 

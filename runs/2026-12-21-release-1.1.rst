@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 44a070b, tagged v1.1. It is release 1.0 with the gap count in result word 5 (doc/interface.rst, Result group), made as a functional ECO on the release 1.0 layout (runs/2026-12-21-eco-gap-count.rst). The commits after it change only documents and run records.
+Release 1.1 is commit 44a070b, tagged v1.1. It is release 1.0 with the gap count in result word 5 (doc/interface.rst, Result group), made as a functional ECO on the release 1.0 layout (runs/2026-12-21-eco-gap-count.rst). The commits after it change documents and run records, and the ECO stage's name lookup, whose fallback called itself where a name was missing from the database. That path never ran, and the stage rebuilt the same GDS after the fix.
 
 Run release-1.1
 ---------------
