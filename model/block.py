@@ -97,6 +97,7 @@ class Wedge:
         self.burst_len = config.burst_len
         self.sam_pattern = config.sam_pattern
         self.gate_cycles = 0
+        self.gap_cycles = 0
         self.symbols = 0
         self.flags = set()
 
@@ -505,7 +506,7 @@ class Block:
             if "tid_complete" in wedge.flags and quadrant == expected:
                 word_pes |= 1 << (48 + reader)
             words[6] |= ((self.tau[reader] >> 5) & 0xFFFF) << (16 * reader)
-        words[5] = word_pes
+        words[5] = word_pes | min(wedge.gap_cycles, 0xFF) << 56
         words[6] |= ((self.step >> 1) & 0xFFFF) << 48
         words[7] = min(wedge.gate_cycles, 0xFFFFFFFF) | min(wedge.symbols, 0xFFFFFFFF) << 32
         return words
@@ -551,6 +552,7 @@ class Block:
             wedge.gate_cycles += 1
             if not valid_p:
                 wedge.flags.add("afe_gap")
+                wedge.gap_cycles += 1
 
         # NCO
         acc_next = self.acc

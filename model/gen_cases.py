@@ -137,12 +137,17 @@ def setup(session, indices, zones, fields, control, nco_step=0x10000):
 def wedge_run(session, rng, head, fields, wedges, ratio=1.0, gap=400, lead_in=300, gaps=(),
               main_tap=MAIN_TAP):
     # Each entry is (length, zone, track) or a dict with the same keys and options.
+    # A dropout is (first cycle, length) counted from the wedge's start pin, and
+    # may run past either end of the wedge.
     segment = Segment(rng, head, OFFSET_SUM, main_tap, ratio)
     pin = lead_in
     last_end = pin
+    low_valid = set(gaps)
     for entry in wedges:
         if not isinstance(entry, dict):
             entry = {"length": entry[0], "zone": entry[1], "track": entry[2]}
+        for first, length in entry.get("dropouts", ()):
+            low_valid.update(range(pin + first, pin + first + length))
         pattern = None
         if entry.get("track") is not None:
             pattern = WedgePattern(rng, head, fields, entry["track"], slack=entry.get("slack", 20),
@@ -151,7 +156,7 @@ def wedge_run(session, rng, head, fields, wedges, ratio=1.0, gap=400, lead_in=30
         segment.add(pin, entry["length"], entry["zone"], pattern)
         last_end = pin + entry["length"]
         pin = last_end + entry.get("gap", gap)
-    session.cycles(segment.render(0, last_end + 250, gaps=set(gaps)))
+    session.cycles(segment.render(0, last_end + 250, gaps=low_valid))
 
 
 # CASES
@@ -204,7 +209,10 @@ def case_long_wedge(indices):
     head = Head(AMPLITUDES, (0.1, 6.0, 11.9), POSITIONS, noise=1.0)
     fields = fields_word(preamble_len=200, sam_window=48)
     setup(session, indices, zones, fields, control_word(loops=1), nco_step=STEP_1002)
-    wedge_run(session, rng, head, fields_dict(fields), [(100500, 210, 33333)], ratio=65536 / STEP_1002)
+    # A dropout of 1,000 gate-high cycles after the bursts holds the gap count at 255.
+    wedge_run(session, rng, head, fields_dict(fields), [
+        {"length": 100500, "zone": 210, "track": 33333, "dropouts": [(60000, 1000), (90000, 3)]},
+    ], ratio=65536 / STEP_1002)
     check_seeds(session, 210)
 
     # The nominal step sits 0.2% below the written rate, so the loops must
@@ -212,7 +220,9 @@ def case_long_wedge(indices):
     # frequency sums from 256 to 511.
     session.write(NCO_STEP, STEP_1002 - 125)
     session.write(CONTROL, control_word(loops=1, kp_shift=6, ki_shift=2))
-    wedge_run(session, rng, head, fields_dict(fields), [(2500, 210, 33334)], ratio=65536 / STEP_1002)
+    wedge_run(session, rng, head, fields_dict(fields), [
+        {"length": 2500, "zone": 210, "track": 33334, "dropouts": [(2000, 256)]},
+    ], ratio=65536 / STEP_1002)
     check_seeds(session, 210)
     session.wait()
     session.finish()
@@ -228,7 +238,7 @@ def case_short_wedges(indices):
     setup(session, indices, zones, fields, control_word(loops=0))
     wedge_run(session, rng, head, fields_dict(fields), [
         {"length": 700, "zone": 7, "track": 500, "gap": 300},
-        {"length": 2, "zone": 300, "track": None, "gap": 5},
+        {"length": 2, "zone": 300, "track": None, "gap": 5, "dropouts": [(0, 2)]},
         {"length": 600, "zone": 300, "track": 501, "gap": 8},
         {"length": 500, "zone": 300, "track": 502},
     ])
@@ -238,12 +248,14 @@ def case_short_wedges(indices):
     # A wedge aborted in its preamble, a two-cycle wedge aborted by the next
     # start, then a full wedge. The first wedge's last symbols reach the taps
     # after the third wedge's seeds have loaded, and their tag, two wedges
-    # back, must keep them from adapting those taps.
+    # back, must keep them from adapting those taps. One dropout runs from the
+    # aborted wedge's last cycles into the full wedge's first two, and the full
+    # wedge counts only its own.
     load_zone(session, Zone(301, OFFSETS, gains_for(AMPLITUDES), seed_rows(spread=1), 0x5A5A_0000 + 301))
     wedge_run(session, rng, head, fields_dict(fields), [
-        {"length": 60, "zone": 7, "track": 510, "gap": 0},
+        {"length": 60, "zone": 7, "track": 510, "gap": 0, "dropouts": [(50, 14)]},
         {"length": 2, "zone": 300, "track": None, "gap": 0},
-        {"length": 600, "zone": 301, "track": 511},
+        {"length": 600, "zone": 301, "track": 511, "dropouts": [(500, 40)]},
     ])
     for zone in (7, 300, 301):
         check_seeds(session, zone)
@@ -263,7 +275,11 @@ def case_two_reader(indices):
     check_seeds(session, 40)
 
     session.write(CONTROL, control_word(loops=1, two_reader=1))
-    wedge_run(session, rng, head, fields_dict(fields), [(800, 40, 2001), (700, 41, 2002), (900, 40, 2003)])
+    wedge_run(session, rng, head, fields_dict(fields), [
+        {"length": 800, "zone": 40, "track": 2001, "dropouts": [(-3, 5)]},
+        {"length": 700, "zone": 41, "track": 2002, "dropouts": [(690, 20)]},
+        {"length": 900, "zone": 40, "track": 2003, "dropouts": [(500, 37), (600, 1)]},
+    ])
     check_seeds(session, 40)
     check_seeds(session, 41)
 
@@ -284,8 +300,9 @@ def case_bursts(indices):
     setup(session, indices, zones, fields, control_word(loops=1))
     null_d = [[1.0, 0.5, 0.75, 0.0] for _ in range(3)]
     wedge_run(session, rng, head, fields_dict(fields), [
-        {"length": 900, "zone": 90, "track": 3000, "burst_scale": 0.2},
-        {"length": 900, "zone": 91, "track": 3001, "burst_scale": 0.2, "burst_override": null_d},
+        {"length": 900, "zone": 90, "track": 3000, "burst_scale": 0.2, "dropouts": [(600, 155), (800, 100)]},
+        {"length": 900, "zone": 91, "track": 3001, "burst_scale": 0.2, "burst_override": null_d,
+         "dropouts": [(-4, 6), (890, 20)]},
     ])
     for zone in (90, 91):
         check_seeds(session, zone)
@@ -383,9 +400,9 @@ def summary(session):
             outcome = "aborted"
         else:
             outcome = "group" if any(group_wedge is wedge for group_wedge, _ in block.groups) else "no group"
-        lines.append("wedge %d zone %d start %d end %s gate %d symbols %d sam %s %s flags %s" % (
-            wedge.number, wedge.zone, wedge.start, wedge.end, wedge.gate_cycles, wedge.symbols,
-            wedge.sam_index, outcome, " ".join(sorted(wedge.flags))))
+        lines.append("wedge %d zone %d start %d end %s gate %d gaps %d symbols %d sam %s %s flags %s" % (
+            wedge.number, wedge.zone, wedge.start, wedge.end, wedge.gate_cycles, wedge.gap_cycles,
+            wedge.symbols, wedge.sam_index, outcome, " ".join(sorted(wedge.flags))))
     lines.append("")
     for cycle, event, number in block.log:
         lines.append("cycle %d %s wedge %d" % (cycle, event, number))

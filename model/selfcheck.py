@@ -9,7 +9,7 @@ if __package__ in (None, ""):
 
 from model import block, gen_cases
 from model.arith import binary_to_gray
-from model.block import Block, Wedge, Config, magnitude, COSINE, SINE
+from model.block import Block, Wedge, Config, magnitude, COSINE, SINE, CONTROL, FLAG_BITS
 from model.channel import Random, Head, WedgePattern, Segment
 from model import session as session_module
 from model.session import Session
@@ -195,6 +195,7 @@ def check_workload():
             problems.append("wedge %d not decoded (%s)" % (wedge.number, " ".join(sorted(wedge.flags))))
         if "loop_saturated" in wedge.flags:
             problems.append("wedge %d loop_saturated" % wedge.number)
+    problems.extend(gap_problems(session)[0])
     early = early_errors / max(early_count, 1)
     late = late_errors / max(late_count, 1)
     if late > early:
@@ -283,6 +284,88 @@ def check_bursts_hold():
            "and in their written-back seeds %s" % (len(block.wedges), problems))
 
 
+# GAP COUNT
+
+def stimulus_counts(session):
+    # Gate-high and afe_valid-low cycles of every wedge taken, from the stimulus lines alone.
+    enable = 0
+    active = False
+    counts = []
+    for command in session.commands:
+        value = int(command, 16)
+        kind = value >> 76
+        if kind == 1 and (value >> 64) & 0x3F == CONTROL:
+            enable = value & 1
+        if kind in (1, 2, 3, 5):
+            active = False
+        if kind != 0:
+            continue
+        gate = (value >> 32) & 1
+        start = (value >> 31) & 1
+        valid = (value >> 21) & 1
+        if gate and start and enable:
+            counts.append([0, 0])
+            active = True
+        if not gate:
+            active = False
+        if active:
+            counts[-1][0] += 1
+            counts[-1][1] += 1 - valid
+    return counts
+
+
+def gap_problems(session):
+    counts = stimulus_counts(session)
+    problems = []
+    for wedge, words in session.block.groups:
+        number = words[0] & 0xFFFF
+        gate, gaps = counts[number]
+        field = words[5] >> 56
+        flag = (words[0] >> FLAG_BITS["afe_gap"]) & 1
+        if field != min(gaps, 255) or flag != int(gaps > 0) or (words[5] >> 54) & 3:
+            problems.append("wedge %d: %d gaps, word 5 %016x, afe_gap %d" % (number, gaps, words[5], flag))
+        if words[7] & 0xFFFFFFFF != gate:
+            problems.append("wedge %d: %d gate-high cycles, word 7 %016x" % (number, gate, words[7]))
+    return problems, counts
+
+
+def check_gap_count():
+    session = Session("gaps")
+    zones = gen_cases.standard_zones([5, 6])
+    fields = gen_cases.fields_word()
+    gen_cases.setup(session, [{0}, {0}, {0}], zones, fields, gen_cases.control_word(loops=0))
+    head = Head(gen_cases.AMPLITUDES, gen_cases.DELAYS, gen_cases.POSITIONS, noise=1.0)
+    rng = Random(31)
+    gen_cases.wedge_run(session, rng, head, gen_cases.fields_dict(fields), [
+        {"length": 700, "zone": 5, "track": 90},
+        {"length": 900, "zone": 6, "track": 91, "dropouts": [(450, 300)]},
+        {"length": 900, "zone": 5, "track": 92, "dropouts": [(450, 200), (845, 55)]},
+        {"length": 900, "zone": 6, "track": 93, "dropouts": [(450, 256)]},
+        {"length": 700, "zone": 5, "track": 94, "dropouts": [(-3, 5), (695, 10)]},
+        {"length": 60, "zone": 6, "track": 95, "gap": 0, "dropouts": [(50, 14)]},
+        {"length": 700, "zone": 5, "track": 96},
+    ])
+    session.write(CONTROL, gen_cases.control_word(loops=0, two_reader=1))
+    gen_cases.wedge_run(session, rng, head, gen_cases.fields_dict(fields), [
+        {"length": 700, "zone": 6, "track": 97, "dropouts": [(600, 20)]},
+        {"length": 700, "zone": 5, "track": 98},
+    ])
+    session.wait()
+    problems, counts = gap_problems(session)
+    found = sorted(gaps for _, gaps in counts)
+    # The stimulus itself must reach what the field has to show.
+    for wanted, seen in (("a count past 255", found[-1] > 255), ("a count of exactly 255", 255 in found),
+                         ("an aborted wedge ending in a dropout", counts[5] == [60, 10]),
+                         ("the next wedge's own four cycles", counts[6][1] == 4),
+                         ("a two-reader wedge with a dropout", counts[7][1] == 20)):
+        if not seen:
+            problems.append("stimulus lacks %s" % wanted)
+    if len(session.block.groups) != len(counts) - 1:
+        problems.append("%d groups for %d wedges with one aborted" % (len(session.block.groups), len(counts)))
+    report("gap_count", not problems, "word 5 bits 63 to 56 and afe_gap of %d groups against the stimulus, "
+           "counts %s %s" % (len(session.block.groups), [gaps for _, gaps in counts], problems))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--phase-latency", type=int, default=10)
@@ -294,6 +377,7 @@ def main():
     check_dft()
     check_timing_polarity()
     check_bursts_hold()
+    check_gap_count()
     check_workload()
     failed = [name for name, passed in RESULTS if not passed]
     print("%d passed, %d failed" % (len(RESULTS) - len(failed), len(failed)))

@@ -88,7 +88,7 @@ module oeiras_svd #(
   logic [63:0]              coef_host_read_data;
   logic                     result_valid;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [511:0]             result_words;   // word 5 is left zero by the datapath
+  logic [511:0]             result_words;   // word 5 holds only the gap count from the datapath
   /* verilator lint_on UNUSEDSIGNAL */
 
   svd_datapath #(
@@ -195,6 +195,7 @@ module oeiras_svd #(
     .scan_en                 (scan_en),
     .result_valid            (result_valid),
     .result_words            ({result_words[511:384], result_words[319:0]}),
+    .result_gap_count        (result_words[383:376]),
     .end_seeds_late          (end_seeds_late),
     .end_writeback_cancelled (end_writeback_cancelled),
     .wedge_abort             (wedge_abort),

@@ -81,6 +81,7 @@ module svd_datapath #(
   logic [63:0] result_word1;
   logic [63:0] result_word6;
   logic [63:0] result_word7;
+  logic [7:0]  result_gap_count;
   logic [63:0] burst_words [READERS];
 
   svd_wedge_ctrl u_wedge_ctrl (
@@ -133,7 +134,8 @@ module svd_datapath #(
     .result_valid       (result_valid),
     .result_word0       (result_word0),
     .result_word6       (result_word6),
-    .result_word7       (result_word7)
+    .result_word7       (result_word7),
+    .result_gap_count   (result_gap_count)
   );
 
   // SYMBOL NCO
@@ -440,6 +442,6 @@ module svd_datapath #(
 
   // RESULT WORDS
   // Word 5 and the counts and flags of the result unit are filled there.
-  assign result_words = {result_word7, result_word6, 64'd0, burst_words[2], burst_words[1], burst_words[0], result_word1, result_word0};
+  assign result_words = {result_word7, result_word6, result_gap_count, 56'd0, burst_words[2], burst_words[1], burst_words[0], result_word1, result_word0};
 
 endmodule

@@ -7,6 +7,7 @@ module svd_results (
   input  logic         scan_en,
   input  logic         result_valid,             // cycle G + 12 of a wedge that ended normally
   input  logic [447:0] result_words,             // words 0 to 4, 6 and 7, as word 5 is filled here
+  input  logic [7:0]   result_gap_count,         // word 5 bits 63 to 56
   input  logic         end_seeds_late,           // with result_valid
   input  logic         end_writeback_cancelled,  // with result_valid
   input  logic         wedge_abort,
@@ -56,6 +57,13 @@ module svd_results (
   end
 
   assign staging = {staging_half[1], staging_half[0]};
+
+  // The gap count is staged with the upper half
+  logic [7:0] staged_gap_count;
+
+  always_ff @(posedge staging_clk[1]) begin
+    staged_gap_count <= result_gap_count;
+  end
 
   always_ff @(posedge clk_ch) begin
     if (rst_ch) begin
@@ -114,7 +122,7 @@ module svd_results (
     header = staging[63:0];
     header[39:32] = dropped_count;
     header[47:40] = aborted_count;
-    position_word = {10'd0, pes_invalid, cross_check, pes};
+    position_word = {staged_gap_count, 2'd0, pes_invalid, cross_check, pes};
     group = {staging[447:320], position_word, staging[319:64], header};
   end
 

@@ -49,7 +49,8 @@ module svd_wedge_ctrl (
   output logic         result_valid,
   output logic [63:0]  result_word0,
   output logic [63:0]  result_word6,       // live, valid in cycle G+12
-  output logic [63:0]  result_word7
+  output logic [63:0]  result_word7,
+  output logic [7:0]   result_gap_count    // word 5 bits 63 to 56
 );
 
   localparam int RING = 6;
@@ -343,10 +344,12 @@ module svd_wedge_ctrl (
   logic        tap_flag;                   // at edge 10
   logic        dft_flag;
   logic        gap_flag;
+  logic [7:0]  gap_cycles;
   logic [31:0] gate_cycles;
   logic [31:0] symbol_count;
   logic [31:0] gate_cycles_base;
   logic [31:0] symbol_count_base;
+  logic [7:0]  gap_cycles_base;
   logic [7:0]  flags_base;
 
   always_ff @(posedge clk) begin
@@ -374,10 +377,12 @@ module svd_wedge_ctrl (
       flags_base = 8'd0;
       gate_cycles_base = 32'd0;
       symbol_count_base = 32'd0;
+      gap_cycles_base = 8'd0;
     end else begin
       flags_base = {gap_flag, dft_flag, theta_flag, step_flag, bursts_flag, track_flag, timeout_flag, found_flag};
       gate_cycles_base = gate_cycles;
       symbol_count_base = symbol_count;
+      gap_cycles_base = gap_cycles;
     end
   end
 
@@ -400,6 +405,11 @@ module svd_wedge_ctrl (
         symbol_count <= symbol_count_base + 32'd1;
       end else begin
         symbol_count <= symbol_count_base;
+      end
+      if (slot_afe_gap[9] && gap_cycles_base != 8'hFF) begin
+        gap_cycles <= gap_cycles_base + 8'd1;
+      end else begin
+        gap_cycles <= gap_cycles_base;
       end
     end
   end
@@ -496,6 +506,7 @@ module svd_wedge_ctrl (
       result_zone <= end_zone;
       result_number <= end_number;
       result_word7 <= {symbol_count, gate_cycles};
+      result_gap_count <= gap_cycles;
     end
   end
 

@@ -44,10 +44,13 @@ module svd_tb_case_player;
   // Each file is read twice over different fills, and a line counts as present
   // where both reads agree, so no fill value can pass for data.
   task automatic load(input string case_name);
+    string case_dir;
     string stim_file;
     string expect_file;
-    stim_file = {"tests/cases/", case_name, "/stim.hex"};
-    expect_file = {"tests/cases/", case_name, "/expect.hex"};
+    if (!$value$plusargs("case_dir=%s", case_dir))
+      case_dir = "tests/cases";
+    stim_file = {case_dir, "/", case_name, "/stim.hex"};
+    expect_file = {case_dir, "/", case_name, "/expect.hex"};
     require_file(stim_file);
     require_file(expect_file);
 

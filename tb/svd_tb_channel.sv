@@ -88,34 +88,41 @@ module svd_tb_channel (
   endfunction
 
   // Preamble first fills the delay line, then the gate opens with the start
-  // pulse. A gap_cycle of 0 or more drops afe_valid in that gate-high cycle.
+  // pulse. afe_valid is low in gap_length gate-high cycles from gap_cycle on,
+  // and a negative gap_cycle keeps it high. Frame samples from 240 on are 0,
+  // so a dropout there changes only afe_gap and the gap count.
   task automatic frame_wedge(input logic [8:0] zone, input logic [15:0] gray,
-                             input int gate_cycles, input int gap_cycle);
+                             input int gate_cycles, input int gap_cycle, input int gap_length = 1);
     int value;
     for (int index = -80; index < 0; index++)
       cycle(1'b0, 1'b0, 9'd0, 1'b1, all_readers(frame_sample(index, gray)));
     for (int index = 0; index < gate_cycles; index++) begin
       value = frame_sample(index, gray);
-      cycle(1'b1, index == 0, zone, index != gap_cycle, all_readers(value));
+      cycle(1'b1, index == 0, zone, in_dropout(index, gap_cycle, gap_length) ? 1'b0 : 1'b1, all_readers(value));
     end
     cycle(1'b0, 1'b0, 9'd0, 1'b1, 21'd0);
   endtask
 
   // A wedge of constant samples, which the taps adapt to.
-  task automatic plain_wedge(input logic [8:0] zone, input int gate_cycles, input int value);
+  task automatic plain_wedge(input logic [8:0] zone, input int gate_cycles, input int value,
+                             input int gap_cycle = -1, input int gap_length = 1);
     for (int index = 0; index < gate_cycles; index++)
-      cycle(1'b1, index == 0, zone, 1'b1, all_readers(value));
+      cycle(1'b1, index == 0, zone, in_dropout(index, gap_cycle, gap_length) ? 1'b0 : 1'b1, all_readers(value));
     cycle(1'b0, 1'b0, 9'd0, 1'b1, 21'd0);
   endtask
 
+  function automatic bit in_dropout(input int index, input int gap_cycle, input int gap_length);
+    return gap_cycle >= 0 && index >= gap_cycle && index < gap_cycle + gap_length;
+  endfunction
+
   // Gate-high cycles with no start pulse, to continue a wedge.
-  task automatic gate_high(input int count, input int value);
+  task automatic gate_high(input int count, input int value, input logic valid = 1'b1);
     for (int index = 0; index < count; index++)
-      cycle(1'b1, 1'b0, 9'd0, 1'b1, all_readers(value));
+      cycle(1'b1, 1'b0, 9'd0, valid, all_readers(value));
   endtask
 
-  task automatic start_pulse(input logic [8:0] zone, input int value);
-    cycle(1'b1, 1'b1, zone, 1'b1, all_readers(value));
+  task automatic start_pulse(input logic [8:0] zone, input int value, input logic valid = 1'b1);
+    cycle(1'b1, 1'b1, zone, valid, all_readers(value));
   endtask
 
 endmodule

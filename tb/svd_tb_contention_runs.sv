@@ -407,17 +407,21 @@ module svd_tb_contention_runs;
     groups++;
     oeiras_svd_tb.ring.write_offsets_gains(ZONE_D, UNITY_GAINS);
 
-    // A start while the gate is high aborts the wedge, with no group and no write-back.
+    // A start while the gate is high aborts the wedge, with no group and no
+    // write-back. The start falls in a dropout, and the new wedge counts only
+    // its own four cycles of it.
     what = "contention start in a wedge";
     oeiras_svd_tb.ring.write_register(CONTROL, ADAPTING_CONTROL);
     oeiras_svd_tb.channel.start_pulse(ZONE_F, 20);
-    oeiras_svd_tb.channel.gate_high(300, 20);
-    oeiras_svd_tb.channel.start_pulse(ZONE_C, 20);
-    oeiras_svd_tb.channel.gate_high(300, 20);
+    oeiras_svd_tb.channel.gate_high(290, 20);
+    oeiras_svd_tb.channel.gate_high(10, 20, 1'b0);
+    oeiras_svd_tb.channel.start_pulse(ZONE_C, 20, 1'b0);
+    oeiras_svd_tb.channel.gate_high(3, 20, 1'b0);
+    oeiras_svd_tb.channel.gate_high(297, 20);
     oeiras_svd_tb.channel.idle(200);
     oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
     oeiras_svd_tb.servo.expect_quiet(groups + 1, 300.0, what);
-    oeiras_svd_tb.servo.check_header(groups, first + 6, ZONE_C, 0, 1, what);
+    oeiras_svd_tb.servo.check_header(groups, first + 6, ZONE_C, 0, 1, what, 4);
     groups++;
     oeiras_svd_tb.ring.read_seed(ZONE_F, seed);
     if (seed !== oeiras_svd_tb.ring.unit_seed())
@@ -537,10 +541,10 @@ module svd_tb_contention_runs;
 
     what = "smoke two readers";
     oeiras_svd_tb.ring.write_register(CONTROL, TWO_READER_CONTROL);
-    oeiras_svd_tb.channel.frame_wedge(ZONE_B, OTHER_GRAY, FRAME_CYCLES, -1);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_B, OTHER_GRAY, FRAME_CYCLES, 251, 49);
     oeiras_svd_tb.channel.idle(150);
     oeiras_svd_tb.servo.wait_groups(groups + 2, 1000.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups + 1, first + 1, ZONE_B, OTHER_GRAY, 1'b1, 1'b0, FRAME_CYCLES, 0, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups + 1, first + 1, ZONE_B, OTHER_GRAY, 1'b1, 49, FRAME_CYCLES, 0, 0, what);
 
     what = "smoke afe gap";
     oeiras_svd_tb.ring.write_register(CONTROL, DIRECTED_CONTROL);

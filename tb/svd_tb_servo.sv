@@ -112,8 +112,11 @@ module svd_tb_servo (
   endtask
 
   // HEADER
+  // Every group checked here also has its gap count checked, which is 0 for a
+  // wedge with afe_valid high throughout.
   task automatic check_header(input int group, input int wedge_number, input logic [8:0] zone,
-                              input int dropped, input int aborted, input string what);
+                              input int dropped, input int aborted, input string what,
+                              input int gap_cycles = 0);
     logic [63:0] header;
     header = word(group, 0);
     if (header[15:0] != wedge_number[15:0])
@@ -129,6 +132,23 @@ module svd_tb_servo (
                                    what, group, header[47:40], aborted));
     if (header[31:25] != 0 || header[63:60] != 0)
       oeiras_svd_tb.fail($sformatf("%s: group %0d header %016h has unlisted bits set", what, group, header));
+    check_gap_count(group, gap_cycles, what);
+  endtask
+
+  // GAP COUNT
+  function automatic logic [7:0] gap_count(input int gap_cycles);
+    return (gap_cycles > 255) ? 8'd255 : 8'(gap_cycles);
+  endfunction
+
+  task automatic check_gap_count(input int group, input int gap_cycles, input string what);
+    logic [63:0] position;
+    position = word(group, 5);
+    if (position[63:56] != gap_count(gap_cycles) || position[55:54] != 2'd0)
+      oeiras_svd_tb.fail($sformatf("%s: group %0d word 5 is %016h, expected a gap count of %0d",
+                                   what, group, position, gap_count(gap_cycles)));
+    if (flag(group, 59) !== (gap_cycles != 0))
+      oeiras_svd_tb.fail($sformatf("%s: group %0d header %016h, expected afe_gap %0d",
+                                   what, group, word(group, 0), gap_cycles != 0));
   endtask
 
   function automatic logic flag(input int group, input int position);
@@ -142,7 +162,7 @@ module svd_tb_servo (
   // exactly 8 times the samples, so every word of a frame wedge follows from
   // the plan's formulas.
   task automatic check_frame_group(input int group, input int wedge_number, input logic [8:0] zone,
-                                   input logic [15:0] gray, input bit two_reader, input bit afe_gap,
+                                   input logic [15:0] gray, input bit two_reader, input int gap_cycles,
                                    input int gate_cycles, input int dropped, input int aborted,
                                    input string what);
     logic [63:0] expected [8];
@@ -162,12 +182,12 @@ module svd_tb_servo (
     low_gray = track[1:0] ^ (track[1:0] >> 1);
     cross_passed = (quadrant == low_gray) ? (two_reader ? 3'b011 : 3'b111) : 3'b000;
 
-    expected[0] = {4'd0, afe_gap, two_reader, 6'd0, 4'b1101, 8'(aborted), 8'(dropped), 7'd0, zone, wedge_number[15:0]};
+    expected[0] = {4'd0, gap_cycles != 0, two_reader, 6'd0, 4'b1101, 8'(aborted), 8'(dropped), 7'd0, zone, wedge_number[15:0]};
     expected[1] = {16'd0, gray, 11'd0, 4'd0, 1'b0, track};
     expected[2] = bursts;
     expected[3] = bursts;
     expected[4] = two_reader ? 64'd0 : bursts;
-    expected[5] = {10'd0, 3'b000, cross_passed, two_reader ? 16'd0 : 16'h4000, 16'h4000, 16'h4000};
+    expected[5] = {gap_count(gap_cycles), 2'd0, 3'b000, cross_passed, two_reader ? 16'd0 : 16'h4000, 16'h4000, 16'h4000};
     expected[6] = {16'h8000, 48'd0};
     expected[7] = {32'(gate_cycles), 32'(gate_cycles)};
 
