@@ -2,12 +2,11 @@ THREADS ?= 8
 LMS_TAPS ?= 7
 
 # RELEASE AND ECO BUILDS
-# Release 1.0 builds in build/flow from the committed sources. An ECO (make ECO=gap_count ...)
-# builds in build/ECO from a copy of the sources with the ECO's patches, and its layout starts
-# from release 1.0's routed database. Release 1.1 is the gap_count ECO.
+# The release builds in build/flow from the committed sources. A functional ECO (make ECO=NAME ...)
+# builds in build/NAME from a copy of the sources with the patches of eco/NAME, and its layout
+# starts from the release's routed database. ECOS lists them, and the release has none.
 RELEASE_BUILD := build/flow
-ECOS := gap_count
-RELEASE_ECO := gap_count
+ECOS :=
 ECO ?=
 
 ifeq ($(ECO),)
@@ -46,7 +45,7 @@ SETTINGS := flow/libraries.tcl flow/settings.tcl
 FUNC_SDC := constraints/oeiras_svd_func.sdc
 SDC_FILES := $(FUNC_SDC) constraints/oeiras_svd_shift.sdc
 
-.PHONY: all ci model-check bench bench-ecos eco-sources functional-ecos handoff-views handoff-release-1.0 synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
+.PHONY: all ci model-check bench bench-ecos eco-sources functional-ecos handoff-views synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
         pictures check-clock-schedule sram-paths hold-trace reports picture \
         ci-flow equivalence early check-floorplan versions clean-flow FORCE \
         checks check-hold-buffers check-vt-mix check-size four-state scan-shift signoff
@@ -270,7 +269,7 @@ $(BUILD)/6_detail_place.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 # sign-off and the floorplan check.
 SIGNOFF_JOBS ?= 8
 
-ci: model-check bench bench-ecos ci-flow equivalence check-floorplan early
+ci: model-check bench ci-flow equivalence check-floorplan early
 
 model-check:
 	python3 -m model.selfcheck
@@ -349,13 +348,13 @@ scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 # Every stage to GDS, the project's checks, the hand-off views with their comparison against flat
 # timing and the pictures of the final layout, then the whole sign-off run.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# Without ECO, release 1.0 is signed off first and then each ECO. The pictures are drawn from
-# the layout of the latest release.
+# Without ECO, the release is signed off first and then each ECO. The pictures are drawn from
+# the latest layout.
 ifeq ($(ECO),)
 signoff: finish check-clock-schedule sram-paths hold-trace
-	$(MAKE) checks handoff-views check-views check-abstract
+	$(MAKE) checks handoff-views check-views check-abstract $(if $(ECOS),,pictures)
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-sources
+	$(if $(ECOS),$(MAKE) eco-sources)
 	for eco in $(ECOS); do $(MAKE) ECO=$$eco signoff || exit 1; done
 else
 signoff: finish check-clock-schedule sram-paths hold-trace
@@ -375,12 +374,7 @@ HANDOFF_SESSION = IN=$(HANDOFF_LAYOUT)/final SPEF=$(HANDOFF_LAYOUT)/10_eco.spef 
 $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def ;
 $(BUILD)/10_eco.spef: $(BUILD)/10_eco.odb ;
 
-# make handoff writes the views of release 1.1 from the ECO's layout, and make handoff-release-1.0
-# those of release 1.0.
-handoff: finish eco-sources
-	$(MAKE) ECO=$(RELEASE_ECO) handoff-views
-
-handoff-release-1.0: finish
+handoff: finish
 	$(MAKE) handoff-views
 
 handoff-views: $(addprefix $(HANDOFF_DIR)/,oeiras_svd.lef oeiras_svd_func.sdc oeiras_svd_shift.sdc \
@@ -507,7 +501,7 @@ functional-ecos: finish eco-sources
 
 # FUNCTIONAL ECO
 # The patched netlist's new registers and changed inputs, with the new logic before them, are put
-# into release 1.0's routed database, placed, clocked, stitched, routed and repaired. The fill and
+# into the release's routed database, placed, clocked, stitched, routed and repaired. The fill and
 # the checks that follow are the release's own.
 ifneq ($(ECO),)
 ECO_PREFIX := eco_$(ECO)_
