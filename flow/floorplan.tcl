@@ -55,38 +55,34 @@ foreach cell [get_cells -filter "ref_name =~ fakeram_256*"] {
     place_macro -macro_name $name -location [list [lindex $slot_x $slot] $core_bottom] \
         -orientation [expr {$slot % 2 ? "R0" : "MY"}]
 }
-set zone_row_right [expr {[lindex $slot_x end] + $macro_width}]
 
 # ROWS AND TAPS
 # A halo of 1.08 um keeps rows off the macros' pin edges.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1.08 -halo_width_y 1.08
 
-# PINS, WEST
-# Each reader's samples enter beside its own band, between the coefficient SRAMs.
-for {set reader 0} {$reader < 3} {incr reader} {
-    set names {}
-    for {set bit [expr {7 * $reader}]} {$bit < 7 * $reader + 7} {incr bit} {
-        lappend names "afe_sample\[$bit\]"
-    }
-    if {$reader == 1} {
-        lappend names afe_valid
-    }
-    set high [expr {$core_top - ($reader + 1) * $coef_height - $reader * $coef_gap}]
-    set low [expr {$high - $coef_gap}]
-    set_io_pin_constraint -pin_names $names -region "left:$low-$high"
+# PINS
+# Frozen with the outline where release 1.0 had them (flow/pins.csv, written from its final DEF
+# by scripts/freeze_pins.py). The samples of each reader enter on the west edge beside its band
+# between the coefficient SRAMs, the formatter, the ring, clk_ch and clk_ring on the north edge,
+# the results and clk_svc on the east edge, and the scan pins on the south edge east of the
+# zone row. clk_ch lies at release 1.0's centroid of its sinks, so that the trunk is shortest.
+set table [open flow/pins.csv]
+set placed {}
+foreach line [lrange [split [string trim [read $table]] \n] 2 end] {
+    lassign [split $line ,] pin layer x y width height
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend placed $pin
 }
-
-# PINS, NORTH, EAST AND SOUTH
-# clk_ch starts in the middle of the north edge and moves to the centroid of its sinks after
-# the first global placement. The scan pins stay east of the zone row.
-set north [concat clk_ch clk_ring rst_ch_n rst_ring_n [lmap port [get_ports {fmt_* ring_*}] {get_full_name $port}]]
-set_io_pin_constraint -pin_names $north -region top:*
-set east [concat clk_svc rst_svc_n [lmap port [get_ports svc_*] {get_full_name $port}]]
-set_io_pin_constraint -pin_names $east -region right:*
-set south [lmap port [get_ports scan_*] {get_full_name $port}]
-set_io_pin_constraint -pin_names $south -region "bottom:[expr {$zone_row_right + 2}]-$core_right"
-place_pins -hor_layers M4 -ver_layers M5
+close $table
+foreach port [get_ports *] {
+    if {[get_full_name $port] ni $placed} {
+        error "port [get_full_name $port] is not in flow/pins.csv"
+    }
+}
+if {[llength $placed] != [llength [get_ports *]]} {
+    error "flow/pins.csv holds [llength $placed] pins for [llength [get_ports *]] ports"
+}
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
