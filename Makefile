@@ -74,7 +74,7 @@ $(BUILD)/synth/oeiras_svd.v: $(BUILD)/stamps/synth
 # FLOORPLAN
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/stamps/floorplan: $(BUILD)/synth/oeiras_svd.v flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/oeiras_svd.v flow/floorplan.tcl flow/pins.csv $(SETTINGS) $(FUNC_SDC) FORCE
 	$(call stamp)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
@@ -104,7 +104,7 @@ $(BUILD)/4_pdn.odb: $(BUILD)/stamps/pdn
 # GLOBAL PLACEMENT AND SCAN CHAINS
 global-place: $(BUILD)/5_global_place.odb
 
-$(BUILD)/stamps/global_place: $(BUILD)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/clock_groups.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+$(BUILD)/stamps/global_place: $(BUILD)/4_pdn.odb flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/clock_groups.tcl $(SETTINGS) $(FUNC_SDC) FORCE
 	$(call stamp)
 
 $(BUILD)/5_global_place.odb: $(BUILD)/stamps/global_place
@@ -318,7 +318,7 @@ CHECK_DEF ?= $(BUILD)/final.def
 CHECK_NETLIST ?= $(BUILD)/final.v
 RTL_SOURCES = $(filter-out $(SOURCE)rtl/files.f,$(RTL_FILES))
 
-checks: check-hold-buffers check-vt-mix check-size four-state scan-shift
+checks: check-hold-buffers check-vt-mix check-size check-spares four-state scan-shift
 
 check-hold-buffers: $(CHECK_DEF)
 	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF)
@@ -329,11 +329,20 @@ check-vt-mix: $(CHECK_DEF)
 check-size: $(CHECK_DEF)
 	python3 scripts/check_size.py --def $(CHECK_DEF) --lms-taps $(LMS_TAPS) --frozen
 
-four-state: $(BUILD)/synth/oeiras_svd.v
+# On the RTL, the synthesized netlist and the final netlist, which holds the spare cells
+four-state: $(BUILD)/synth/oeiras_svd.v $(CHECK_NETLIST)
 	$(SIMULATE) rtl four_state_tb $(CHECK_DIR)/four_state_rtl/sim.log $(SOURCE)rtl/models/*.sv $(RTL_SOURCES) \
 	    $(SOURCE)tb/four_state_tb.sv
 	$(SIMULATE) netlist four_state_tb $(CHECK_DIR)/four_state_synth/sim.log $(SOURCE)rtl/models/*.sv $(BUILD)/synth/oeiras_svd.v \
 	    $(SOURCE)tb/four_state_tb.sv
+	$(SIMULATE) netlist four_state_tb $(CHECK_DIR)/four_state_final/sim.log $(SOURCE)rtl/models/*.sv $(CHECK_NETLIST) \
+	    $(SOURCE)tb/four_state_tb.sv
+
+# Every spare cell with its type, flavour, place and nearest unit, its ties and clock, and the
+# spares within reach of each point of the rows
+check-spares: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/spare_cells.py --def $(CHECK_DEF) --report $(CHECK_DIR)/spare_cells.tsv
 
 # The chains as the tree stage ordered them again
 CHECK_CHAINS ?= $(CHAINS)

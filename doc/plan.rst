@@ -316,7 +316,8 @@ The SRAMs are placed from the data flow:
 - ``coef_ram0..2`` lie flush with the west edge, reader 0 at the north-west corner, each mirrored so that its pins face east into its reader's band. The ``afe_sample`` pins of each reader enter between the SRAMs, beside their band.
 - The six zone SRAMs stand in a row flush with the south edge, under the combiner. ``og_ram0..1`` sit at the west end, below the coefficient SRAMs, then the seed pairs of bank 0 and bank 1. Each pair faces a shared channel of 17.28 um, the west one mirrored, and the backs of neighbouring pairs abut. A channel leaves rows of at least 15 um inside the macros' halo of 1.08 um, since rows under 14 um get no tap.
 - Wedge control and the register ring sit under the north edge near their pins, and the results and FIFO against the east edge near the ``svc_*`` pins. The placer puts them there from the pin positions.
-- ``clk_ch`` enters on the north edge at the centroid of its sinks (x = 112.5 um in the 5-tap placement), ``clk_svc`` on the east edge and ``clk_ring`` on the north edge. The scan pins lie on the south edge east of the zone row.
+- ``clk_ch`` enters on the north edge at the centroid of its sinks (x = 120.492 um in release 1.0), ``clk_svc`` on the east edge and ``clk_ring`` on the north edge. The scan pins lie on the south edge east of the zone row.
+- The pins are frozen with the outline. From release 1.2 the floorplan places every pin where release 1.0 had it, from flow/pins.csv, which scripts/freeze_pins.py wrote from release 1.0's final DEF. A new synthesis would otherwise let the pin placer move them.
 
 Signals route on M2 to M7. M1 is left to the cells' pins and rails, and M8 and M9 carry power.
 
@@ -374,9 +375,72 @@ The block is flat, so timing across a hierarchy of hardened partitions does not 
 Scan
 ----
 
-The flops are swapped for scan flops after the floorplan, 7,900 of them with 7 taps. The three asynchronous first stages of the reset synchronizers have no scan twin and stay out of the chains. After the first global placement 16 chains are stitched by location: 13 in ``ch_core`` of about 580 flops each, one in ``ch_io``, one on clk_svc and one on clk_ring. ``scan_en`` gets its own buffer tree.
+The flops are swapped for scan flops after the floorplan, 7,900 of them with 7 taps. The three asynchronous first stages of the reset synchronizers have no scan twin and stay out of the chains. After the first global placement 16 chains are stitched by location: 13 in ``ch_core`` of about 600 flops each (580 before the spare flops of release 1.2), one in ``ch_io``, one on clk_svc and one on clk_ring. ``scan_en`` gets its own buffer tree.
 
 Once the tree is built, each chain is ordered again with the same flops, length and ports. The first order knows nothing of the tree, and in shift mode a link from one leaf buffer to another sees the derated clock of two branches, which made almost every such link take a hold buffer. The new order walks the leaf clusters one after the next. A jump between clusters is priced by its wire and by the hold skew above 8 ps at SS, and the flops inside a cluster follow their nearest neighbour. No chain ends on a synchronizer's first stage. The order is written to ``7_cts.chains``, which the scan shift simulation reads.
+
+Spare cells
+-----------
+
+From release 1.2 the layout carries spare cells, so that a small change after tape-out can be made in metal alone. The gap count of release 1.1 is the measured example of a change that this block needs. Its functional ECO added 24 registers and 61 gates (29 inverters, 21 AO32, 11 others) around wedge control and the results unit, with the counter beside the gate-high count and the staging register beside the FIFO's write side. A metal-only change has to be built from the spare types alone, where one AO32 takes two or three spare gates, so the same change would need 24 flops and about 130 gates within reach of those two units. Most changes that we expect are smaller: a status bit with its set and clear, a field that is held or inverted, or a counter of a few bits with its enable and saturation.
+
+A group holds 22 spare cells and the tie cell that holds their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - RVT
+     - LVT
+     - use
+   * - SDFHx1 scan flop
+     - 2
+     - 2
+     - register, at the datapath's drive
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 1 each
+     - logic, gating
+   * - INVx1
+     - 2
+     - 1
+     - inversion, a multiplexer's select
+   * - BUFx2
+     - 1
+     - 1
+     - drive, delay on a hold path
+   * - XOR2x1
+     - 1
+     - 1
+     - counters, compares, polarity
+   * - AO22x1
+     - 1
+     - 1
+     - a two-input multiplexer with an inverter, since the kit has no multiplexer cell
+   * - AOI21x1, OAI21x1
+     - 1
+     - 1
+     - set and clear, enables
+   * - TIELOx1
+     - 1
+     -
+     - ties the group's inputs
+
+RVT and LVT are the flavours that repair uses. SLVT is kept for the clock tree. One group takes a few status bits with their set and clear, or a 2-bit counter with its enable. A larger change draws on the neighbouring groups.
+
+The groups are placed by flow/spare_cells.tcl after global placement and before the scan chains and the clock tree:
+
+- one group at each point of a 21.6 um grid over the core, the pitch of the M8 and M9 mesh, moved to the nearest row within half a pitch, so that the channels between the zone SRAMs get groups too, and dropped where no row lies that close
+- one more group for every 200 registers of wedge control, the results unit and FIFO, the register ring, the registers and the zone table control, at the mean position of that share of the unit's registers, since these are the units that a change of the interface touches
+- each group on free sites of two neighbouring rows nearest its point, the flops in one row and the gates in the next, with one site between cells for pin access, and fixed there (FIRM) so that legalization moves the placed logic around it
+
+Every input is tied to the group's TIELOx1 by a net that the router wires on the signal layers, never by abutment or a rail, so that a metal change can cut it free. Outputs are left open. The spare gates and the tie nets are kept from repair (dont_touch). The flops are left free, since the tree builder stops on a flop that it may not touch.
+
+The spare flops are clocked from the clk_ch root, so the tree builder puts them on ``ch_core`` leaves and balances them with the rest. A metal change cannot add a clock buffer, and a flop hung on a leaf later adds load to a leaf that was balanced without it. The cost is the clock pin load of the spare flops in the clk_ch tree. A change on clk_svc or clk_ring moves the flop's clock wire to the nearest leaf of that clock and takes that leaf's skew change, on clocks of 2.5 and 10 ns.
+
+The spare flops join the ``ch_core`` scan chains and are stitched by location like every other flop. A register made from a spare is then scanned with no chain change, and the chain lengths that the test program shifts stay as released. In capture the spare flops load their tied 0. A spare flop moved to clk_svc or clk_ring leaves its chain's domain, and the change must then join its neighbours in the chain around it.
+
+Each spare is named ``spare_gNN_KIND_FLAVOURn`` (for example ``spare_g07_nand2_r0``), its tie cell ``spare_gNN_tie`` and the tie net ``spare_gNN_tie_lo``, so that a later ECO finds them by query. ``make check-spares`` lists every spare with its type, flavour, place and nearest unit (build/checks/spare_cells.tsv), checks the mix of each group, its ties, open outputs, clock and chain, and counts the spares within 30 um of points along the rows. The spares count as standard cells in the hold-buffer and SLVT shares and in utilization, and check-size gives utilization with and without them.
 
 Post-route ECO
 --------------

@@ -72,8 +72,8 @@ def main():
     # AREA AND CELLS
     # Utilization counts macros, logic cells and taps against the core, and leaves out fill and
     # decap. The placed cells are the logic cells alone.
-    cell_area = macro_area = 0.0
-    placed_cells = 0
+    cell_area = macro_area = spare_area = 0.0
+    placed_cells = spare_cells = 0
     unplaced = []
     for name, master, status in components:
         if master not in masters or masters[master]["size"] is None:
@@ -90,6 +90,9 @@ def main():
         cell_area += width * height
         if subclass not in PHYSICAL_CLASSES:
             placed_cells += 1
+        if name.startswith("spare_"):
+            spare_area += width * height
+            spare_cells += 1
     if unplaced:
         failures.append(f"{len(unplaced)} instances unplaced, first {unplaced[0]}")
     if placed_cells == 0:
@@ -97,6 +100,9 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
     print(f"standard cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core {core_width * core_height:.1f} um2")
     print(f"FIGURE utilization_pct {utilization:.2f}")
+    print(f"FIGURE utilization_without_spares_pct {100.0 * (cell_area - spare_area + macro_area) / (core_width * core_height):.2f}")
+    print(f"FIGURE spare_cells {spare_cells}")
+    print(f"FIGURE placed_cells_without_spares {placed_cells - spare_cells}")
     if args.frozen and abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
         failures.append(f"utilization {utilization:.2f}% is off {UTILIZATION_TARGET}% by more than {UTILIZATION_TOLERANCE} points")
     elif not args.frozen:

@@ -23,6 +23,9 @@ UNITS = [
 ]
 OTHER = "clock tree and other"
 OTHER_COLOUR = "#a0a0a0"
+SPARES = "spare cell groups"
+SPARE_COLOUR = "#000000"
+SPARE = re.compile(r"^spare_(g\d+)_")
 UNIT_OF_MODULE = {module: name for name, _, modules in UNITS for module in modules}
 
 # Each clock in three shades: register clock pins, wires, then buffers and clock gates
@@ -260,6 +263,8 @@ def cell_units(design, masters, trees):
     for inst in design.cell_nets:
         master = design.cells[inst][0]
         named = unit_of_name(inst)
+        if SPARE.match(inst):
+            continue
         if masters[master]["class"] == "BLOCK" or SEQUENTIAL.match(master) or CLOCK_GATE.match(master):
             if named is None:
                 raise CheckError(f"register {inst} has no hierarchical name")
@@ -305,6 +310,10 @@ def cell_units(design, masters, trees):
         units[inst] = OTHER if inst in tree_cells else unit
     for inst in tree_cells:
         units[inst] = OTHER
+    for inst in design.cells:
+        if SPARE.match(inst):
+            units[inst] = SPARES
+    how["spare cells"] = sum(unit == SPARES for unit in units.values())
     return units, how
 
 
@@ -473,10 +482,21 @@ def floorplan_picture(design, masters, units, path, width):
 
     layers = {name: picture.layer(colour) for name, colour, _ in UNITS}
     layers[OTHER] = picture.layer(OTHER_COLOUR)
+    layers[SPARES] = picture.layer(SPARE_COLOUR)
     for inst, unit in units.items():
         master, box = design.cells[inst]
         if masters[master]["class"] != "BLOCK":
             layers[unit].insert(box)
+
+    # Each spare group is framed 1 um outside its cells, so that it shows at the picture's scale.
+    groups = defaultdict(db.Box)
+    for inst, (_, box) in design.cells.items():
+        match = SPARE.match(inst)
+        if match:
+            groups[match.group(1)] += box
+    frames = picture.layer(SPARE_COLOUR, SPARE_COLOUR, outline=True, width=2)
+    for box in groups.values():
+        frames.insert(box.enlarged(um, um))
 
     # Each SRAM carries the name of its wrapper, whose macro is always u_macro. The names run
     # up the macros, which are all taller than wide.
@@ -510,6 +530,8 @@ def floorplan_picture(design, masters, units, path, width):
             pin_shapes.insert(db.Box(x - side, die.top - depth, x + side, die.top))
 
     entries = [(name, colour) for name, colour, _ in UNITS] + [(OTHER, OTHER_COLOUR)]
+    if groups:
+        entries.append((SPARES, SPARE_COLOUR))
     picture.save(path, legend_and_frame(picture, entries, 3, 3.0, 3.0), width, 3)
     picture.save_palette(path.replace(".png", "_palette.png"))
 
