@@ -21,13 +21,30 @@ foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Every segment, patch and via of the wire with its layer and box. The list is sorted because
+# the router may write an unchanged wire in another order.
 proc wire_shape {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return {}
     }
-    set box [$wire getBBox]
-    return [list [$wire length] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set shapes {}
+    set shape [odb::dbShape]
+    set shape_iterator [odb::dbWireShapeItr]
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getName]
+        } else {
+            set layer [[$shape getTechLayer] getName]
+        }
+        lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return [lsort $shapes]
 }
 
 set start_wires [dict create]
@@ -587,17 +604,28 @@ foreach inst [$block getInsts] {
         incr added
     }
 }
+
+# A net that is new or removed counts as rerouted when it has a wire on the other side.
 set rerouted 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne [wire_shape $net]} {
+    set start_wire {}
+    if {[dict exists $start_wires $name]} {
+        set start_wire [dict get $start_wires $name]
+    }
+    if {$start_wire ne [wire_shape $net]} {
         puts "ECO rerouted $name"
         incr rerouted
     }
 }
-foreach name [dict keys $start_wires] {
-    if {[$block findNet $name] eq "NULL"} {
-        puts "ECO net removed $name"
+dict for {name start_wire} $start_wires {
+    if {[$block findNet $name] ne "NULL"} {
+        continue
+    }
+    puts "ECO net removed $name"
+    if {[llength $start_wire]} {
+        puts "ECO rerouted $name"
+        incr rerouted
     }
 }
 puts "FIGURE eco_cells_added $added"
