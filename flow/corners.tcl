@@ -21,3 +21,22 @@ define_scene ff_shift -mode shift -liberty [concat $fast_libs $sram_libs]
 read_sdc -mode func constraints/oeiras_svd_func.sdc
 read_sdc -mode shift constraints/oeiras_svd_shift.sdc
 set_mode func
+
+# SCAN ENABLE TREE
+# The case analysis on scan_en leaves the scan enable tree out of the timer's slew and
+# capacitance checks, while sign-off holds every net to them. Electrical checks and repair
+# run inside this with scan_en free in both modes.
+proc with_scan_enable_free {body} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode func
+    set result [uplevel 1 $body]
+    set_mode func
+    set_case_analysis 0 [get_ports scan_en]
+    set_mode shift
+    set_case_analysis 1 [get_ports scan_en]
+    set_mode func
+    return $result
+}

@@ -200,7 +200,9 @@ source flow/corners.tcl
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_design
+with_scan_enable_free {
+    repair_design
+}
 repair_timing -setup
 detailed_placement
 

@@ -4,8 +4,12 @@ source flow/settings.tcl
 read_sdc constraints/oeiras_svd_func.sdc
 
 # ELECTRICAL REPAIR
+# The case analysis on scan_en would leave its tree out of slew and capacitance repair, which
+# sign-off checks on every net.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # TIMING REPAIR

@@ -19,7 +19,9 @@ report_worst_slacks
 
 # WHAT IS LEFT
 proc electrical_misses {} {
-    list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+    with_scan_enable_free {
+        list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+    }
 }
 lassign [electrical_misses] slew_misses cap_misses fanout_misses
 puts "FIGURE eco_slew_misses_before $slew_misses"
@@ -37,7 +39,9 @@ foreach inst [$block getInsts] {
 # keeps. Cells are sized and buffered where they stand, so that the routing around them holds.
 set setup_margin 40
 set hold_margin 5
-repair_design
+with_scan_enable_free {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
