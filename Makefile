@@ -48,7 +48,7 @@ SDC_FILES := $(FUNC_SDC) constraints/oeiras_svd_shift.sdc
 .PHONY: all ci model-check bench bench-ecos eco-sources functional-ecos handoff-views synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
         pictures check-clock-schedule sram-paths hold-trace reports picture \
         ci-flow equivalence early check-floorplan versions clean-flow FORCE \
-        checks check-hold-buffers check-vt-mix check-size four-state scan-shift signoff
+        checks check-hold-buffers check-vt-mix check-size check-spares check-clock-wire four-state scan-shift signoff
 
 all: detail-place reports picture
 
@@ -318,7 +318,7 @@ CHECK_DEF ?= $(BUILD)/final.def
 CHECK_NETLIST ?= $(BUILD)/final.v
 RTL_SOURCES = $(filter-out $(SOURCE)rtl/files.f,$(RTL_FILES))
 
-checks: check-hold-buffers check-vt-mix check-size check-spares four-state scan-shift
+checks: check-hold-buffers check-vt-mix check-size check-spares check-clock-wire four-state scan-shift
 
 check-hold-buffers: $(CHECK_DEF)
 	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF)
@@ -338,11 +338,20 @@ four-state: $(BUILD)/synth/oeiras_svd.v $(CHECK_NETLIST)
 	$(SIMULATE) netlist four_state_tb $(CHECK_DIR)/four_state_final/sim.log $(SOURCE)rtl/models/*.sv $(CHECK_NETLIST) \
 	    $(SOURCE)tb/four_state_tb.sv
 
+# Clock wire by class and layer, and the trunk's spacing against its non-default rule, which
+# the sign-off routing check does not measure
+CHECK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+             $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+             $(foreach macro,fakeram7_128x64 fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+check-clock-wire: $(CHECK_DEF)
+	python3 scripts/clock_wire.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
+
 # Every spare cell with its type, flavour, place and nearest unit, its ties and clock, and the
-# spares within reach of each point of the rows
+# spares within reach of each point of the rows and of the gap count's registers
 check-spares: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/spare_cells.py --def $(CHECK_DEF) --report $(CHECK_DIR)/spare_cells.tsv
+	python3 scripts/spare_cells.py --def $(CHECK_DEF) --report $(CHECK_DIR)/spare_cells.tsv --near 'gap_cycles|gap_count'
 
 # The chains as the tree stage ordered them again
 CHECK_CHAINS ?= $(CHAINS)

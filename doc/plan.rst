@@ -366,7 +366,7 @@ Hold buffers must stay under 8% of the standard-cell area. The budget is 2% for 
 
 The port line is set by the inputs. Their minimum delay of 0 ns counts from the register nearest the mean clock arrival, and the capture registers lie at about that mean, so each input needs the register's hold time and the hold uncertainty in delay, two or three buffers. That is the 33 inputs on clk_ch and the 16 scan inputs in both modes, and in shift mode the 10 inputs on clk_svc and clk_ring as well. The first estimate of 0.1% left the scan and shift inputs and the uncertainty out.
 
-The trunk of each tree, every clock net from the port down to the last buffer ahead of the registers, is routed with a non-default rule of double width and double spacing on M5 to M7. The wider wire halves the trunk's resistance, and the spacing keeps coupling off the nets whose skew the schedule depends on. The leaf nets keep the default rule, since they must reach the register pins on M1 and a wide rule would cost pin access and tracks among the cells. About a quarter of the leaf wire lies on M5 to M7, and the rest on M2 to M4 over the short hops between neighbouring registers.
+The trunk of each tree, every clock net from the port down to the last buffer ahead of the registers, is routed with a non-default rule of double spacing on M5 to M7, at the layers' default width. The spacing keeps coupling off the nets whose skew the schedule depends on. Twice the width is not in the width tables of M5 to M7, which go from 0.024 um to 0.12 um on M5 and from 0.032 um to 0.16 um on M6 and M7, and with a rule of double width the router wrote the whole trunk as a taper without the rule's spacing. That was so in releases 1.0 and 1.1. ``make check-clock-wire`` measures the spacing of every trunk wire against the rule on the routed DEF, since the sign-off routing check holds a ruled net to the LEF's spacing only. The leaf nets keep the default rule, since they must reach the register pins on M1 and a wide rule would cost pin access and tracks among the cells. About a quarter of the leaf wire lies on M5 to M7, and the rest on M2 to M4 over the short hops between neighbouring registers.
 
 In shift mode scan_clk drives all three trees, and every port counts from its mean arrival over all registers, which the clk_ch tree sets. The clk_svc and clk_ring trees are built with a buffer chain ahead of their roots that brings their register mean to the clk_ch mean. Without it their outputs and the paths between the domains took hold buffers against a clock about 100 ps later than their own at SS (runs/, signoff-4).
 

@@ -18,7 +18,7 @@ The tree reaches its second level at about 135 ps, so no tree net near an SRAM i
 
 The capture registers of ``afe_*`` and ``fmt_*`` need nothing of their own. The tree balances them with ``ch_core``, and their spread stays within a few picoseconds.
 
-Before global routing, every trunk net of the three trees (from the port down to the last buffer ahead of the registers, 131 nets) gets a rule of double width and double spacing on M5 to M7, and the leaf nets keep the default rule. The rule left every group mean within 0.1 ps of the tree without it. The scan chains are ordered again by leaf cluster once the tree is built, so that a chain seldom passes from one leaf buffer to another, and the post-route ECO stage touches no clock net.
+Before global routing, every trunk net of the three trees (from the port down to the last buffer ahead of the registers, 131 nets) gets a rule of double spacing on M5 to M7, and the leaf nets keep the default rule. The rule of releases 1.0 and 1.1 asked for double width as well, which the layers' width tables do not hold, so the router wrote that trunk at the default width and spacing. From release 1.2 the rule keeps the default width, and the router keeps its spacing. The scan chains are ordered again by leaf cluster once the tree is built, so that a chain seldom passes from one leaf buffer to another, and the post-route ECO stage touches no clock net.
 
 The clk_svc and clk_ring trees are not part of the schedule. Each gets a buffer chain ahead of its root that brings its register mean to the ``ch_core`` mean, because in shift mode scan_clk drives all three trees and every port counts from one mean arrival.
 

@@ -11,10 +11,12 @@ file mkdir $report_dir
 
 # CLOCK TRUNK RULE
 # Trunk nets, from each clock port down to the last buffer ahead of the registers, get double
-# width and spacing on M5 to M7. The leaf nets keep the default rule, since they must reach the
-# register pins on M1. The rule is given here and not by the tree builder, because repair after
-# the tree stops on ruled nets.
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# spacing on M5 to M7. The rule keeps the default width, because twice the width is not in
+# those layers' width tables, and the router then writes the whole wire as a taper without the
+# rule's spacing. The leaf nets keep the default rule, since they must reach the register pins
+# on M1. The rule is given here and not by the tree builder, because repair after the tree
+# stops on ruled nets.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -83,7 +85,9 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/8_co
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_worst_slacks
-repair_design
+with_scan_enable_free {
+    repair_design
+}
 repair_timing -setup
 set cells_before [llength [$block getInsts]]
 set area_before [cell_area]
