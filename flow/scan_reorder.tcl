@@ -255,7 +255,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 
     # A synchronizer's first stage must not end a chain, where scan_out would read it.
     set names [lmap inst $order {$inst getName}]
-    set tail [lindex [lsearch -all -regexp -not $names {\.meta(\[|\$|$)}] end]
+    set tail [lindex [lsearch -all -regexp -not $names {\.meta(\\?\[|\$|$)}] end]
     set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
 
     # RESTITCH

@@ -36,7 +36,7 @@ foreach {group chains} $chain_plan {
 
         # A synchronizer's first stage must not end a chain, where scan_out would read it.
         set names [lmap inst $members {$inst getName}]
-        set tail [lindex [lsearch -all -regexp -not $names {\.meta(\[|\$|$)}] end]
+        set tail [lindex [lsearch -all -regexp -not $names {\.meta(\\?\[|\$|$)}] end]
         set members [concat [lreplace $members $tail $tail] [list [lindex $members $tail]]]
 
         # Scan input to the head

@@ -316,7 +316,7 @@ def main():
         chain_groups = {groups.get(inst, "none") for inst in members}
         if chain_groups != {CHAIN_GROUPS[chain]}:
             problems.append(f"chain {chain} covers {sorted(chain_groups)}, planned {CHAIN_GROUPS[chain]}")
-        if members and re.search(r"\.meta(\[|$)", members[-1]):
+        if members and re.search(r"\.meta(\\?\[|\$|$)", members[-1]):
             problems.append(f"chain {chain} ends on a synchronizer's first stage {members[-1]}")
     if visited != scan_flops:
         problems.append(f"{len(scan_flops - visited)} scan flops in no chain")
