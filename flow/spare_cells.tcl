@@ -120,11 +120,14 @@ proc place_run {group cells x y} {
 
 # POINTS
 # The grid at the pitch, each point moved to the nearest row within half a pitch, which takes
-# the channels between the zone SRAMs too. Then one more point per 200 registers of each
-# dense unit, at the mean of that share of its registers taken along the unit's longer side.
+# the channels between the zone SRAMs too. A moved point is dropped within 0.75 of a pitch of
+# a point already kept, so that a channel gets one group at each height and not two. Then one
+# more point per 200 registers of each dense unit, at the mean of that share of its registers
+# taken along the unit's longer side.
 set core [$block getCoreArea]
 set pitch [expr {round($spare_pitch * $dbu)}]
-set points {}
+set kept {}
+set moved {}
 for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
     for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
         set best {}
@@ -139,11 +142,29 @@ for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitc
                 set best [list $distance $row_x $row_y]
             }
         }
-        if {$best ne {}} {
-            lappend points [list grid [lindex $best 1] [lindex $best 2]]
+        if {$best eq {}} {
+            continue
+        } elseif {[lindex $best 0] == 0} {
+            lappend kept [lrange $best 1 2]
+        } else {
+            lappend moved [lrange $best 1 2]
         }
     }
 }
+foreach point $moved {
+    lassign $point x y
+    set crowded 0
+    foreach other $kept {
+        if {hypot([lindex $other 0] - $x, [lindex $other 1] - $y) < 0.75 * $pitch} {
+            set crowded 1
+            break
+        }
+    }
+    if {!$crowded} {
+        lappend kept $point
+    }
+}
+set points [lmap point $kept {list grid {*}$point}]
 
 set unit_registers [dict create]
 foreach inst [$block getInsts] {

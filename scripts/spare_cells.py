@@ -12,6 +12,7 @@ GROUP_KINDS = {"tie": 1, "flop": 4, "nand2": 3, "nor2": 3, "inv": 3, "buf": 2, "
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 UNIT = re.compile(r"^(u_datapath\.u_[a-z_]+\d*|u_[a-z_]+\d*)\.")
 REACH_UM = 30.0
+NEAR_REACH_UM = 40.0
 SAMPLE_UM = 5.4
 SIGNAL_LAYERS = {f"M{index}" for index in range(2, 8)}
 
@@ -79,6 +80,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--report", help="listing of every spare cell, written as TSV")
+    parser.add_argument("--near", help="registers whose name matches this pattern: the spares within reach of any of them")
     args = parser.parse_args()
 
     masters, _ = read_lef(kit_lefs(args.lef))
@@ -192,6 +194,22 @@ def main():
             x += SAMPLE_UM
     if samples == 0:
         raise CheckError("no row to sample")
+
+    # NEAR GIVEN REGISTERS
+    # The spares within 30 and 40 um of any register of a change, the pool that a metal-only
+    # ECO of that change could draw on.
+    if args.near:
+        pattern = re.compile(args.near)
+        targets = [(x, y) for name, (master, x, y) in components.items()
+                   if pattern.search(name) and re.match(r"^(SDF|DFF)", master)]
+        if not targets:
+            raise CheckError(f"no register matches {args.near}")
+        for reach in (REACH_UM, NEAR_REACH_UM):
+            for label, kinds in (("flops", ("flop",)), ("gates", tuple(kind for kind in GROUP_KINDS if kind not in ("flop", "tie")))):
+                pool = {name for name, _, kind, _, _, x, y, _ in listing if kind in kinds
+                        and any(math.hypot(x - tx, y - ty) <= reach for tx, ty in targets)}
+                print(f"FIGURE spare_{label}_within_{reach:.0f}um_of_near {len(pool)}")
+        print(f"{len(targets)} registers match {args.near}")
 
     by_unit = defaultdict(int)
     by_master = defaultdict(int)
