@@ -60,14 +60,21 @@ foreach sram $srams {
 }
 
 # Five passes. What the first two measure sets each chain's length, and what the next two
-# measure sets its buffers' drive, which moves the arrival in steps of a few picoseconds.
-foreach pass {1 2 3 4 5} {
+# measure sets its buffers' drive, which moves the arrival in steps of a few picoseconds. A
+# chain whose drive is already at the end of the list gets a stage more or less instead.
+proc build_sram_chains {} {
+    global srams sram_root_net root_x root_y stages sizes chain_masters
     foreach sram $srams {
         build_sram_chain [lsearch $srams $sram] $sram_root_net $root_x $root_y $sram \
             [dict get $stages $sram] [lindex $chain_masters [dict get $sizes $sram]]
     }
     detailed_placement
     estimate_parasitics -placement
+}
+
+set best [dict create]
+foreach pass {1 2 3 4 5} {
+    build_sram_chains
     set core_mean [mean_arrival [clock_pins [dict get [clock_groups] ch_core]]]
     set target [expr {$core_mean + [dict get $schedule ch_sram offset_ps]}]
     set start [pin_arrival sram_clock_buffer_root/A]
@@ -77,15 +84,38 @@ foreach pass {1 2 3 4 5} {
         set arrival [pin_arrival "[$sram getName]/clk"]
         puts [format "pass %d %s %d stages of %s at %.1f ps, target %.1f ps" $pass [$sram getName] $count \
             [lindex $chain_masters $size] $arrival $target]
+        set error [expr {abs($arrival - $target)}]
+        if {![dict exists $best $sram] || $error < [lindex [dict get $best $sram] 0]} {
+            dict set best $sram [list $error $count $size]
+        }
         if {$pass < 3} {
             set stage_delay [expr {($arrival - $start) / $count}]
             dict set stages $sram [expr {max(1, $count + round(($target - $arrival) / $stage_delay))}]
         } elseif {$arrival > $target + 4 && $size < [llength $chain_masters] - 1} {
             dict set sizes $sram [expr {$size + 1}]
+        } elseif {$arrival > $target + 4 && $count > 1} {
+            dict set stages $sram [expr {$count - 1}]
         } elseif {$arrival < $target - 4 && $size > 0} {
             dict set sizes $sram [expr {$size - 1}]
+        } elseif {$arrival < $target - 4} {
+            dict set stages $sram [expr {$count + 1}]
+            dict set sizes $sram 1
         }
     }
+}
+
+# The chains share the root buffer, so a change to one moves the others, and a larger buffer
+# does not always come earlier. Each chain is built once more as it stood in the pass that
+# brought it closest to the target.
+dict for {sram entry} $best {
+    lassign $entry error count size
+    dict set stages $sram $count
+    dict set sizes $sram $size
+}
+build_sram_chains
+foreach sram $srams {
+    puts [format "best %s %d stages of %s at %.1f ps, target %.1f ps" [$sram getName] [dict get $stages $sram] \
+        [lindex $chain_masters [dict get $sizes $sram]] [pin_arrival "[$sram getName]/clk"] $target]
 }
 set_dont_touch [get_cells sram_clock_buffer_*]
 
