@@ -212,6 +212,31 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Every output port is driven by a buffer of its own. A chain's last flop drove its scan_out
+# directly wherever hold repair left that link without a buffer.
+proc port_driver {bterm} {
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set driver [port_driver $bterm]
+    if {$driver ne "NULL" && ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+            -buffer_name port_buffer_$name -net_name port_net_$name
+        [port_driver $bterm] setDoNotTouch 1
+        puts "port buffer on [$bterm getName]"
+    }
+}
+
 # Setup repair removes a buffer whose input and output see the same slack, as on the resets,
 # which carry only a maximum delay. The port buffers are therefore kept from every later repair.
 foreach bterm [$block getBTerms] {
