@@ -113,3 +113,8 @@ reason = "FIFO words, read on clk_svc only where the synchronized write pointer 
 scheme = "qualified"
 from = ["u_ring_if.request_*", "u_regs.response_*"]
 reason = "held request and response, read only after the toggle has passed its synchronizer"
+
+# SPARE CELLS
+# The spare cells of doc/plan.rst (Spare cells) need no entry. Their gates are tied low
+# through routed nets with open outputs, and their flops are clocked, scanned and tied, and
+# the structure, equivalence, rtl, gatesim and electrical checks raise nothing against them.
