@@ -127,7 +127,7 @@ The host reaches the registers through the ring, one byte per clk_ring cycle whe
    * - 5 to 0
      - register address
 
-A response frame is one status byte, followed by eight data bytes (least significant first) for a read with status OK. Its bytes are sent on consecutive clk_ring cycles. Bit 7 of the status byte is the overrun bit: a request frame was discarded since the last response. Bits 6 to 0 give the status.
+A response frame is one status byte, followed by eight data bytes (least significant first) for a read with status OK. Its bytes are sent on consecutive clk_ring cycles. Between response frames ``ring_out_data`` holds the last byte sent, and after a ring reset the byte that it holds then. Bit 7 of the status byte is the overrun bit: a request frame was discarded since the last response. Bits 6 to 0 give the status.
 
 .. list-table::
    :header-rows: 1

@@ -306,6 +306,20 @@ def case_bursts(indices):
     ])
     for zone in (90, 91):
         check_seeds(session, zone)
+
+    # Loud wedges with every tap of every reader seeded. The first has gains
+    # of about 1.5 whose Booth digits are mostly negative, and its samples
+    # reach the top of the range of u. The second, at 2.5, drives the gain
+    # stage into saturation both ways.
+    rows = seed_rows(spread=1)
+    for reader in range(3):
+        rows[reader][0] = reader + 2
+        rows[reader][TAPS - 1] = -(reader + 2)
+    load_zone(session, Zone(92, OFFSETS, (0x6AA, 0x76A, 0x5AA), rows, 0x5A5A_0000 + 92))
+    load_zone(session, Zone(93, OFFSETS, gains_for(AMPLITUDES, 2.5), rows, 0x5A5A_0000 + 93))
+    wedge_run(session, rng, head, fields_dict(fields), [(900, 92, 3002), (900, 93, 3003)])
+    for zone in (92, 93):
+        check_seeds(session, zone)
     session.wait()
     session.finish()
     return session
@@ -330,6 +344,19 @@ def case_negative_tap(indices):
         load_zone(session, zone)
         session.write(CONTROL, control_word(loops=1, main_tap=main_tap))
         wedge_run(session, rng, head, fields_dict(fields), [(900, zone.number, 4010 + main_tap)],
+                  main_tap=main_tap)
+        check_seeds(session, zone.number)
+
+    # Readers 0 and 2 inverted instead of reader 1, at every main tap
+    flipped = (-34.0, 30.0, -36.0)
+    flipped_head = Head(flipped, (0.2, 6.1, 11.85), POSITIONS, noise=1.0)
+    for main_tap in (1, 2, 3, 4, 5):
+        number = 160 + main_tap
+        zone = Zone(number, OFFSETS, gains_for(flipped),
+                    seed_rows((-85, 85, -85), spread=1, main_tap=main_tap), 0x5A5A_0000 + number)
+        load_zone(session, zone)
+        session.write(CONTROL, control_word(loops=1, main_tap=main_tap))
+        wedge_run(session, rng, flipped_head, fields_dict(fields), [(900, zone.number, 4020 + main_tap)],
                   main_tap=main_tap)
         check_seeds(session, zone.number)
     session.wait()

@@ -24,11 +24,15 @@ module svd_tb_contention_runs;
   localparam logic [8:0] ZONE_D = 9'd120;
   localparam logic [8:0] ZONE_E = 9'd450;
   localparam logic [8:0] ZONE_F = 9'd5;
+  localparam logic [8:0] ZONE_G = 9'd400;
+  localparam logic [8:0] ZONE_H = 9'd200;
+  localparam logic [63:0] OTHER_OG_WORD = 64'h0001_2345_6789_ABCD;
   localparam logic [15:0] GRAY = 16'h3A55;
   localparam logic [15:0] OTHER_GRAY = 16'h1B2B;
   localparam logic [63:0] FULL_OFFSETS = {13'd0, 12'd0, 5'd31, 12'd0, 5'd31, 12'd0, 5'd31};
   localparam logic [63:0] FINE_ADAPTING_CONTROL = 64'h0002_0005;
   localparam logic [3:0] MEMORY_SELECTS [9] = '{4'd0, 4'd1, 4'd2, 4'd4, 4'd5, 4'd8, 4'd9, 4'd10, 4'd11};
+  localparam logic [5:0] BIT_NEIGHBOURS [5] = '{CONTROL, NCO_STEP, FIELDS, MEM_ADDR, MEM_DATA_HI};
   localparam int FRAME_CYCLES = 300;
 
   localparam logic [7:0] OK = 8'd0;
@@ -100,6 +104,20 @@ module svd_tb_contention_runs;
     oeiras_svd_tb.ring.expect_status(1'b1, STATUS, 64'hFFFF, BAD_ADDRESS, what);
     oeiras_svd_tb.ring.expect_status(1'b1, MEM_READ, 64'h55, BAD_ADDRESS, what);
     oeiras_svd_tb.ring.expect_register(ID, {56'h5356_0001_0000_00, 8'(oeiras_svd_tb.ring.taps)}, what);
+
+    // An address one bit above a register is no register, for reads and
+    // writes, and leaves the register alone.
+    for (int register_index = 0; register_index < 5; register_index++) begin
+      logic [5:0]  address;
+      logic [63:0] held_value;
+      address = BIT_NEIGHBOURS[register_index];
+      oeiras_svd_tb.ring.read_register(address, held_value);
+      for (int bit_index = 3; bit_index < 6; bit_index++) begin
+        oeiras_svd_tb.ring.expect_status(1'b1, address | (6'd1 << bit_index), ~held_value, BAD_ADDRESS, what);
+        oeiras_svd_tb.ring.expect_status(1'b0, address | (6'd1 << bit_index), 64'd0, BAD_ADDRESS, what);
+      end
+      oeiras_svd_tb.ring.expect_register(address, held_value, what);
+    end
 
     // Selects with no memory refuse both window accesses and keep the address.
     oeiras_svd_tb.ring.write_register(MEM_DATA_HI, 64'hA5A5_0000_1111_2222);
@@ -196,11 +214,12 @@ module svd_tb_contention_runs;
 
   task automatic meeting_trial(input bit write, input logic [3:0] select, input logic [7:0] address,
                                input logic [63:0] data, input real offset_ns, input bit align_start,
-                               output logic [7:0] status, output logic [63:0] read_data);
+                               output logic [7:0] status, output logic [63:0] read_data,
+                               input logic [8:0] wedge_zone = ZONE_E);
     real edge_ns;
     oeiras_svd_tb.ring.write_register(MEM_ADDR, window(select, address));
     if (!align_start) begin
-      oeiras_svd_tb.channel.start_pulse(ZONE_E, 20);
+      oeiras_svd_tb.channel.start_pulse(wedge_zone, 20);
       oeiras_svd_tb.channel.gate_high(150, 20);
     end
     @(posedge oeiras_svd_tb.clk_ring);
@@ -213,7 +232,7 @@ module svd_tb_contention_runs;
       end
       begin
         if (align_start) begin
-          start_wedge_before(ZONE_E, edge_ns + 90.0 + offset_ns, 0.0);
+          start_wedge_before(wedge_zone, edge_ns + 90.0 + offset_ns, 0.0);
           oeiras_svd_tb.channel.gate_high(150, 20);
           oeiras_svd_tb.channel.idle(1);
         end else begin
@@ -298,6 +317,101 @@ module svd_tb_contention_runs;
       if (status != OK || data !== UNITY_GAINS)
         oeiras_svd_tb.fail($sformatf("%s: read about S+%0.0f gave %02h and %016h, expected 00 and %016h",
                                      what, 12.0 - extra, status, data, UNITY_GAINS));
+    end
+
+    // The same on the SRAMs of the wedge's own bank, in steps of one clk_ch
+    // cycle, reading an og word that differs from the wedge zone's.
+    what = "contention read meeting a seed read in its bank";
+    oeiras_svd_tb.ring.write_offsets_gains(ZONE_G, OTHER_OG_WORD);
+    oeiras_svd_tb.ring.write_offsets_gains(ZONE_H, OTHER_OG_WORD);
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [8:0] wedge_zone;
+      logic [8:0] read_zone;
+      wedge_zone = (bank == 0) ? ZONE_A : ZONE_E;
+      read_zone = (bank == 0) ? ZONE_H : ZONE_G;
+      for (int extra = 8; extra <= 16; extra++) begin
+        offset_ns = 2.0 * transition + extra;
+        meeting_trial(1'b0, {3'b010, read_zone[8]}, read_zone[7:0], 64'd0, offset_ns, 1'b1, status, data, wedge_zone);
+        oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
+        oeiras_svd_tb.servo.check_header(groups, number, wedge_zone, 0, 0, what);
+        if (oeiras_svd_tb.servo.flag(groups, 52) !== 1'b0)
+          oeiras_svd_tb.fail($sformatf("%s: header %016h flags seeds_late", what, oeiras_svd_tb.servo.word(groups, 0)));
+        groups++;
+        number++;
+        if (status != OK || data !== OTHER_OG_WORD)
+          oeiras_svd_tb.fail($sformatf("%s: read of zone %0d about S+%0.0f gave %02h and %016h, expected 00 and %016h",
+                                       what, read_zone, 12.0 - extra, status, data, OTHER_OG_WORD));
+      end
+    end
+
+    next_zone_meeting(transition, number, groups);
+  endtask
+
+  // A host write to the seed entry of the next wedge's zone is in use from
+  // that wedge's start, so it does not wait for a pending write-back, but it
+  // yields to the write-back of the wedge before when that is due in the
+  // next cycle. The gate's fall is swept in steps of one clk_ch cycle across
+  // the offset at which the write would meet that write-back. The first
+  // trial has no host write and gives the written-back taps of zone E.
+  task automatic next_zone_meeting(input int transition, inout int number, inout int groups);
+    logic [255:0] reference;
+    logic [255:0] seed;
+    logic [7:0]   status;
+    logic [63:0]  data;
+    logic [63:0]  written;
+    real          edge_ns;
+    string        what;
+    what = "contention write-back meeting a seed write for the next wedge";
+    // The taps of zone E start each trial from samples of the same level.
+    oeiras_svd_tb.ring.write_offsets_gains(ZONE_G, UNITY_GAINS);
+    for (int step = -1; step <= 8; step++) begin
+      oeiras_svd_tb.ring.write_seed(ZONE_E, oeiras_svd_tb.ring.unit_seed());
+      oeiras_svd_tb.ring.write_seed(ZONE_G, oeiras_svd_tb.ring.unit_seed());
+      written = 64'h0000_0000_0000_0200 + 64'(step + 1);
+      oeiras_svd_tb.ring.write_register(MEM_ADDR, window(seed_low_select(ZONE_G), ZONE_G[7:0]));
+      oeiras_svd_tb.channel.start_pulse(ZONE_E, 20);
+      oeiras_svd_tb.channel.gate_high(150, 20);
+      @(posedge oeiras_svd_tb.clk_ring);
+      edge_ns = $realtime;
+      fork
+        begin
+          #2.5;
+          if (step >= 0) begin
+            oeiras_svd_tb.ring.send_request(1'b1, MEM_WRITE, written, 1'b1);
+            oeiras_svd_tb.ring.wait_response(status, data);
+          end
+        end
+        begin
+          end_wedge_before(edge_ns + 90.0 + 2.0 * transition + step - 4.0, 0.0);
+          oeiras_svd_tb.channel.start_pulse(ZONE_G, 20);
+          oeiras_svd_tb.channel.gate_high(100, 20);
+          oeiras_svd_tb.channel.idle(1);
+        end
+      join
+      oeiras_svd_tb.channel.idle(200);
+      oeiras_svd_tb.servo.wait_groups(groups + 2, 1000.0, what);
+      oeiras_svd_tb.servo.check_header(groups, number, ZONE_E, 0, 0, what);
+      oeiras_svd_tb.servo.check_header(groups + 1, number + 1, ZONE_G, 0, 0, what);
+      if (oeiras_svd_tb.servo.flag(groups, 53) !== 1'b0 || oeiras_svd_tb.servo.flag(groups + 1, 53) !== (step >= 0))
+        oeiras_svd_tb.fail($sformatf("%s: headers %016h and %016h, expected writeback_cancelled only on the second%0s",
+                                     what, oeiras_svd_tb.servo.word(groups, 0), oeiras_svd_tb.servo.word(groups + 1, 0),
+                                     (step >= 0) ? "" : ", and here on neither"));
+      oeiras_svd_tb.ring.read_seed(ZONE_E, seed);
+      if (step < 0) begin
+        reference = seed;
+        if (seed === oeiras_svd_tb.ring.unit_seed())
+          oeiras_svd_tb.fail($sformatf("%s: zone %0d kept its seed, so the trials have nothing to tell", what, ZONE_E));
+      end else begin
+        if (seed !== reference)
+          oeiras_svd_tb.fail($sformatf("%s: gate fell %0d ns off the meeting, zone %0d holds %064h, expected the written-back %064h",
+                                       what, step - 4, ZONE_E, seed, reference));
+        oeiras_svd_tb.ring.read_seed(ZONE_G, seed);
+        if (status != OK || seed[63:0] !== written)
+          oeiras_svd_tb.fail($sformatf("%s: gate fell %0d ns off the meeting, status %02h, zone %0d seed word %016h, expected 00 and %016h",
+                                       what, step - 4, status, ZONE_G, seed[63:0], written));
+      end
+      number += 2;
+      groups += 2;
     end
   endtask
 
@@ -499,6 +613,38 @@ module svd_tb_contention_runs;
     groups += 3;
 
     meetings(first + 16, groups);
+    short_wedge_after_cancel(groups);
+  endtask
+
+  // A wedge whose gate falls right after its start is seeds_late, and it
+  // does not take the writeback_cancelled flag of the wedge before it.
+  task automatic short_wedge_after_cancel(inout int groups);
+    int    number;
+    string what;
+    what = "contention one-cycle wedge after a cancelled write-back";
+    next_wedge_number(number);
+    oeiras_svd_tb.ring.write_register(CONTROL, ADAPTING_CONTROL);
+    oeiras_svd_tb.ring.write_register(MEM_ADDR, window(seed_low_select(ZONE_B), ZONE_B[7:0]));
+    fork
+      oeiras_svd_tb.channel.plain_wedge(ZONE_B, 400, 20);
+      begin
+        wait_ch_cycles(60);
+        oeiras_svd_tb.ring.write_register(MEM_WRITE, 64'h0000_0000_0000_0789);
+      end
+    join
+    oeiras_svd_tb.channel.idle(200);
+    oeiras_svd_tb.channel.plain_wedge(ZONE_C, 1, 20);
+    oeiras_svd_tb.channel.idle(200);
+    oeiras_svd_tb.servo.wait_groups(groups + 2, 1000.0, what);
+    oeiras_svd_tb.servo.check_header(groups, number, ZONE_B, 0, 0, what);
+    oeiras_svd_tb.servo.check_header(groups + 1, number + 1, ZONE_C, 0, 0, what);
+    if (oeiras_svd_tb.servo.flag(groups, 53) !== 1'b1)
+      oeiras_svd_tb.fail($sformatf("%s: header %016h, expected writeback_cancelled", what, oeiras_svd_tb.servo.word(groups, 0)));
+    if (oeiras_svd_tb.servo.flag(groups + 1, 52) !== 1'b1 || oeiras_svd_tb.servo.flag(groups + 1, 53) !== 1'b0)
+      oeiras_svd_tb.fail($sformatf("%s: header %016h, expected seeds_late and not writeback_cancelled",
+                                   what, oeiras_svd_tb.servo.word(groups + 1, 0)));
+    groups += 2;
+    oeiras_svd_tb.servo.expect_quiet(groups, 300.0, what);
   endtask
 
   // SMOKE
@@ -568,7 +714,13 @@ module svd_tb_contention_runs;
       oeiras_svd_tb.fail($sformatf("smoke: STATUS %016h, expected %0d wedges and nothing pending", value, first + 4));
 
     symmetric_adaptation(first + 4, groups + 4);
+    first += 5;
+    groups += 5;
+    tap_saturation(first, groups);
+    mark_history(first, groups);
+    window_at_line_start(first, groups);
     memory_addresses();
+    memory_steps();
   endtask
 
   // Three readers with the same samples, gains, offsets and seeds adapt alike,
@@ -603,7 +755,138 @@ module svd_tb_contention_runs;
       oeiras_svd_tb.fail($sformatf("%s: the seed bits above the taps changed", what));
   endtask
 
-  // Words whose addresses differ in one bit must not alias, in every memory.
+  // With the slicer level far above |z|, the sign error pushes every tap
+  // further out on each adapting symbol. Taps seeded at either end of their
+  // range must stay there, flag the saturation and be written back unchanged.
+  // Then each tap alone sits at the lower limit, with the others at 0, and
+  // must raise tap_saturated by itself.
+  task automatic tap_saturation(inout int number, inout int groups);
+    localparam logic [63:0] WIDE_SLICER_FIELDS = 64'h0FFF_A5F0_030F_4040;
+    logic [255:0] seed;
+    logic [255:0] written_back;
+    logic [11:0]  limit;
+    string        what;
+    oeiras_svd_tb.ring.write_register(FIELDS, WIDE_SLICER_FIELDS);
+    oeiras_svd_tb.ring.write_register(CONTROL, FINE_ADAPTING_CONTROL);
+    for (int trial = -2; trial < 3 * oeiras_svd_tb.ring.taps; trial++) begin
+      limit = (trial == -1) ? 12'h7FF : 12'h800;
+      seed = {4'hA, {(256 - 4){1'b0}}};
+      if (trial < 0) begin
+        what = (trial == -2) ? "smoke taps at the lower limit" : "smoke taps at the upper limit";
+        for (int field = 0; field < 3 * oeiras_svd_tb.ring.taps; field++)
+          seed[12 * field +: 12] = limit;
+      end else begin
+        what = $sformatf("smoke tap %0d of reader %0d at the lower limit",
+                         trial % oeiras_svd_tb.ring.taps, trial / oeiras_svd_tb.ring.taps);
+        seed[12 * trial +: 12] = limit;
+      end
+      oeiras_svd_tb.ring.write_seed(ZONE_E, seed);
+      oeiras_svd_tb.channel.plain_wedge(ZONE_E, (trial < 0) ? 300 : 150, 1);
+      oeiras_svd_tb.channel.idle(200);
+      oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
+      oeiras_svd_tb.servo.check_header(groups, number, ZONE_E, 0, 0, what);
+      if (oeiras_svd_tb.servo.word(groups, 0) >> 48 != 64'h102)
+        oeiras_svd_tb.fail($sformatf("%s: header %016h, expected only sam_timeout and tap_saturated",
+                                     what, oeiras_svd_tb.servo.word(groups, 0)));
+      if (trial < 0) begin
+        oeiras_svd_tb.ring.read_seed(ZONE_E, written_back);
+        if (written_back !== seed)
+          oeiras_svd_tb.fail($sformatf("%s: zone %0d wrote back %064h, expected %064h", what, ZONE_E, written_back, seed));
+      end
+      number++;
+      groups++;
+    end
+    oeiras_svd_tb.ring.restore_directed_registers(DIRECTED_CONTROL);
+  endtask
+
+  // The mark search of a wedge sees only its own decisions. A wedge of +1
+  // decisions leaves a history of ones, and the next wedge, all -1 from its
+  // first symbol, must time out on a mark of fifteen ones and a zero.
+  task automatic mark_history(inout int number, inout int groups);
+    localparam logic [63:0] ONES_ZERO_MARK_FIELDS = 64'h0100_FFFE_030F_1000;
+    string what;
+    what = "smoke mark search after a wedge of ones";
+    oeiras_svd_tb.ring.write_register(FIELDS, ONES_ZERO_MARK_FIELDS);
+    oeiras_svd_tb.channel.plain_wedge(ZONE_A, 100, 20);
+    for (int index = 0; index < 80; index++)
+      oeiras_svd_tb.channel.cycle(1'b0, 1'b0, 9'd0, 1'b1, oeiras_svd_tb.channel.all_readers(-20));
+    oeiras_svd_tb.channel.plain_wedge(ZONE_A, 100, -20);
+    oeiras_svd_tb.channel.idle(200);
+    oeiras_svd_tb.servo.wait_groups(groups + 2, 1000.0, what);
+    for (int group = groups; group < groups + 2; group++) begin
+      oeiras_svd_tb.servo.check_header(group, number + group - groups, ZONE_A, 0, 0, what);
+      if (oeiras_svd_tb.servo.word(group, 0) >> 48 != 64'h2)
+        oeiras_svd_tb.fail($sformatf("%s: group %0d header %016h, expected only sam_timeout",
+                                     what, group, oeiras_svd_tb.servo.word(group, 0)));
+    end
+    number += 2;
+    groups += 2;
+    oeiras_svd_tb.ring.restore_directed_registers(DIRECTED_CONTROL);
+  endtask
+
+  // A rising ramp steps every timing loop down by half a sample a symbol
+  // until the phase offset reaches its lower limit of -16 samples and the
+  // phase clamps at -8, where an offset of 1 puts the window at the start of
+  // the delay line. A falling ramp steps the loops up in the same way. An
+  // NCO_STEP above 0x10000 holds the step at 0x10000 whatever the frequency
+  // terms do, so only coefficient words 0, 63 and 127 are read. The readers
+  // see the same samples and must end with equal phase offsets: at the lower
+  // limit after a rising ramp, at the upper limit after a falling one, and
+  // equal after a rise and a fall.
+  task automatic window_at_line_start(inout int number, inout int groups);
+    localparam logic [63:0] LOOP_CONTROL = 64'h0002_0F09;
+    localparam logic [63:0] RAMP_FIELDS = 64'h0FFF_0000_030F_FFFF;
+    localparam logic [63:0] OFFSET_ONE = UNITY_GAINS | 64'h0000_0004_0002_0001;
+    logic [63:0] offsets;
+    logic [15:0] expected;
+    int          value;
+    string       what;
+    for (int reader = 0; reader < 3; reader++) begin
+      oeiras_svd_tb.ring.write_memory(reader[3:0], 8'd63, {64'd0, 64'h0000_0000_1000_0000});
+      oeiras_svd_tb.ring.write_memory(reader[3:0], 8'd127, {64'd0, 64'h0000_0000_1000_0000});
+    end
+    oeiras_svd_tb.ring.write_offsets_gains(ZONE_F, OFFSET_ONE);
+    oeiras_svd_tb.ring.write_seed(ZONE_F, oeiras_svd_tb.ring.unit_seed());
+    oeiras_svd_tb.ring.write_register(NCO_STEP, 64'h1_FFFF);
+    oeiras_svd_tb.ring.write_register(FIELDS, RAMP_FIELDS);
+    oeiras_svd_tb.ring.write_register(CONTROL, LOOP_CONTROL);
+    for (int shape = 0; shape < 3; shape++) begin
+      case (shape)
+        0: what = "smoke phase offsets after a rising ramp";
+        1: what = "smoke phase offsets after a falling ramp";
+        default: what = "smoke phase offsets after a rise and a fall";
+      endcase
+      for (int index = 0; index < 200; index++) begin
+        case (shape)
+          0: value = (index < 48) ? index : 47;
+          1: value = (index < 64) ? 63 - index : 0;
+          default: value = (index < 48) ? index : ((index < 96) ? 95 - index : 0);
+        endcase
+        if (index == 0)
+          oeiras_svd_tb.channel.start_pulse(ZONE_F, value);
+        else
+          oeiras_svd_tb.channel.gate_high(1, value);
+      end
+      oeiras_svd_tb.channel.idle(200);
+      oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
+      oeiras_svd_tb.servo.check_header(groups, number, ZONE_F, 0, 0, what);
+      offsets = oeiras_svd_tb.servo.word(groups, 6);
+      if (oeiras_svd_tb.servo.flag(groups, 55) !== 1'b1)
+        oeiras_svd_tb.fail($sformatf("%s: header %016h, no loop_saturated, so the phase never reached its limit",
+                                     what, oeiras_svd_tb.servo.word(groups, 0)));
+      expected = (shape == 0) ? 16'h8000 : ((shape == 1) ? 16'h7FFF : offsets[15:0]);
+      if (offsets[15:0] !== expected || offsets[31:16] !== expected || offsets[47:32] !== expected)
+        oeiras_svd_tb.fail($sformatf("%s: word 6 is %016h, expected three phase offsets of %04h", what, offsets, expected));
+      number++;
+      groups++;
+    end
+    oeiras_svd_tb.ring.write_offsets_gains(ZONE_F, UNITY_GAINS);
+    oeiras_svd_tb.ring.restore_directed_registers(DIRECTED_CONTROL);
+  endtask
+
+  // Words whose addresses differ in one bit must not alias, in every memory,
+  // and no memory may take another's words. Every memory is written before
+  // any is read.
   task automatic memory_addresses();
     localparam logic [7:0] CENTRE = 8'h5A;
     logic [127:0] word;
@@ -622,6 +905,10 @@ module svd_tb_contention_runs;
           address[7] = 1'b0;
         oeiras_svd_tb.ring.write_memory(select, address, address_pattern(select, address));
       end
+    end
+    foreach (MEMORY_SELECTS[index]) begin
+      select = MEMORY_SELECTS[index];
+      depth_bits = (select < 4) ? 7 : 8;
       for (int bit_index = -1; bit_index < depth_bits; bit_index++) begin
         address = (bit_index < 0) ? CENTRE : CENTRE ^ (8'd1 << bit_index);
         if (select < 4)
@@ -637,8 +924,37 @@ module svd_tb_contention_runs;
     end
   endtask
 
+  // The select and address stand in both halves, and odd and even
+  // addresses take complementary masks, so every data bit is read back both
+  // as 0 and as 1.
   function automatic logic [127:0] address_pattern(input logic [3:0] select, input logic [7:0] address);
-    return {32'hC0DE_0000 | {24'd0, address}, 28'd0, select, 64'h0123_4567_0000_0000 | {56'd0, address}};
+    logic [127:0] word;
+    word = {32'hC0DE_0000 | {24'd0, address}, 28'd0, select, 64'h0123_4567_0000_0000 | {52'd0, select, address}};
+    return word ^ (address[0] ? {64{2'b01}} : {64{2'b10}});
   endfunction
+
+  // A window access steps the address with a carry out of every bit, and
+  // wraps at the memory's depth.
+  task automatic memory_steps();
+    localparam logic [3:0] STEP_SELECTS [3] = '{4'd2, 4'd5, 4'd11};
+    logic [3:0]  select;
+    logic [7:0]  mask;
+    logic [7:0]  address;
+    logic [63:0] data;
+    int          depth_bits;
+    string       what;
+    what = "smoke memory address steps";
+    foreach (STEP_SELECTS[index]) begin
+      select = STEP_SELECTS[index];
+      depth_bits = (select < 4) ? 7 : 8;
+      mask = 8'((1 << depth_bits) - 1);
+      for (int bit_index = 0; bit_index <= depth_bits; bit_index++) begin
+        address = ((8'h53 << (bit_index + 1)) | 8'((1 << bit_index) - 1)) & mask;
+        oeiras_svd_tb.ring.write_register(MEM_ADDR, window(select, address));
+        oeiras_svd_tb.ring.read_register(MEM_READ, data);
+        oeiras_svd_tb.ring.expect_register(MEM_ADDR, window(select, (address + 8'd1) & mask), what);
+      end
+    end
+  endtask
 
 endmodule

@@ -67,6 +67,17 @@ module svd_tb_reset_runs;
                                    what, oeiras_svd_tb.servo.words_taken, count));
   endtask
 
+  // A write cut by the reset is either done before it or not at all, so
+  // every register shows its reset value once the ring is ready again.
+  task automatic expect_reset_registers(input string what);
+    oeiras_svd_tb.ring.wait_ready();
+    oeiras_svd_tb.ring.expect_register(CONTROL, 64'd0, what);
+    oeiras_svd_tb.ring.expect_register(NCO_STEP, 64'h1_0000, what);
+    oeiras_svd_tb.ring.expect_register(FIELDS, FIELDS_RESET, what);
+    oeiras_svd_tb.ring.expect_register(MEM_ADDR, 64'd0, what);
+    oeiras_svd_tb.ring.expect_register(MEM_DATA_HI, 64'd0, what);
+  endtask
+
   task automatic after_ch_reset(input logic [63:0] control);
     oeiras_svd_tb.ring.wait_ready();
     oeiras_svd_tb.ring.restore_directed_registers(control);
@@ -172,6 +183,7 @@ module svd_tb_reset_runs;
       #200;
       if (oeiras_svd_tb.ring.pending_responses() != 0)
         oeiras_svd_tb.fail($sformatf("%s: more than one response", what));
+      expect_reset_registers(what);
       after_ch_reset(DIRECTED_CONTROL);
       oeiras_svd_tb.ring.read_offsets_gains(ZONE_B, value);
       if (status == OK && value !== written)
@@ -237,6 +249,7 @@ module svd_tb_reset_runs;
       $display("%s: reset %0.1f ns after the frame, response %02h", what, SHORT_RESET_DELAYS[trial], status);
       if (status != OK && status != NOT_READY && status != ABORTED)
         oeiras_svd_tb.fail($sformatf("%s: response status %02h, expected OK, NOT_READY or ABORTED", what, status));
+      expect_reset_registers(what);
       after_ch_reset(DIRECTED_CONTROL);
       oeiras_svd_tb.ring.read_offsets_gains(ZONE_B, value);
       if ((status == OK) ? (value !== written) : (value !== UNITY_GAINS))

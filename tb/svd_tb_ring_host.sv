@@ -47,6 +47,9 @@ module svd_tb_ring_host (
   logic [63:0] received_data;
   int          reset_cycles = 0;
   int          dropped_frames = 0;
+  bit          byte_seen = 1'b0;
+  logic [7:0]  held_byte;
+  int          settle_cycles = 0;
 
   task automatic push(input logic [7:0] status, input logic [63:0] data);
     if (owed == 0) begin
@@ -62,10 +65,15 @@ module svd_tb_ring_host (
   // Outputs are sampled a quarter period after the rising edge. A ring reset
   // reaches the framing logic through its synchronizer, so bytes may still
   // appear in the first cycles of the reset. They are dropped with the frame.
+  // Between frames ring_out_data keeps the last byte sent. The reset reaches
+  // the transmitter through the synchronizer too, so the byte held is taken
+  // again in the first cycles after the reset.
   always begin
     @(posedge clk_ring);
     #2.5;
     if (!rst_ring_n) begin
+      held_byte = ring_out_data;
+      settle_cycles = 4;
       reset_cycles++;
       if (receiving)
         dropped_frames++;
@@ -76,6 +84,16 @@ module svd_tb_ring_host (
       reset_cycles = 0;
       if (armed && ring_out_valid === 1'bx)
         oeiras_svd_tb.fail("ring: ring_out_valid unknown after reset");
+      if (ring_out_valid === 1'b1 || settle_cycles > 0) begin
+        byte_seen = byte_seen || (ring_out_valid === 1'b1);
+        held_byte = ring_out_data;
+        if (settle_cycles > 0)
+          settle_cycles--;
+      end else if (byte_seen && ring_out_data !== held_byte) begin
+        oeiras_svd_tb.fail($sformatf("ring: ring_out_data moved from %02h to %02h while ring_out_valid was low",
+                                     held_byte, ring_out_data));
+        held_byte = ring_out_data;
+      end
       if (receiving) begin
         if (ring_out_valid !== 1'b1) begin
           oeiras_svd_tb.fail($sformatf("ring: response frame broken after %0d data bytes", received_bytes));
