@@ -212,7 +212,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Every output port is driven by a buffer of its own. A chain's last flop drove its scan_out
+# Every output port is driven by a buffer of its own, placed at the pin, so that the long wire
+# lies ahead of it where repair can still buffer it. A chain's last flop drove its scan_out
 # directly wherever hold repair left that link without a buffer.
 proc port_driver {bterm} {
     foreach iterm [[$bterm getNet] getITerms] {
@@ -230,7 +231,12 @@ foreach bterm [$block getBTerms] {
     set driver [port_driver $bterm]
     if {$driver ne "NULL" && ![regexp {^BUF} [[$driver getMaster] getName]]} {
         set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$pin xCenter], [$core xMin] + $dbu), [$core xMax] - $dbu) / double($dbu)}]
+        set y [expr {min(max([$pin yCenter], [$core yMin] + $dbu), [$core yMax] - $dbu) / double($dbu)}]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+            -location [list $x $y] \
             -buffer_name port_buffer_$name -net_name port_net_$name
         [port_driver $bterm] setDoNotTouch 1
         puts "port buffer on [$bterm getName]"

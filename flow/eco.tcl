@@ -39,8 +39,10 @@ foreach inst [$block getInsts] {
 # keeps. Cells are sized and buffered where they stand, so that the routing around them holds.
 set setup_margin 40
 set hold_margin 5
+# Sign-off's extraction read slews up to 1.5% above this stage's, so electrical repair keeps
+# 5% of each slew and capacitance limit in hand.
 with_scan_enable_free {
-    repair_design
+    repair_design -slew_margin 5 -cap_margin 5
 }
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
