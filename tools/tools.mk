@@ -48,3 +48,20 @@ define prove_equivalence
 	sed 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|' tools/equivalence.yaml > $(2)/job.yaml
 	cd $(2) && $(EQUIV) job.yaml
 endef
+
+# MUTANT EQUIVALENCE
+# A mutant of one module, as a patch on the RTL, against the RTL itself, from reset with scan held
+# off. The checker reads no word-level cells in the second design, so the mutant's reference is
+# lowered to gates first. Arguments: patch, job folder, top module, its sources, the exit code
+# that the check expects (0 equivalent, 1 not equivalent).
+define prove_mutant_equivalence
+	rm -rf $(2) && mkdir -p $(2)/inputs $(2)/mutant
+	cp -r rtl $(2)/mutant/rtl
+	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(2)/mutant -i $(CURDIR)/$(1)
+	$(EQUIV_REF) --top $(3) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(2)/inputs/reference.v $(4)
+	$(EQUIV_REF) --top $(3) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(2)/mutant/reference.v $(addprefix $(2)/mutant/,$(4))
+	tools/lower_reference.sh $(2)/mutant/reference.v $(3) $(2)/inputs/mutant.v $(EQUIV_LIBS)
+	sed -e 's|@TOP@|$(3)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|' tools/mutant_equivalence.yaml > $(2)/job.yaml
+	cd $(2) && { $(EQUIV) job.yaml; echo $$? > exit_code; }
+	@test "$$(cat $(2)/exit_code)" = "$(5)" || { echo "FAIL: $(1) gave exit $$(cat $(2)/exit_code), expected $(5)"; exit 1; }
+endef
