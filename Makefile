@@ -48,7 +48,8 @@ SDC_FILES := $(FUNC_SDC) constraints/oeiras_svd_shift.sdc
 .PHONY: all ci model-check bench bench-ecos eco-sources functional-ecos handoff-views synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
         pictures check-clock-schedule sram-paths hold-trace reports picture \
         ci-flow equivalence early check-floorplan versions clean-flow FORCE \
-        checks check-hold-buffers check-vt-mix check-size check-spares check-clock-wire four-state scan-shift signoff
+        checks check-hold-buffers check-vt-mix check-size check-spares check-clock-wire four-state scan-shift signoff \
+        prove-mutants prove-mutant-commit_timer_bit2 prove-mutant-commit_timer_bit0 prove-mutants-$(EQUIV_TOOL)
 
 all: detail-place reports picture
 
@@ -312,13 +313,33 @@ versions:
 clean-flow:
 	rm -rf $(BUILD)
 
+# MUTANTS
+# Survivors of the mutant draw, each proved in a formal miter to change no output of its module
+# from reset, and a control mutant that the same miter must tell apart (tests/cases/mutants/)
+prove-mutants: prove-mutant-commit_timer_bit2 prove-mutant-commit_timer_bit0
+
+prove-mutant-commit_timer_bit2:
+	scripts/prove_mutant.sh commit_timer_bit2 pass
+
+prove-mutant-commit_timer_bit0:
+	scripts/prove_mutant.sh commit_timer_bit0 fail
+
+# The equivalence checker on the same pair. It tells bit 0 apart but ends with no answer for
+# bit 2 (exit 2), so this target fails, as tests/cases/mutants/README.rst lists.
+MUTANT_DIR = $(realpath .)/build/mutants
+RESULTS_SOURCES = rtl/svd_sync.sv rtl/svd_clock_gate.sv rtl/svd_position.sv rtl/svd_async_fifo.sv rtl/svd_results.sv
+
+prove-mutants-$(EQUIV_TOOL):
+	$(call prove_mutant_equivalence,tests/cases/mutants/commit_timer_bit0.patch,$(MUTANT_DIR)/commit_timer_bit0,svd_results,$(RESULTS_SOURCES),1)
+	$(call prove_mutant_equivalence,tests/cases/mutants/commit_timer_bit2.patch,$(MUTANT_DIR)/commit_timer_bit2,svd_results,$(RESULTS_SOURCES),0)
+
 # PROJECT CHECKS
 # The targets that the sign-off command does not measure, on the final layout.
 CHECK_DEF ?= $(BUILD)/final.def
 CHECK_NETLIST ?= $(BUILD)/final.v
 RTL_SOURCES = $(filter-out $(SOURCE)rtl/files.f,$(RTL_FILES))
 
-checks: check-hold-buffers check-vt-mix check-size check-spares check-clock-wire four-state scan-shift
+checks: check-hold-buffers check-vt-mix check-size check-spares check-clock-wire four-state scan-shift prove-mutants
 
 check-hold-buffers: $(CHECK_DEF)
 	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF)
