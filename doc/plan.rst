@@ -430,7 +430,7 @@ RVT and LVT are the flavours that repair uses. SLVT is kept for the clock tree. 
 
 The groups are placed by flow/spare_cells.tcl after global placement and before the scan chains and the clock tree:
 
-- one group at each point of a 21.6 um grid over the core, the pitch of the M8 and M9 mesh, moved to the nearest row within half a pitch, so that the channels between the zone SRAMs get groups too, and dropped where no row lies that close
+- one group at each point of a 21.6 um grid over the core, the pitch of the M8 and M9 mesh, moved to the nearest row within half a pitch, so that the channels between the zone SRAMs get groups too, and dropped where no row lies that close or where a moved point comes within 0.75 of a pitch of a kept one, so that a channel gets one group at each height (two there crowded the channel's logic out under the seed SRAMs)
 - one more group for every 200 registers of wedge control, the results unit and FIFO, the register ring, the registers and the zone table control, at the mean position of that share of the unit's registers, since these are the units that a change of the interface touches
 - each group on free sites of two neighbouring rows nearest its point, the flops in one row and the gates in the next, with one site between cells for pin access, and fixed there (FIRM) so that legalization moves the placed logic around it
 
@@ -440,13 +440,15 @@ The spare flops are clocked from the clk_ch root, so the tree builder puts them 
 
 The spare flops join the ``ch_core`` scan chains and are stitched by location like every other flop. A register made from a spare is then scanned with no chain change, and the chain lengths that the test program shifts stay as released. In capture the spare flops load their tied 0. A spare flop moved to clk_svc or clk_ring leaves its chain's domain, and the change must then join its neighbours in the chain around it.
 
+In release 1.2 (run release-1.2) this gave 60 groups, 41 on the grid and 19 over the dense units (9 for the results unit, 3 each for wedge control and zone table control, 2 each for the ring and the registers): 1,320 cells, of which 240 flops and 1,020 gates, 189 um2, 0.68% of the core. Every point along the rows has at least one whole group, 4 flops and 17 gates, within 30 um. Within 30 um of the gap count's 24 registers lie 24 spare flops and 102 spare gates, and within 40 um 36 and 152, so a change of the gap count's size near the results unit could be made in metal alone from spares up to 40 um away.
+
 Each spare is named ``spare_gNN_KIND_FLAVOURn`` (for example ``spare_g07_nand2_r0``), its tie cell ``spare_gNN_tie`` and the tie net ``spare_gNN_tie_lo``, so that a later ECO finds them by query. ``make check-spares`` lists every spare with its type, flavour, place and nearest unit (build/checks/spare_cells.tsv), checks the mix of each group, its ties, open outputs, clock and chain, and counts the spares within 30 um of points along the rows. The spares count as standard cells in the hold-buffer and SLVT shares and in utilization, and check-size gives utilization with and without them.
 
 Post-route ECO
 --------------
 
-A last stage works on the routed and extracted layout. It reads the extraction at SS and at FF and repairs whatever is left: slew, capacitance and fanout, setup to 40 ps at SS and hold to 5 ps at FF. The setup margin is what sign-off reads about 6 ps better than the flow's timer, so the block is handed over with some 45 ps on clk_ch. Cells are only resized or buffered where they stand. Every unchanged cell is locked while the changed ones are legalized, the touched nets are routed again incrementally and the layout is extracted once more. The stage prints every cell that it adds or resizes, and where nothing is left to repair it passes the routed layout on unchanged. Fill, the GDS and the hand-off views come from its database.
+A last stage works on the routed and extracted layout. It reads the extraction at SS and at FF and repairs whatever is left: slew and capacitance to 95% of their limits, since sign-off's extraction read slews up to 1.5% higher, fanout, setup to 40 ps at SS and hold to 5 ps at FF. The scan enable tree is repaired with ``scan_en`` free, because its case analysis would hide the tree from the timer's electrical checks. The setup margin is what sign-off reads about 6 ps better than the flow's timer, so the block is handed over with some 45 ps on clk_ch. Cells are only resized or buffered where they stand. Every unchanged cell is locked while the changed ones are legalized, the touched nets are routed again incrementally and the layout is extracted once more. The stage prints every cell that it adds or resizes, and where nothing is left to repair it passes the routed layout on unchanged. Fill, the GDS and the hand-off views come from its database.
 
 A change asked for after the freeze goes the same way. The frozen RTL and scripts stay as they are, so that ``make`` rebuilds the database, and the change is a script on that database, with any RTL or test change as a patch in eco/ and a sign-off configuration of its own with the same limits.
 
-A functional change (``make ECO=NAME``) starts from release 1.0's post-route database. The patched copy of the sources is synthesized as a whole, and its netlist is compared with the database's netlist by random simulation at every register, SRAM and clock gate input and every output port, since synthesis restructures logic far from the change. New registers and inputs whose function changed get the patched netlist's logic in front of them, where a net of the database with the same function is not already there. Logic of the database that then drives nothing is removed. New cells start at the mean position of the cells on their nets and are legalized into free sites with every release cell locked. A new register takes its clock from the leaf net of the nearest register of the same clock source and skew group, reached through tree buffers alone, and goes into the ch_core chain link that it lengthens least. The changed nets are routed incrementally and extracted, and repair then works only on the new cells and the nets that reach them, with the margins above. The stage prints every cell that it adds, removes or resizes and every net that it routes again. Fill, the GDS, the project's checks and the views then follow as for the release, in build/NAME.
+A functional change (``make ECO=NAME``) starts from the release's post-route database. The patched copy of the sources is synthesized as a whole, and its netlist is compared with the database's netlist by random simulation at every register, SRAM and clock gate input and every output port, since synthesis restructures logic far from the change. New registers and inputs whose function changed get the patched netlist's logic in front of them, where a net of the database with the same function is not already there. Logic of the database that then drives nothing is removed. New cells start at the mean position of the cells on their nets and are legalized into free sites with every release cell locked. A new register takes its clock from the leaf net of the nearest register of the same clock source and skew group, reached through tree buffers alone, and goes into the ch_core chain link that it lengthens least. The changed nets are routed incrementally and extracted, and repair then works only on the new cells and the nets that reach them, with the margins above. The stage prints every cell that it adds, removes or resizes and every net whose wires differ in any segment or via from the start database. Fill, the GDS, the project's checks and the views then follow as for the release, in build/NAME.

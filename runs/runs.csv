@@ -28,3 +28,8 @@ eco-3,47b803c,7,gds,,,,,,,,,"scan link chosen on the new flop's own leaf; no rep
 eco-4,5e957b6,7,gds,46.0,0,8.9,,,6783.7,43620,54.02,"new registers under escaped names; parasitics, slack, frozen and equiv passed; 85 added, 16 removed, 0 moved"
 release-1.1,44a070b,7,gds,46.0,0,8.9,,0,6783.7,43620,54.02,"RELEASE 1.1; fresh clone, empty build folder, 66 minutes; release 1.0 rebuilt to the same GDS, SIGNOFF PASS (28 checks); gap-count ECO SIGNOFF PASS (29 checks); 85 added, 16 removed, 0 moved or resized"
 drc-seeds-1.1,44a070b,7,gds,,,,,0,,,,"drc alone on release 1.1's GDS with seeds 3 to 8 and the default draw: 196 of 315 windows, no violation"
+spare-1,ac44b05,7,gds,40.0,0,8.0,2,0,,45003,54.74,"flow timer; 68 spare groups; sign-off failed electrical (40 SE pins over the 320 ps slew limit, unseen by the flow under the scan_en case analysis) and crossings (chain 14 ended on a synchronizer's first stage under its escaped name); overflow 2 on M4 under a seed SRAM"
+spare-2,ee0be2e,7,gds,40.0,0,8.3,0,0,,,,"flow timer; 60 spare groups, one per channel height; scan enable tree repaired with scan_en free; trunk rule of double spacing kept; clock schedule failed: ch_sram skew 39.2 ps at SS against 30"
+spare-3,f049424,7,gds,40.5,0,8.2,0,0,,44785,54.82,"flow timer; SRAM clock chains from their closest pass (ch_sram skew 19.2 ps); sign-off failed port_buffers on scan_out[0] and scan_out[1], driven by their chains' last flops; stopped after bench and power"
+release-1.2a,e290d41,7,gds,,,,,,,44748,54.69,"fresh clone; sign-off failed electrical: 324.5 ps of slew on the new port buffer of scan_out[12]; stopped after corners"
+release-1.2,25bad15,7,gds,43.5,0,7.8,2,0,6967.6,45077,54.69,"RELEASE 1.2; fresh clone, empty build folder, 54 minutes; SIGNOFF PASS, 28 checks; 1,320 spare cells (54.00% without); 0.47% hold buffers; 1.03% SLVT; IR 1.26%; overflow 2 on M4 under the bank 1 low seed SRAM, detailed route clean"
