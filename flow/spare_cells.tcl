@@ -256,3 +256,8 @@ foreach point $points {
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$flop_x / double($dbu)}] [expr {$flop_y / double($dbu)}]]
 }
 puts "spare groups: $index, cells: [expr {$index * ([llength $spare_flops] + [llength $spare_gates]) / 2}]"
+
+# SUPPLIES
+# The spares are made after the grid's global connection, so their supply pins join VDD and VSS
+# here. Without it the placed database has 2,640 supply pins on no net until detailed placement.
+global_connect
