@@ -44,6 +44,10 @@ puts "FIGURE clock_trunk_nets $trunk_nets"
 # pin access, packed the strip under the zone SRAMs with M2 wires round them and ended over that
 # reduced capacity (signoff-6, six edges). The lowest layer that runs along such a strip is kept
 # out of it, so these wires take M4 and above.
+# Under the zone row M4 is kept out as well. The SRAMs block M1 to M4, so the strip was the only
+# M4 path across the row, 16 tracks for every net between the seed pairs' channels, and it
+# overflowed by 2 under the bank 1 low seed SRAM (release-1.2a, release-1.2). Those nets now
+# cross on M6 over the SRAMs, which no macro blocks.
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -56,6 +60,7 @@ foreach inst [$block getInsts] {
     set strips {}
     if {[$box yMin] == [$core yMin]} {
         lappend strips M2 [list [$box xMin] [$die yMin] [$box xMax] [$core yMin]]
+        lappend strips M4 [list [$box xMin] [$die yMin] [$box xMax] [$core yMin]]
     }
     if {[$box yMax] == [$core yMax]} {
         lappend strips M2 [list [$box xMin] [$core yMax] [$box xMax] [$die yMax]]
