@@ -46,12 +46,16 @@ puts "FIGURE clock_trunk_nets $trunk_nets"
 # out of it, so these wires take M4 and above.
 # Under the zone row M4 is kept out as well. The SRAMs block M1 to M4, so the strip was the only
 # M4 path across the row, 16 tracks for every net between the seed pairs' channels, and it
-# overflowed by 2 under the bank 1 low seed SRAM (release-1.2a, release-1.2). Those nets now
-# cross on M6 over the SRAMs, which no macro blocks.
+# overflowed by 2 under a seed SRAM (runs spare-1 and release-1.2). Those nets now cross on M6
+# over the SRAMs, which no macro blocks. The M4 strip stops 0.096 um short of the macro's pin
+# edges and of the core's edge: the wide-metal spacing of M4 is 0.072 um, and a strip up to the
+# core's edge left the SRAMs' lowest pins (0.048 um above it) no access (8 router violations,
+# run release-1.2c). That leaves no M4 track in the margin.
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set margin_blockages 0
+set m4_pin_room [expr {[$tech getDbUnitsPerMicron] * 96 / 1000}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -60,7 +64,8 @@ foreach inst [$block getInsts] {
     set strips {}
     if {[$box yMin] == [$core yMin]} {
         lappend strips M2 [list [$box xMin] [$die yMin] [$box xMax] [$core yMin]]
-        lappend strips M4 [list [$box xMin] [$die yMin] [$box xMax] [$core yMin]]
+        lappend strips M4 [list [expr {[$box xMin] + $m4_pin_room}] [$die yMin] \
+            [expr {[$box xMax] - $m4_pin_room}] [expr {[$core yMin] - $m4_pin_room}]]
     }
     if {[$box yMax] == [$core yMax]} {
         lappend strips M2 [list [$box xMin] [$core yMax] [$box xMax] [$die yMax]]
