@@ -440,7 +440,7 @@ The spare flops are clocked from the clk_ch root, so the tree builder puts them 
 
 The spare flops join the ``ch_core`` scan chains and are stitched by location like every other flop. A register made from a spare is then scanned with no chain change, and the chain lengths that the test program shifts stay as released. In capture the spare flops load their tied 0. A spare flop moved to clk_svc or clk_ring leaves its chain's domain, and the change must then join its neighbours in the chain around it.
 
-In release 1.2 (run release-1.2) this gave 60 groups, 41 on the grid and 19 over the dense units (9 for the results unit, 3 each for wedge control and zone table control, 2 each for the ring and the registers): 1,320 cells, of which 240 flops and 1,020 gates, 189 um2, 0.68% of the core. Every point along the rows has at least one whole group, 4 flops and 17 gates, within 30 um. Within 30 um of the gap count's 24 registers lie 24 spare flops and 102 spare gates, and within 40 um 36 and 152, so a change of the gap count's size near the results unit could be made in metal alone from spares up to 40 um away.
+In release 1.2 (run release-1.2d) this gave 60 groups, 41 on the grid and 19 over the dense units (9 for the results unit, 3 each for wedge control and zone table control, 2 each for the ring and the registers): 1,320 cells, of which 240 flops and 1,020 gates, 189 um2, 0.68% of the core. Every point along the rows has at least one whole group, 4 flops and 17 gates, within 30 um. Within 30 um of the gap count's 24 registers lie 24 spare flops and 102 spare gates, and within 40 um 36 and 152, so a change of the gap count's size near the results unit could be made in metal alone from spares up to 40 um away.
 
 Each spare is named ``spare_gNN_KIND_FLAVOURn`` (for example ``spare_g07_nand2_r0``), its tie cell ``spare_gNN_tie`` and the tie net ``spare_gNN_tie_lo``, so that a later ECO finds them by query. ``make check-spares`` lists every spare with its type, flavour, place and nearest unit (build/checks/spare_cells.tsv), checks the mix of each group, its ties, open outputs, clock and chain, and counts the spares within 30 um of points along the rows. The spares count as standard cells in the hold-buffer and SLVT shares and in utilization, and check-size gives utilization with and without them.
 

@@ -32,4 +32,10 @@ spare-1,ac44b05,7,gds,40.0,0,8.0,2,0,,45003,54.74,"flow timer; 68 spare groups; 
 spare-2,ee0be2e,7,gds,40.0,0,8.3,0,0,,,,"flow timer; 60 spare groups, one per channel height; scan enable tree repaired with scan_en free; trunk rule of double spacing kept; clock schedule failed: ch_sram skew 39.2 ps at SS against 30"
 spare-3,f049424,7,gds,40.5,0,8.2,0,0,,44785,54.82,"flow timer; SRAM clock chains from their closest pass (ch_sram skew 19.2 ps); sign-off failed port_buffers on scan_out[0] and scan_out[1], driven by their chains' last flops; stopped after bench and power"
 release-1.2a,e290d41,7,gds,,,,,,,44748,54.69,"fresh clone; sign-off failed electrical: 324.5 ps of slew on the new port buffer of scan_out[12]; stopped after corners"
-release-1.2,25bad15,7,gds,43.5,0,7.8,2,0,6967.6,45077,54.69,"RELEASE 1.2; fresh clone, empty build folder, 54 minutes; SIGNOFF PASS, 28 checks; 1,320 spare cells (54.00% without); 0.47% hold buffers; 1.03% SLVT; IR 1.26%; overflow 2 on M4 under the bank 1 low seed SRAM, detailed route clean"
+release-1.2,25bad15,7,gds,43.5,0,7.8,2,0,6967.6,45077,54.69,"first candidate of release 1.2, superseded by release-1.2d; fresh clone, empty build folder, 54 minutes; SIGNOFF PASS, 28 checks; 1,320 spare cells (54.00% without); 0.47% hold buffers; 1.03% SLVT; IR 1.26%; overflow 2 on M4 under the bank 1 low seed SRAM, detailed route clean"
+rebuild-1.2,25bad15,7,gds,,,,2,,,,,"fresh clone of the first candidate on an empty cache: the same GDS (sha256 74599016) and the same overflow; stopped in sign-off after lvs"
+gr-margin-1,04f84e9,7,global_route,17.7,0,8.0,0,,,,,"global route stage alone on the first candidate's tree, flow timer after repair; M4 kept out of the die margin under the zone SRAMs up to the core's edge; tightest place 115%"
+release-1.2c,04f84e9,7,route,,,,0,8,,,,"fresh clone; detailed route left 8 violations at the zone SRAMs' corner pins (spacing to the new M4 strip, one short); extraction stopped"
+gr-margin-2,b7b8cd9,7,route,24.8,0,6.6,0,0,,,,"global route and route stages alone on the first candidate's tree, flow timer; the M4 strip 0.096 um short of the pin edges and of the core's edge"
+release-1.2d,b7b8cd9,7,gds,48.4,0,7.8,0,0,6997.5,45423,54.79,"RELEASE 1.2; fresh clone, empty build folder, 41 minutes; SIGNOFF PASS, 28 checks; 1,320 spare cells (54.11% without); 0.47% hold buffers; 1.02% SLVT; IR 1.26%; ECO incremental route 1 edge over derated capacity; GDS sha256 b445f08e"
+drc-seeds-1.2,b7b8cd9,7,gds,,,,,0,,,,"drc alone on release 1.2's GDS with seeds 3 to 8 and the default draw of release-1.2d: 188 of 315 windows, no violation"

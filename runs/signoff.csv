@@ -1,18 +1,18 @@
 name,figure,value
 oeiras_svd,bench_samples_per_cycle,1
-oeiras_svd,cell_area_um2,6967.59
+oeiras_svd,cell_area_um2,6997.54
 oeiras_svd,core_area_um2,27776.6
 oeiras_svd,die_area_um2,29265
 oeiras_svd,excepted_endpoints,2048
 oeiras_svd,exceptions,25
-oeiras_svd,hold_slack_ns,0.007807
+oeiras_svd,hold_slack_ns,0.007785
 oeiras_svd,max_delays_ns,14.3
 oeiras_svd,period_ns,1
-oeiras_svd,power_mw,76.0634
-oeiras_svd,setup_slack_ns,0.043543
+oeiras_svd,power_mw,76.0738
+oeiras_svd,setup_slack_ns,0.048417
 oeiras_svd,synth_cells,39607
 oeiras_svd,timed_endpoints,34140
-oeiras_svd,wire_length_um,403280
+oeiras_svd,wire_length_um,404483
 oeiras_svd_gap_count,bench_samples_per_cycle,1
 oeiras_svd_gap_count,cell_area_um2,6783.74
 oeiras_svd_gap_count,core_area_um2,27776.6
