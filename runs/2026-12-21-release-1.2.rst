@@ -185,14 +185,14 @@ The drc check runs the deck on 63 of the die's 315 windows, drawn by seed. On th
 Release 1.1's global routing
 ----------------------------
 
-The README gave release 1.1's global routing overflow as met. The ECO stage of release 1.1 routed its changed nets with an incremental global route, which prints no overflow table, and it wrote no congestion report. The router writes that report only for edges over their capacity, as the post-route ECO stage of release 1.2 shows, so the absent report suggests none, but no overflow figure was measured on that layout. Release 1.0's global route, from which the ECO started, had none, and the ECO's detailed route ended with 0 violations. The README now says so.
+The README gave release 1.1's global routing overflow as met. The ECO stage of release 1.1 routed its changed nets with an incremental global route, which prints no overflow table, and it wrote no congestion report. In release 1.2's runs the router wrote that report only where edges were over their capacity, so the absent report suggests none, but no overflow figure was measured on that layout. Release 1.0's global route, from which the ECO started, had none, and the ECO's detailed route ended with 0 violations. The README now says so.
 
 What failed or went unchecked
 -----------------------------
 
 - The first candidate's global routing ended with 2 tracks of overflow on M4 (above); release 1.2 has none at global route. Its post-route ECO's incremental route left 1 gcell edge 1 track over the derated capacity, with tracks free.
 - Run release-1.2c ended in the route stage with 8 router violations (above).
-- ``make ci`` failed on every commit from ac44b05 to b0ce9da (above).
+- ``make ci`` failed at b0ce9da, and every commit from ac44b05 on has the same fault (above).
 - Run rebuild-1.2 was stopped in its sign-off after lvs, once the overflow fix was ready.
 - The mutant proof covers svd_results in RTL, from reset with registers that no reset sets at 0. The netlist, the scan chains and other power-up states are not covered. The equivalence checker's attempt at the same proof ends with no answer and stays a failing target.
 - The draws at seeds 1 to 4 ran on the RTL with the new testbench before run release-1.2, in runs of their own; runs release-1.2 and release-1.2d drew only the default seed.
