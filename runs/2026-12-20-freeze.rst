@@ -145,7 +145,7 @@ The port line fell by half and no output port took a hold buffer. The rest of th
 Hand-off views
 --------------
 
-``make handoff`` ran inside ``make signoff`` in about a minute. Its own checks were each seen to fail once on a bad input, with no view written: the read-back of the written constraints on a copy with one cell renamed (a constraint that matches nothing), the same read-back at FF on a file that still named the slow library in ``set_driving_cell`` (STA-0115), the guard on the view constraints with an indented ``set_driving_cell`` left in, and the schedule table on an unreadable arrivals file.
+``make handoff`` ran inside ``make signoff`` in about a minute. Its own checks were each seen to fail once on a bad input, with no view written: the read-back of the written constraints on a copy with one cell renamed (a constraint that matches nothing), the same read-back at FF on a file that still named the slow library in ``set_driving_cell`` (the timer stopped on the library that it could not find), the guard on the view constraints with an indented ``set_driving_cell`` left in, and the schedule table on an unreadable arrivals file.
 
 What was not checked
 --------------------

@@ -82,9 +82,8 @@ The hold buffers it adds are judged by ``make check-hold-buffers`` with the rest
 Global routing overflow
 -----------------------
 
-The overflow of 1 that runs.csv gives for signoff-5 was the interim line of the 7th extra iteration. The 8th cleared it, and the final congestion report had none. That was luck. The same edges were full, and signoff-6 ended six tracks over::
+The overflow of 1 that runs.csv gives for signoff-5 was the interim line of the 7th extra iteration. The 8th cleared it, and the final congestion report had none. That was luck. The same edges were full, and signoff-6 ended six tracks over: six gcell edges over the adjusted capacity by one track each, all with free tracks (tools/log_excerpts.rst), all on M2::
 
-    [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
     M2              503379         73832           14.67%             1 /  0 /  6
 
 All six edges lie at x = 108.3 um between y = 0 and 2.28 um, in the 2.16 um margin between the zone SRAMs and the south die edge, under the abutting backs of the bank 0 hi and bank 1 lo seed SRAMs. The congestion report names the nets on them: SRAM read data and mux outputs that join the two seed channels (x = 70 to 87 um and 120 to 138 um), and nets from the scan pins at x = 157 um westward. The SRAMs block M1 to M4, so the margin is the only low way round them. It holds no cell, yet its M2 was counted with the quarter that the flow keeps free for pin access.

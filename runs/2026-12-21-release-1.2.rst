@@ -136,7 +136,8 @@ The global route of the first candidate overflowed by 2 tracks on M4::
 
     M4              639704        135167           21.13%             1 /  0 /  2
     Total          3969126        720758           18.16%             1 /  0 /  2
-    [INFO GRT-9011] Tightest area (107.2, 1.1) (109.4, 3.4) um: 121% of what detailed routing can fill
+
+The router gave the tightest area as (107.2, 1.1) to (109.4, 3.4) um, at 121% of what detailed routing can fill (tools/log_excerpts.rst).
 
 The two edges lie in the die margin under the bank 1 low seed SRAM. The zone SRAMs block M1 to M4, so the 2.16 um strip between them and the die edge is the only M4 path along the zone row, with 16 tracks of derated capacity, and the nets between the two seed pairs' channels crossed there. M2 was already kept out of that strip (run signoff-6). That place had been the tightest of every layout (117% in release 1.0, with no overflow), and run spare-1 had overflowed there too. A trial that gave M4 its full capacity in the margins made it worse (29 on M4, with the tightest place moved to the top of the bank 0 seed SRAMs). The fix goes the other way: M4 is kept out of the strip under each zone SRAM as well, so that those nets cross on M6 over the SRAMs, which no macro blocks.
 
@@ -148,9 +149,10 @@ Run release-1.2d then gave the same global route::
 
     M4              632584        131897           20.85%             0 /  0 /  0
     Total          3962006        721698           18.22%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (86.6, 82.1) (88.9, 84.4) um: 115% of what detailed routing can fill
 
-The incremental route after repair in the same stage wrote no congestion report. The post-route ECO stage's incremental route reported 1 gcell edge 1 track over its derated capacity, with tracks free (``GRT-9010``), where the first candidate's had 19. Detailed routing after it ended with 0 violations.
+Its tightest area lies at (86.6, 82.1) to (88.9, 84.4) um, at 115%.
+
+The incremental route after repair in the same stage wrote no congestion report. The post-route ECO stage's incremental route reported 1 gcell edge 1 track over its derated capacity, with tracks free, where the first candidate's had 19 (tools/log_excerpts.rst). Detailed routing after it ended with 0 violations.
 
 The first candidate, run release-1.2
 ------------------------------------
@@ -175,7 +177,7 @@ Mutants
 
 The draws at the default seed and at seeds 1 to 4 and the tests that answer their survivors are in runs/2026-12-21-mutant-draws.rst. Every draw passes both bars on the new testbench.
 
-The survivor of the default draw, ``u_results.commit_timer[2]`` read inverted, is now proved to change no output of svd_results. The equivalence checker gave no answer for it: ``INCONCLUSIVE (exit 2)``, with no relation found between the registers, after 480 s on the module and 785 s on the whole block, and with other settings for registers without a reset. It told the bit 0 control apart in 26 s. A formal miter of the RTL and the patched RTL (tests/cases/mutants/, ``make prove-mutants``) then proved it by k-induction at depth 1, in 48 s, with the timer relation (while a result is staged the mutant's timer equals ``t ^ (t[0] << 2)``, and while idle the original equals it with bit 2 clear) and the equality of every other register pair as assertions, all proved. Plain induction and the relation alone ended unknown at depth 20. The bit 0 control fails the same miter at step 67 on ``aborted_count``. The proof covers free inputs and unrelated clk_ch and clk_svc after both resets, with registers that no reset sets starting at 0. It does not cover the netlist or the scan chains, or other power-up states. ``make prove-mutants`` passed at commit 970d406 in 215 s, and again within ``make checks`` of run release-1.2d. The checker's own attempt stays as a make target of its own, named in tools/README.rst, which fails.
+The survivor of the default draw, ``u_results.commit_timer[2]`` read inverted, is now proved to change no output of svd_results. The equivalence checker gave no answer for it (inconclusive, exit status 2, tools/log_excerpts.rst), with no relation found between the registers, after 480 s on the module and 785 s on the whole block, and with other settings for registers without a reset. It told the bit 0 control apart in 26 s. A formal miter of the RTL and the patched RTL (tests/cases/mutants/, ``make prove-mutants``) then proved it by k-induction at depth 1, in 48 s, with the timer relation (while a result is staged the mutant's timer equals ``t ^ (t[0] << 2)``, and while idle the original equals it with bit 2 clear) and the equality of every other register pair as assertions, all proved. Plain induction and the relation alone ended unknown at depth 20. The bit 0 control fails the same miter at step 67 on ``aborted_count``. The proof covers free inputs and unrelated clk_ch and clk_svc after both resets, with registers that no reset sets starting at 0. It does not cover the netlist or the scan chains, or other power-up states. ``make prove-mutants`` passed at commit 970d406 in 215 s, and again within ``make checks`` of run release-1.2d. The checker's own attempt stays as a make target of its own, named in tools/README.rst, which fails.
 
 DRC draws
 ---------

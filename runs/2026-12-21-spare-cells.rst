@@ -11,7 +11,7 @@ The first floorplan of the folded sources put 138 of the 156 signal pins elsewhe
 Spare-1
 -------
 
-Commit ac44b05. 68 groups of 22 spares and a tie cell (1,496 cells): 49 on the 21.6 um grid and 19 over the dense units. The placement with spares passed the floorplan and scan check, and equivalence with the RTL (``EQUIVALENT``, with 3,986 instances of the placed netlist dropped by the checker). The layout routed with 0 violations, and the ECO stage left +40.0 ps of setup at SS and +8.0 ps of hold at FF in the flow's timer. The project checks passed: hold buffers 0.592%, SLVT 1.02%, utilization 54.74% (53.97% without the spares), 45,003 placed cells, spare check, four-state and scan shift simulations, views against flat timing and the abstract.
+Commit ac44b05. 68 groups of 22 spares and a tie cell (1,496 cells): 49 on the 21.6 um grid and 19 over the dense units. The placement with spares passed the floorplan and scan check, and equivalence with the RTL (equivalent, with 3,986 instances of the placed netlist dropped by the checker). The layout routed with 0 violations, and the ECO stage left +40.0 ps of setup at SS and +8.0 ps of hold at FF in the flow's timer. The project checks passed: hold buffers 0.592%, SLVT 1.02%, utilization 54.74% (53.97% without the spares), 45,003 placed cells, spare check, four-state and scan shift simulations, views against flat timing and the abstract.
 
 Sign-off failed on two checks, and global routing overflowed::
 
@@ -20,8 +20,9 @@ Sign-off failed on two checks, and global routing overflowed::
     FAIL  crossings    7 of 8 items passed, 1078 s
             fail synchroniser/u_results.u_fifo.write_gray*: ... stage 1 of 2 (u_results.u_fifo.u_write_gray_sync.meta[0])
             must feed one flip-flop of its own clock and nothing else, and feeds scan_out[14], ...
-    [INFO GRT-9011] Tightest area (107.2, 0.0) (109.4, 2.3) um: 121% of what detailed routing can fill
     Total          3969188        727781           18.34%             1 /  0 /  2
+
+The router gave the tightest area as (107.2, 0.0) to (109.4, 2.3) um, at 121% of what detailed routing can fill (tools/log_excerpts.rst).
 
 - Slew. The spare flops took the SE net of their nearest scan flop, so some scan enable leaves grew. The flow never saw their slew, because the case analysis on ``scan_en`` makes the whole tree constant for the timer's electrical checks. On the same database the flow counted 0 slew misses with the case analysis and 43 without it. Release 1.0's tree had met the limit, though the flow never checked it. Every repair stage now runs its electrical repair with ``scan_en`` free in both modes.
 - Crossings. The chain reorder keeps a synchronizer's first stage off a chain's end by its name, and the database names that bit ``meta\[0\]``, which the pattern did not match. Chain 14 ended on it in spare-1, and by chance on another flop in releases 1.0 and 1.1. The stitch, the reorder and the floorplan check now allow the backslash.
@@ -34,8 +35,8 @@ The spacing measurement that now runs in ``make checks`` (scripts/clock_wire.py)
 
     narrowest trunk spacing M5 0.024 um, M6 0.032 um, M7 0.032 um against the rule's 0.048, 0.064 and 0.064 um
     shapes closer than the rule: 99 on M5, 337 on M6, 96 on M7 (24, 54 and 28 nets)
-    [WARNING DRT-9973] Wires of wide rules on M5 M6 M7 keep the least width and are written as taper, without the
-    rule's spacing, since the cuts under them have to be as wide as the metal, or the layer's table of widths lacks theirs.
+
+The router had warned that wires of wide rules on M5 to M7 keep the least width and are written as a taper, without the rule's spacing (tools/log_excerpts.rst).
 
 The rule asked for double width, which is not in the width tables of M5 to M7, so the router wrote all 5,666 um of the trunk's upper wire as a taper, at the LEF's width and spacing. The trunk of releases 1.0 and 1.1 therefore had the spacing of a trunk without a rule, and the change that run ndr-1 measured came from global routing's estimate, not from the routed wire. The measurement failed the same way on two layouts routed without the rule: signoff-5's final DEF and the release 1.0 tree routed again with the assignment removed (131 of 131 trunk nets without the rule, 691, 340 and 114 shapes under its spacing). The release 1.0 tree routed with a rule of double spacing alone kept the rule on 99.9 to 100% of the trunk wire, with 0 router violations, and passed: narrowest 0.048, 0.066 and 0.074 um on M5, M6 and M7. Its setup in the flow's timer after routing was +27.6 ps against +32.1 ps, before the ECO stage. The rule is now double spacing at the default width.
 
