@@ -467,7 +467,7 @@ What is left open
 - The SRAMs are LEF abstracts in the GDS and have a typical timing view only. Every figure that touches them is an estimate, the SRAM paths, power and IR drop among them, and the paths above must be timed again with real views.
 - The output arcs of the views are pessimistic by the clock-tree credit that a view can't carry, up to 29.5 ps at SS in run release-1.2d (``scan_out[15]`` on clk_ring, and 28.9 ps on ``svc_data[8]``). The top keeps that margin or times the block flat.
 - Shift mode has no timing view, so the top times shift flat with ``oeiras_svd_shift.sdc``, the final netlist and its parasitics.
-- The sign-off DRC check ran its deck on 63 of the die's 315 windows in run release-1.2d and found no violation, and six further draws on the same GDS (seeds 3 to 8) found none either. Together they checked 188 windows. The other 127, which hold 4,387 of the 45,423 logic cells, were not checked by DRC on this layout.
+- The sign-off DRC check ran its deck on 63 of the die's 315 windows in run release-1.2d and found no violation, and ten further draws on the same GDS (seeds 3 to 12) found none either. Together they checked 207 windows. The other 108, which hold 1,877 of the 45,423 logic cells, were not checked by DRC on this layout.
 
 Two items that release 1.0 left open are closed:
 

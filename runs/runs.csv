@@ -38,4 +38,4 @@ gr-margin-1,04f84e9,7,global_route,17.7,0,8.0,0,,,,,"global route stage alone on
 release-1.2c,04f84e9,7,route,,,,0,8,,,,"fresh clone; detailed route left 8 violations at the zone SRAMs' corner pins (spacing to the new M4 strip, one short); extraction stopped"
 gr-margin-2,b7b8cd9,7,route,24.8,0,6.6,0,0,,,,"global route and route stages alone on the first candidate's tree, flow timer; the M4 strip 0.096 um short of the pin edges and of the core's edge"
 release-1.2d,b7b8cd9,7,gds,48.4,0,7.8,0,0,6997.5,45423,54.79,"RELEASE 1.2; fresh clone, empty build folder, 41 minutes; SIGNOFF PASS, 28 checks; 1,320 spare cells (54.11% without); 0.47% hold buffers; 1.02% SLVT; IR 1.26%; ECO incremental route 1 edge over derated capacity; GDS sha256 b445f08e"
-drc-seeds-1.2,b7b8cd9,7,gds,,,,,0,,,,"drc alone on release 1.2's GDS with seeds 3 to 8 and the default draw of release-1.2d: 188 of 315 windows, no violation"
+drc-seeds-1.2,b7b8cd9,7,gds,,,,,0,,,,"drc alone on release 1.2's GDS with seeds 3 to 12 and the default draw of release-1.2d: 207 of 315 windows, no violation"
