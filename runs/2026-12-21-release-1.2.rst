@@ -182,7 +182,7 @@ The survivor of the default draw, ``u_results.commit_timer[2]`` read inverted, i
 DRC draws
 ---------
 
-The drc check runs the deck on 63 of the die's 315 windows, drawn by seed. On the GDS of release 1.2 (sha256 b445f08e), ``signoff run signoff/oeiras_svd.toml --only drc -j 3 --seed N --out build/signoff/drc_seedN`` was run for seeds 3 to 12, each with its own output folder, two of them beside the sign-off of run release-1.2d and the rest after it. The default draw of that sign-off is the eleventh. Every draw passed with 0 violations. Their markers, 48,475 to 51,963 a draw, lie in 13 to 16 rules, all of which the check counts as broken by stock blocks too. Together the eleven draws checked 207 of the 315 windows, 65.7% of the die: 173 of the 177 windows with more than 100 logic cells, and 15 of the 85 with none, most of them over SRAMs. The 108 unchecked windows hold 1,877 of the 45,423 logic cells (4.1%). The default draw brought 63 windows and seeds 3 to 12 added 44, 22, 22, 14, 14, 9, 11, 3, 2 and 3, so further seeds add little. Along the south edge under the zone row, where the new M4 blockage changed the routing of the die margin, 7 of the 16 windows were checked. The checks write no list of their windows, so each window file was placed on the 21 by 15 grid of the die from the shapes that it holds, three ways: the median of its layers' bounding-box centres, the grid cell that holds most of its shapes' centres, and the grid cell that most of its layers' bounding boxes cover to at least half. The third is counted. They agreed on 692 of the 693 files. The one other, window 62 of seed 12, lies over the edge of the reader 2 coefficient SRAM, where only the cells across its east edge have shapes, and the first two ways put it on the window east of the one that its routing layers cover. Seed 12 had drawn that window too, so they would have counted 62 windows for that draw. The logic cells per window are the final DEF's placed components without taps, fill, decap and SRAMs. Each draw took 22 to 28 minutes with 3 jobs.
+The drc check runs the deck on 63 of the die's 315 windows, drawn by seed. On the GDS of release 1.2 (sha256 b445f08e), ``signoff run signoff/oeiras_svd.toml --only drc -j 3 --seed N --out build/signoff/drc_seedN`` was run for seeds 3 to 12, each with its own output folder, two of them beside the sign-off of run release-1.2d and the rest after it. The default draw of that sign-off is the eleventh. Every draw passed with 0 violations. Their markers, 48,475 to 51,963 a draw, lie in 13 to 16 rules, all of which the check counts as broken by stock blocks too. Together the eleven draws checked 207 of the 315 windows, 65.7% of the die: 173 of the 177 windows with more than 100 logic cells, and 15 of the 85 with none, most of them over SRAMs. The 108 unchecked windows hold 1,877 of the 45,423 logic cells (4.1%). The default draw brought 63 windows and seeds 3 to 12 added 44, 22, 22, 14, 14, 9, 11, 3, 2 and 3, so further seeds add little. Along the south edge under the zone row, where the new M4 blockage changed the routing of the die margin, 7 of the 16 windows were checked. The checks write no list of their windows, so each window file was placed on the 21 by 15 grid of the die from the shapes that it holds, three ways: the median of its layers' bounding-box centres, the grid cell that holds most of its shapes' centres, and the grid cell that most of its layers' bounding boxes cover to at least half. The third is counted. They agreed on 692 of the 693 files. The one other, window 62 of seed 12, lies over the east edge of the reader 0 coefficient SRAM, where only the cells across its east edge have shapes, and the first two ways put it on the window east of the one that its routing layers cover. Seed 12 had drawn that window too, so they would have counted 62 windows for that draw. The logic cells per window are the final DEF's placed components without taps, fill, decap and SRAMs. Each draw took 22 to 28 minutes with 3 jobs.
 
 Release 1.1's global routing
 ----------------------------
