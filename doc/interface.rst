@@ -390,6 +390,9 @@ Each wedge that ends normally gives eight 64-bit words, sent in order on ``svc_d
    * - 0
      - 59 to 48
      - flags: ``sam_found`` (48), ``sam_timeout`` (49), ``tid_complete`` (50), ``bursts_complete`` (51), ``seeds_late`` (52), ``writeback_cancelled`` (53), ``nco_saturated`` (54), ``loop_saturated`` (55), ``tap_saturated`` (56), ``dft_saturated`` (57), ``two_reader`` (58), ``afe_gap`` (59)
+   * - 0
+     - 63 to 60
+     - gap events: gaps of the wedge, saturating at 15 (release 1.3)
    * - 1
      - 15 to 0
      - track number
@@ -436,6 +439,16 @@ Each wedge that ends normally gives eight 64-bit words, sent in order on ``svc_d
 Unlisted bits are 0. In two-reader mode the fields of reader 2 in words 4 to 6 are 0. ``afe_gap`` is set when ``afe_valid`` was low in a gate-high cycle.
 
 The gap count takes the same cycles as the gate-high count in word 7, so it is nonzero exactly when ``afe_gap`` is set. It restarts with every wedge, and like the other per-wedge counts it is lost with an aborted wedge and needs no reset. Release 1.0 leaves word 5 bits 63 to 56 at 0. Every other bit of the result group is the same in both releases.
+
+A gap is a run of consecutive gate-high cycles of the wedge in which ``afe_valid`` was low, so a gap is made of exactly the cycles that the gap count counts. The gap-event count in word 0 bits 63 to 60 is the number of gaps of the wedge, saturating at 15. It is 0 exactly when the gap count is 0, and never larger than it. One valid cycle between two low ones ends a gap, so the gaps of a wedge in which ``afe_valid`` alternates every cycle number half its gate-high cycles. The cases at the wedge's edges follow from the definition:
+
+- A gap in the wedge's first gate-high cycle is counted, whether or not ``afe_valid`` was already low before the start pulse. Cycles before the wedge are not gate-high cycles of it.
+- A gap that lasts up to the wedge's last gate-high cycle is counted once. The first gate-low cycle ends the wedge, so a wedge has no gate-low interval inside it and no gap can span one.
+- A start pulse during a wedge aborts it. The aborted wedge gives no group, and the new wedge counts its gaps from its own first cycle, also where a gap runs across the pulse.
+- Two-reader mode counts gaps in the same way, since ``afe_valid`` is common to the readers.
+- A clk_ch reset loses the wedge in progress with its counts. The count needs no reset, because it restarts with every wedge. Resets of clk_svc and clk_ring leave it alone; a group dropped while clk_svc is in reset is dropped whole.
+
+Releases 1.0 to 1.2 leave word 0 bits 63 to 60 at 0.
 
 Resets
 ------
