@@ -65,3 +65,13 @@ define prove_mutant_equivalence
 	cd $(2) && { $(EQUIV) job.yaml; echo $$? > exit_code; }
 	@test "$$(cat $(2)/exit_code)" = "$(5)" || { echo "FAIL: $(1) gave exit $$(cat $(2)/exit_code), expected $(5)"; exit 1; }
 endef
+
+# MAPPING ONTO SPARES
+# A metal-only ECO's new logic, from scripts/spare_cone.py's folder, mapped by tools/spare_map.tcl
+# onto the spare cell types. Argument: that folder.
+define map_to_spares
+$(SYNTH_TOOL) tools/spare_map.tcl $(1) $(THREADS)
+endef
+
+# The router's overflow and tightest-area lines of a global route, from its log
+OVERFLOW_LINES = grep -E 'GRT-(9038|9011|0096)|^(M[0-9]|Total) '
