@@ -2,12 +2,15 @@ THREADS ?= 8
 LMS_TAPS ?= 7
 
 # RELEASE AND ECO BUILDS
-# The release builds in build/flow from the committed sources. A functional ECO (make ECO=NAME ...)
-# builds in build/NAME from a copy of the sources with the patches of eco/NAME, and its layout
-# starts from the release's routed database. ECOS lists them, and the release has none.
+# The release builds in build/flow from the committed sources. An ECO (make ECO=NAME ...) builds in
+# build/NAME from a copy of the sources with the patches of eco/NAME. A functional ECO starts from
+# the release's routed database and may add cells; a metal-only ECO, listed in METAL_ECOS, starts
+# from the release's final, filled layout and turns spare cells into its logic.
 RELEASE_BUILD := build/flow
-ECOS :=
+ECOS := gap_events
+METAL_ECOS := gap_events
 ECO ?=
+METAL_ECO := $(filter $(ECO),$(METAL_ECOS))
 
 ifeq ($(ECO),)
 BUILD := $(RELEASE_BUILD)
@@ -19,7 +22,7 @@ HANDOFF_DIR ?= build/handoff
 else
 BUILD := build/$(ECO)/flow
 SOURCE := build/$(ECO)/src/
-CHAINS := $(BUILD)/10_eco.chains
+CHAINS := $(if $(METAL_ECO),$(RELEASE_BUILD)/7_cts.chains,$(BUILD)/10_eco.chains)
 SIGNOFF_NAME := oeiras_svd_$(ECO)
 CHECK_DIR = build/$(ECO)/checks
 HANDOFF_DIR ?= build/$(ECO)/handoff
@@ -48,7 +51,7 @@ SDC_FILES := $(FUNC_SDC) constraints/oeiras_svd_shift.sdc
 .PHONY: all ci model-check bench bench-ecos eco-sources functional-ecos handoff-views synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
         pictures check-clock-schedule sram-paths hold-trace reports picture \
         ci-flow equivalence early check-floorplan versions clean-flow FORCE \
-        checks check-hold-buffers check-vt-mix check-size check-spares check-clock-wire four-state scan-shift signoff \
+        checks check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-overflow check-clock-wire four-state scan-shift signoff \
         prove-mutants prove-mutant-commit_timer_bit2 prove-mutant-commit_timer_bit0 prove-mutants-$(EQUIV_TOOL)
 
 all: detail-place reports picture
@@ -171,14 +174,17 @@ $(BUILD)/10_eco.odb: $(BUILD)/stamps/eco
 endif
 
 # FILL, FINAL DEF AND NETLIST, GDS
+# A metal-only ECO writes its final layout itself, with the release's fill.
 finish: $(BUILD)/final.gds
 
+ifeq ($(METAL_ECO),)
 $(BUILD)/stamps/finish: $(BUILD)/10_eco.odb flow/finish.tcl flow/reporting.tcl $(SETTINGS) FORCE
 	$(call stamp)
 
 $(BUILD)/final.def: $(BUILD)/stamps/finish
 	IN=$(BUILD)/10_eco OUT=$(BUILD)/final \
 	    $(PNR) flow/finish.tcl > $(BUILD)/logs/11_finish.log 2>&1 || { tail -20 $(BUILD)/logs/11_finish.log; exit 1; }
+endif
 
 # KLayout's Python module streams the GDS.
 PYTHON_EXE ?= python3
@@ -339,7 +345,8 @@ CHECK_DEF ?= $(BUILD)/final.def
 CHECK_NETLIST ?= $(BUILD)/final.v
 RTL_SOURCES = $(filter-out $(SOURCE)rtl/files.f,$(RTL_FILES))
 
-checks: check-hold-buffers check-vt-mix check-size check-spares check-clock-wire four-state scan-shift prove-mutants
+checks: check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-clock-wire four-state scan-shift prove-mutants \
+        $(if $(METAL_ECO),check-overflow)
 
 check-hold-buffers: $(CHECK_DEF)
 	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF)
@@ -368,11 +375,36 @@ CHECK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 check-clock-wire: $(CHECK_DEF)
 	python3 scripts/clock_wire.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
 
-# Every spare cell with its type, flavour, place and nearest unit, its ties and clock, and the
-# spares within reach of each point of the rows and of the gap count's registers
+# Every spare cell with its type, flavour, place and nearest unit, its ties and clock, the
+# spares that an ECO uses with the cell that each serves, and the reach of the spares and of
+# the whole free groups from each point of the rows and from the result unit
 check-spares: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/spare_cells.py --def $(CHECK_DEF) --report $(CHECK_DIR)/spare_cells.tsv --near 'gap_cycles|gap_count'
+	python3 scripts/spare_cells.py --def $(CHECK_DEF) --report $(CHECK_DIR)/spare_cells.tsv --near 'gap_cycles|gap_count' \
+	    $(if $(METAL_ECO),--map $(BUILD)/spare_map.tsv) --unit u_results.
+
+# The spare assignment must stop on a change that needs more spares of a type than lie in reach
+# of the result unit (tests/cases/spare_eco), and name the type and the counts.
+SPARE_CASE = tests/cases/spare_eco/parity_words
+
+check-spare-refusal: $(RELEASE_BUILD)/final.def scripts/spare_assign.py
+	@mkdir -p $(CHECK_DIR)/spare_refusal
+	python3 scripts/spare_assign.py --plan $(SPARE_CASE)/plan.json --cone $(SPARE_CASE)/cone --def $(RELEASE_BUILD)/final.def \
+	    --liberty $(LIB_DIR) --prefix eco_parity_ --out $(CHECK_DIR)/spare_refusal/plan.tcl \
+	    --report $(CHECK_DIR)/spare_refusal/map.tsv > $(CHECK_DIR)/spare_refusal/log 2>&1; \
+	    status=$$?; cat $(CHECK_DIR)/spare_refusal/log; \
+	    test $$status -eq 1 && grep -q '^ECO STOP: the change needs 94 xor2 (in reach: ' $(CHECK_DIR)/spare_refusal/log \
+	    || { echo "FAIL: the assignment took a change that the spares in reach cannot hold"; exit 1; }
+	@echo "PASS: the assignment stops on $(SPARE_CASE)"
+
+# Overflow of a full global route on a scratch copy of the final database, which an incremental
+# route that finds none does not report. The router's own lines on it go to the log.
+check-overflow: $(BUILD)/final.def flow/overflow_check.tcl
+	rm -rf $(CHECK_DIR)/overflow && mkdir -p $(CHECK_DIR)/overflow
+	cp $(BUILD)/final.odb $(CHECK_DIR)/overflow/scratch.odb
+	IN=$(CHECK_DIR)/overflow/scratch OUT=$(CHECK_DIR)/overflow $(PNR) flow/overflow_check.tcl \
+	    > $(CHECK_DIR)/overflow/global_route.log 2>&1 || { tail -20 $(CHECK_DIR)/overflow/global_route.log; exit 1; }
+	$(OVERFLOW_LINES) $(CHECK_DIR)/overflow/global_route.log
 
 # The chains as the tree stage ordered them again
 CHECK_CHAINS ?= $(CHAINS)
@@ -544,6 +576,7 @@ functional-ecos: finish eco-sources
 # the checks that follow are the release's own.
 ifneq ($(ECO),)
 ECO_PREFIX := eco_$(ECO)_
+ifeq ($(METAL_ECO),)
 
 $(BUILD)/eco_plan.tcl: $(RELEASE_BUILD)/10_eco.v $(BUILD)/synth/oeiras_svd.v scripts/eco_cones.py
 	python3 scripts/eco_cones.py --start $(RELEASE_BUILD)/10_eco.v --patched $(BUILD)/synth/oeiras_svd.v \
@@ -562,4 +595,78 @@ $(BUILD)/10_eco.odb: $(BUILD)/stamps/functional_eco
 	@grep -E '^(FIGURE|ECO nothing)' $(BUILD)/logs/10_functional_eco.log
 
 $(BUILD)/10_eco.chains: $(BUILD)/10_eco.odb ;
+
+else
+# METAL-ONLY ECO
+# The start is release 1.2's final layout, and it must be the tagged one: the GDS that make
+# rebuilt has the hash on record in eco/NAME/start.sha256.
+$(BUILD)/stamps/start: $(RELEASE_BUILD)/final.gds eco/$(ECO)/start.sha256
+	@mkdir -p $(@D)
+	@test "$$(sha256sum < $(RELEASE_BUILD)/final.gds | cut -d' ' -f1)" = "$$(cut -d' ' -f1 eco/$(ECO)/start.sha256)" \
+	    || { echo "ECO STOP: $(RELEASE_BUILD)/final.gds is not the start on record: $$(cut -d' ' -f2- eco/$(ECO)/start.sha256)"; exit 1; }
+	sha256sum $(RELEASE_BUILD)/final.gds > $@
+
+# The changed cones, as the functional ECO finds them, with the release's unused spares left out
+$(BUILD)/eco_plan.json: $(RELEASE_BUILD)/final.v $(BUILD)/synth/oeiras_svd.v scripts/eco_cones.py
+	@mkdir -p $(BUILD)/logs
+	python3 scripts/eco_cones.py --start $(RELEASE_BUILD)/final.v --patched $(BUILD)/synth/oeiras_svd.v \
+	    --liberty $(LIB_DIR) --prefix $(ECO_PREFIX) --spares '^spare_g' --out $(BUILD)/eco_plan.tcl --json $@.new \
+	    > $(BUILD)/logs/eco_plan.log 2>&1 || { tail -20 $(BUILD)/logs/eco_plan.log; exit 1; }
+	mv $@.new $@
+
+# The new logic mapped onto the spare types alone
+$(BUILD)/cone/mapped.v: $(BUILD)/eco_plan.json scripts/spare_cone.py tools/spare_map.tcl
+	python3 scripts/spare_cone.py --plan $< --liberty $(EQUIV_LIBS) \
+	    --map-liberty $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib*)) \
+	    --out $(BUILD)/cone > $(BUILD)/logs/spare_cone.log 2>&1 || { tail -20 $(BUILD)/logs/spare_cone.log; exit 1; }
+	$(call map_to_spares,$(BUILD)/cone) > $(BUILD)/logs/spare_map.log 2>&1 || { tail -20 $(BUILD)/logs/spare_map.log; exit 1; }
+	@cat $(BUILD)/logs/spare_cone.log $(BUILD)/cone/mapped_cells.txt
+
+# ASSIGNMENT TO SPARES
+# A first assignment by wire alone is timed with wires estimated from placement; the second
+# puts the cells that it finds near-critical on LVT spares.
+SPARE_ASSIGN = python3 scripts/spare_assign.py --plan $(BUILD)/eco_plan.json --cone $(BUILD)/cone \
+    --def $(RELEASE_BUILD)/final.def --liberty $(LIB_DIR) --prefix $(ECO_PREFIX)
+
+$(BUILD)/spare_wire.tcl: $(BUILD)/cone/mapped.v $(BUILD)/stamps/start scripts/spare_assign.py scripts/spare_cells.py
+	$(SPARE_ASSIGN) --out $@.new --report $(BUILD)/spare_wire.tsv > $(BUILD)/logs/spare_wire.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/spare_wire.log; exit 1; }
+	mv $@.new $@
+
+$(BUILD)/spare_slack.tsv: $(BUILD)/spare_wire.tcl flow/spare_eco.tcl
+	START=$(RELEASE_BUILD)/final PLAN=$< OUT=$(BUILD)/final SLACK=$@.new \
+	    $(PNR) flow/spare_eco.tcl > $(BUILD)/logs/spare_timing.log 2>&1 || { tail -20 $(BUILD)/logs/spare_timing.log; exit 1; }
+	mv $@.new $@
+
+$(BUILD)/spare_plan.tcl: $(BUILD)/spare_slack.tsv
+	$(SPARE_ASSIGN) --slack $< --out $@.new --report $(BUILD)/spare_map.tsv > $(BUILD)/logs/spare_assign.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/spare_assign.log; exit 1; }
+	mv $@.new $@
+	@cat $(BUILD)/logs/spare_assign.log
+
+# SPARE ECO STAGE
+# One step a session: the connections on the start database, the route of the changed nets in a
+# scratch layout that holds every other net, the splice of their wires into the connected
+# layout, then extraction, timing and the final views, and the comparison with the start. The
+# final database also serves as the ECO's routed one for the checks that read 10_eco.
+$(BUILD)/stamps/spare_eco: $(RELEASE_BUILD)/final.odb $(BUILD)/spare_plan.tcl flow/spare_eco.tcl flow/spare_route.tcl \
+        flow/spare_finish.tcl scripts/def_nets.py flow/corners.tcl flow/reporting.tcl $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(BUILD)/final.def: $(BUILD)/stamps/spare_eco
+	START=$(RELEASE_BUILD)/final PLAN=$(BUILD)/spare_plan.tcl OUT=$(BUILD)/11_connected TOUCHED=$(BUILD)/11_touched.txt \
+	    $(PNR) flow/spare_eco.tcl > $(BUILD)/logs/11_spare_eco.log 2>&1 || { tail -20 $(BUILD)/logs/11_spare_eco.log; exit 1; }
+	IN=$(BUILD)/11_connected OUT=$(BUILD)/11_routed TOUCHED=$(BUILD)/11_touched.txt \
+	    $(PNR) flow/spare_route.tcl > $(BUILD)/logs/11_spare_route.log 2>&1 || { tail -20 $(BUILD)/logs/11_spare_route.log; exit 1; }
+	python3 scripts/def_nets.py splice --connected $(BUILD)/11_connected.def --routed $(BUILD)/11_routed.def \
+	    --touched $(BUILD)/11_touched.txt --out $(BUILD)/11_spliced.def
+	IN=$(BUILD)/11_spliced OUT=$(BUILD)/final PLAN=$(BUILD)/spare_plan.tcl SPEF=$(BUILD)/10_eco.spef \
+	    $(PNR) flow/spare_finish.tcl > $(BUILD)/logs/11_spare_finish.log 2>&1 || { tail -20 $(BUILD)/logs/11_spare_finish.log; exit 1; }
+	python3 scripts/def_nets.py compare --start $(RELEASE_BUILD)/final.def --final $@ > $(BUILD)/logs/11_spare_compare.log; \
+	    status=$$?; grep -E '^(FIGURE|ECO nets|PASS|FAIL)' $(BUILD)/logs/11_spare_compare.log; test $$status -eq 0
+	cp $(BUILD)/final.odb $(BUILD)/10_eco.odb
+	@grep -E '^(FIGURE|ECO (held|slack))' $(BUILD)/logs/11_spare_eco.log $(BUILD)/logs/11_spare_route.log $(BUILD)/logs/11_spare_finish.log
+
+$(BUILD)/10_eco.odb: $(BUILD)/final.def ;
+endif
 endif

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import json
 import random
 import re
 import sys
@@ -217,12 +218,24 @@ def main():
     parser.add_argument("--liberty", required=True, help="folder of the kit's Liberty files")
     parser.add_argument("--prefix", required=True, help="prefix of the names of new cells and nets")
     parser.add_argument("--out", required=True, help="plan for the layout ECO, as Tcl lists")
+    parser.add_argument("--json", help="the same plan as JSON, for the spare-cell mapping")
+    parser.add_argument("--spares", help="pattern of the start's spare cells, which the patched netlist lacks")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     random.seed(args.seed)
 
     functions, outputs_of = read_functions(args.liberty)
     start = Netlist(args.start, outputs_of)
+
+    # Unused spare cells drive nothing that the patched netlist has, so they are left out.
+    if args.spares:
+        spares = [name for name in start.cells if re.match(args.spares, name)]
+        for name in spares:
+            del start.cells[name]
+        # Their outputs feed only scan links, which take random values like inputs.
+        start.inputs.update(net for net, driver in start.driver.items() if driver[0] not in start.cells)
+        start.driver = {net: driver for net, driver in start.driver.items() if driver[0] in start.cells}
+        print(f"start spare cells left out {len(spares)}")
     patched = Netlist(args.patched, outputs_of)
     seed_values = {}
     start_simulation = Simulation(start, functions, seed_values)
@@ -332,6 +345,35 @@ def main():
             net = patched.resolve(patched_points[(name, pin)])
             plan.write(f"    {{{{{name}}} {pin} {tcl_list(sources[net])}}}\n")
         plan.write("}\n")
+
+    if args.json:
+        def register_entry(name):
+            cell = patched.cells[name]
+            clock = patched.resolve(cell["pins"]["CLK"])
+            driver = patched.driver.get(clock)
+            return {"name": name, "master": cell["master"],
+                    "clock": ["port", clock] if driver is None else ["pin", *driver],
+                    "outputs": {pin: new_nets.get(patched.resolve(net)) for pin, net in cell["pins"].items()
+                                if patched.is_output(cell["master"], pin)}}
+
+        def logic_entry(name):
+            cell = added[name]
+            pins = {}
+            for pin, net in sorted(cell["pins"].items()):
+                net = patched.resolve(net)
+                if not patched.is_output(cell["master"], pin):
+                    pins[pin] = list(sources[net])
+                elif net in new_nets:
+                    pins[pin] = ["net", new_nets[net]]
+            return {"name": f"{args.prefix}{name}", "master": cell["master"], "pins": pins}
+
+        plan = {
+            "registers": [register_entry(name) for name in new_registers],
+            "logic": [logic_entry(name) for name in sorted(added)],
+            "connections": [{"cell": name, "pin": pin, "source": list(sources[patched.resolve(patched_points[(name, pin)])])}
+                            for name, pin in changed],
+        }
+        Path(args.json).write_text(json.dumps(plan, indent=1) + "\n")
 
     print(f"new registers {len(new_registers)}")
     print(f"changed inputs of kept cells {len([point for point in changed if point[0] not in new_registers])}")

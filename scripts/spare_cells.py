@@ -81,6 +81,8 @@ def main():
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--report", help="listing of every spare cell, written as TSV")
     parser.add_argument("--near", help="registers whose name matches this pattern: the spares within reach of any of them")
+    parser.add_argument("--map", help="an ECO's map from its new cells to spares (scripts/spare_assign.py), for the used spares' roles")
+    parser.add_argument("--unit", default="u_results.", help="unit whose registers are measured against the free groups")
     args = parser.parse_args()
 
     masters, _ = read_lef(kit_lefs(args.lef))
@@ -111,6 +113,31 @@ def main():
         if dict(kinds) != GROUP_KINDS:
             failures.append(f"group {group} holds {dict(kinds)}, not the mix {GROUP_KINDS}")
 
+    # USED SPARES
+    # A spare is used once any input other than CLK, SE and SI has left its group's tie net. A
+    # used spare takes no tie at all, and its output drives a net with loads.
+    roles = {}
+    if args.map:
+        with open(args.map) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            for line in handle:
+                fields = dict(zip(header, line.rstrip("\n").split("\t")))
+                roles[fields["spare"]] = fields["new_cell"]
+    used = {}
+    for name, (group, kind, master, _, _, _, _) in spares.items():
+        if kind == "tie":
+            continue
+        tie_net = f"spare_{group}_tie_lo"
+        inputs = [pin for pin, direction in masters[master]["pins"].items()
+                  if direction == "INPUT" and pin not in ("CLK", "SE", "SI", "VDD", "VSS")]
+        if any(pin_net.get((name, pin)) != tie_net for pin in inputs):
+            output = "QN" if kind == "flop" else next(pin for pin, direction in masters[master]["pins"].items()
+                                                        if direction == "OUTPUT")
+            used[name] = (inputs, output)
+    for name in roles:
+        if name not in used:
+            failures.append(f"the map puts {roles[name]} on {name}, which is still tied")
+
     # TIES AND CONNECTIONS
     # Gate inputs and flop D go to the group's tie net, routed on the signal layers; gate outputs
     # are open. A flop's SE comes from scan_en and its clock from clk_ch through the tree's
@@ -120,6 +147,22 @@ def main():
             failures.append(f"{inst}/{pin} is tied to a supply net")
     for name, (group, kind, master, _, _, _, _) in sorted(spares.items()):
         tie_net = f"spare_{group}_tie_lo"
+        if name in used:
+            inputs, output = used[name]
+            for pin in inputs:
+                if pin_net.get((name, pin)) in (None, tie_net):
+                    failures.append(f"{name}/{pin} of a used spare is on {pin_net.get((name, pin))}")
+            net = pin_net.get((name, output))
+            if net is None or len(nets[net][0]) < 2:
+                failures.append(f"{name}/{output} of a used spare drives nothing")
+            if kind == "flop":
+                for pin, port in (("SE", "scan_en"), ("CLK", "clk_ch")):
+                    net = pin_net.get((name, pin))
+                    if net is None or trace_to_port(net, nets, pin_net, components, masters) != port:
+                        failures.append(f"{name}/{pin} is not behind {port}")
+                if pin_net.get((name, "SI")) in (None, tie_net):
+                    failures.append(f"{name}/SI is in no chain")
+            continue
         for pin, direction in masters[master]["pins"].items():
             if pin in ("VDD", "VSS"):
                 continue
@@ -145,7 +188,7 @@ def main():
         tie_net = f"spare_{group}_tie_lo"
         if tie_net not in nets:
             failures.append(f"{tie_net} is missing")
-        elif not nets[tie_net][1] & SIGNAL_LAYERS:
+        elif len(nets[tie_net][0]) > 1 and not nets[tie_net][1] & SIGNAL_LAYERS:
             failures.append(f"{tie_net} has no routed wire on M2 to M7")
 
     # NEAREST UNIT
@@ -177,6 +220,52 @@ def main():
             report.write("name\tgroup\tkind\tmaster\tflavour\tx_um\ty_um\tnearest_unit\n")
             for name, group, kind, master, flavour, x, y, unit in listing:
                 report.write(f"{name}\t{group}\t{kind}\t{master}\t{flavour}\t{x:.3f}\t{y:.3f}\t{unit}\n")
+
+    # USED AND LEFT
+    if used:
+        print("used spares")
+        for name in sorted(used):
+            group, kind, master, flavour, x, y, _ = spares[name]
+            output = used[name][1]
+            role = roles.get(name, "")
+            print(f"  {name:22} {master:24} ({x:7.2f} {y:7.2f})  {role}  drives {pin_net.get((name, output))}")
+    used_by_kind = defaultdict(int)
+    left_by_kind = defaultdict(int)
+    for name, (group, kind, master, flavour, _, _, _) in spares.items():
+        if kind == "tie":
+            continue
+        (used_by_kind if name in used else left_by_kind)[f"{kind} {flavour}"] += 1
+    print("spares used and left by kind")
+    for kind in sorted(set(used_by_kind) | set(left_by_kind)):
+        print(f"  {kind:12} used {used_by_kind[kind]:4}  left {left_by_kind[kind]:4}")
+    print(f"FIGURE spares_used {len(used)}")
+    print(f"FIGURE spares_left {sum(left_by_kind.values())}")
+
+    # FREE GROUPS
+    # A group is whole while none of its cells is used. From every sampled point of the rows,
+    # and from every register of the given unit, the distance to the nearest whole group.
+    whole = sorted({spares[name][0] for name in spares} - {spares[name][0] for name in used})
+    whole_at = [next((spares[name][4], spares[name][5]) for name in spares if spares[name][0] == group
+                     and spares[name][1] == "flop") for group in whole]
+    print(f"FIGURE spare_whole_groups {len(whole)}")
+
+    def nearest_whole(x, y):
+        return min(math.hypot(gx - x, gy - y) for gx, gy in whole_at)
+
+    farthest = (0.0, None)
+    for row_x0, row_y, row_x1 in rows:
+        x = row_x0 + SAMPLE_UM / 2
+        while x < row_x1:
+            farthest = max(farthest, (nearest_whole(x, row_y), (round(x, 1), round(row_y, 1))))
+            x += SAMPLE_UM
+    print(f"FIGURE spare_whole_group_farthest_um {farthest[0]:.1f} at {farthest[1]}")
+    unit_registers = [(x, y) for name, (master, x, y) in components.items()
+                      if name.startswith(args.unit) and re.match(r"^(SDF|DFF)", master)]
+    if not unit_registers:
+        raise CheckError(f"no register of {args.unit}")
+    distances = [nearest_whole(x, y) for x, y in unit_registers]
+    print(f"FIGURE spare_whole_group_from_{args.unit.strip('.')}_nearest_um {min(distances):.1f}")
+    print(f"FIGURE spare_whole_group_from_{args.unit.strip('.')}_farthest_um {max(distances):.1f}")
 
     # REACH
     # At points every 5.4 um along the rows, the spare flops and gates within 30 um.
