@@ -13,10 +13,11 @@ gds = "build/gap_events/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = """A metal-only change: the spare cells become logic through new wires on M2 to M7, where \
-the router also moves some neighbouring nets, with the vias between them and the M1 pads of \
-the vias down to the pins. M8, M9 and the vias to them are unchanged."""
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = """A metal-only change: the spare cells become logic through new wires on M2 and M3 with \
+their vias and the M1 pads of the vias down to the pins. Nets that now reach new pins are routed \
+anew there, so M4 to M6 and the vias up to M6 lose their old wires. M7 to M9 and the vias above \
+M6 are unchanged."""
 
 # TARGETS OF THE ECO
 [[goal]]
