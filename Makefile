@@ -646,8 +646,8 @@ $(BUILD)/spare_plan.tcl: $(BUILD)/spare_slack.tsv
 
 # SPARE ECO STAGE
 # One step a session: the connections on the start database, the route of the changed nets in a
-# scratch layout that holds every other net, the splice of their wires into the connected
-# layout, then extraction, timing and the final views, and the comparison with the start. The
+# scratch layout from its DEF that holds every other net, their wires written into the connected
+# database, then extraction, timing and the final views, and the comparison with the start. The
 # final database also serves as the ECO's routed one for the checks that read 10_eco.
 $(BUILD)/stamps/spare_eco: $(RELEASE_BUILD)/final.odb $(BUILD)/spare_plan.tcl flow/spare_eco.tcl flow/spare_route.tcl \
         flow/spare_finish.tcl scripts/def_nets.py flow/corners.tcl flow/reporting.tcl $(SETTINGS) $(SDC_FILES) FORCE
@@ -658,9 +658,9 @@ $(BUILD)/final.def: $(BUILD)/stamps/spare_eco
 	    $(PNR) flow/spare_eco.tcl > $(BUILD)/logs/11_spare_eco.log 2>&1 || { tail -20 $(BUILD)/logs/11_spare_eco.log; exit 1; }
 	IN=$(BUILD)/11_connected OUT=$(BUILD)/11_routed TOUCHED=$(BUILD)/11_touched.txt \
 	    $(PNR) flow/spare_route.tcl > $(BUILD)/logs/11_spare_route.log 2>&1 || { tail -20 $(BUILD)/logs/11_spare_route.log; exit 1; }
-	python3 scripts/def_nets.py splice --connected $(BUILD)/11_connected.def --routed $(BUILD)/11_routed.def \
-	    --touched $(BUILD)/11_touched.txt --out $(BUILD)/11_spliced.def
-	IN=$(BUILD)/11_spliced OUT=$(BUILD)/final PLAN=$(BUILD)/spare_plan.tcl SPEF=$(BUILD)/10_eco.spef \
+	python3 scripts/def_nets.py routes --connected $(BUILD)/11_connected.def --routed $(BUILD)/11_routed.def \
+	    --touched $(BUILD)/11_touched.txt --out $(BUILD)/11_routes.tcl
+	IN=$(BUILD)/11_connected ROUTES=$(BUILD)/11_routes.tcl OUT=$(BUILD)/final PLAN=$(BUILD)/spare_plan.tcl SPEF=$(BUILD)/10_eco.spef \
 	    $(PNR) flow/spare_finish.tcl > $(BUILD)/logs/11_spare_finish.log 2>&1 || { tail -20 $(BUILD)/logs/11_spare_finish.log; exit 1; }
 	python3 scripts/def_nets.py compare --start $(RELEASE_BUILD)/final.def --final $@ > $(BUILD)/logs/11_spare_compare.log; \
 	    status=$$?; grep -E '^(FIGURE|ECO nets|PASS|FAIL)' $(BUILD)/logs/11_spare_compare.log; test $$status -eq 0

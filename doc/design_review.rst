@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements three times, each reading after one class of failure: ordinary operation, limits and mode changes, and budgets. A second reading later added four cases (R2 rows). Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that shows it. A row whose run does not exist yet says so.
+The plan was read against the requirements three times, each reading after one class of failure: ordinary operation, limits and mode changes, and budgets. A second reading later added four cases (R2 rows), and a reading of the metal-only change plan of release 1.3 added DR-12 to DR-15. Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that shows it. A row whose run does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -87,5 +87,25 @@ The plan was read against the requirements three times, each reading after one c
      - high
      - The clk_ch side holds its reset flag until the ring side has seen it, answers every request left pending with ABORTED without running it, and only then takes new requests.
      - bench run ``test=reset_ch`` (a write in flight, and a 3 ns reset right after a request was forwarded)
+   * - DR-12
+     - The top follows notes that list only the netlist, parasitics and timing views as changed by release 1.3, keeps release 1.2's GDS and test patterns, and builds the chip without the change. The used spare flops and word 0's staging registers no longer capture a tied 0, so release 1.2's patterns fail.
+     - high
+     - The integration notes list the GDS (its hash and the mask layers that changed), the netlist, parasitics and timing views as changed, the abstract, constraints, pins, chains and skew schedule as unchanged, and the test patterns as to be generated again from the ECO's netlist.
+     - doc/integration.rst, Release 1.3
+   * - DR-13
+     - The frozen start is the routed database before fill, so every filler reads as added. A used spare renamed to its register reads as removed and added. The ECO is compared with a rebuild of release 1.2 that nothing ties to the tagged GDS.
+     - high
+     - The stage starts from release 1.2's final, filled layout, every spare keeps its instance name, and the stage stops unless the rebuilt release 1.2 GDS has the hash of run release-1.2d (eco/gap_events/start.sha256).
+     - the frozen check's figures of the release 1.3 sign-off (cells added, removed, resized and moved 0) and the stage's hash check, runs/2026-12-21-release-1.3.rst
+   * - DR-14
+     - A rerouted net crosses one of the 108 windows that release 1.2's DRC draws never reached. The draw favours wire-dense windows, so more seeds rarely reach it, and each takes 22 to 28 minutes.
+     - medium
+     - Ten draws at most, release 1.2's seeds first, and every crossed window left undrawn listed as unchecked.
+     - runs/2026-12-21-release-1.3.rst, DRC
+   * - DR-15
+     - The incremental global route writes no congestion report when it finds no overflow, so overflow again goes unmeasured, as in release 1.1.
+     - medium
+     - A full global route with the flow's layer adjustments and blockages on a scratch copy of the ECO's database gives the overflow figure (``make ECO=gap_events check-overflow``).
+     - runs/2026-12-21-release-1.3.rst, Global routing
 
-The readings found these sound: macro area and outline, word widths for LMS_TAPS 4 to 7, the 56-sample delay line, the loop cycle counts, the derated SRAM access of 240 ps, port budgets, pin counts per edge, and static drop with M9 pins.
+The readings found these sound: macro area and outline, word widths for LMS_TAPS 4 to 7, the 56-sample delay line, the loop cycle counts, the derated SRAM access of 240 ps, port budgets, pin counts per edge, and static drop with M9 pins. The reading of the release 1.3 plan found sound the spare flops' clock leaves and chain places against the frozen clock tree, the result word's staging registers and FIFO bits, the spare count within 30 um of the result unit, and setup at SS with x1 spares over 40 um hops.

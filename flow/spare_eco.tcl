@@ -183,10 +183,16 @@ if {$timing_pass} {
 }
 
 # CONNECTED LAYOUT
-# The router works on this layout in a session of its own, with every net outside the change held.
+# The touched nets lose what is left of their wires. The router works on the DEF in a session of
+# its own, with every net outside the change held, and the final stage puts its wires into this
+# database.
 set out [open $::env(TOUCHED) w]
-foreach name [lsort [dict keys $touched]] {
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
     puts $out $name
 }
 close $out
 write_def $::env(OUT).def
+write_db $::env(OUT).odb

@@ -1,14 +1,46 @@
+read_db $::env(IN).odb
 source flow/libraries.tcl
-read_def $::env(IN).def
 source flow/settings.tcl
 set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/reporting.tcl
 source $::env(PLAN)
+source $::env(ROUTES)
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set report_dir [file dirname $::env(OUT)]/reports
 file mkdir $report_dir
+
+# WIRES OF THE CHANGE
+# Each changed net gets the router's wire, one path a segment, as the DEF reader would build it.
+set encoder [odb::dbWireEncoder]
+foreach entry $spare_routes {
+    lassign $entry name segments
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+        error "ECO: $name is missing or already has wire"
+    }
+    $encoder begin [odb::dbWire_create $net]
+    foreach segment $segments {
+        lassign $segment kind layer x y
+        $encoder newPath [$tech findLayer $layer] ROUTED
+        $encoder addPoint $x $y
+        switch $kind {
+            via {
+                $encoder addTechVia [$tech findVia [lindex $segment 4]]
+            }
+            run {
+                $encoder addPoint [lindex $segment 4] [lindex $segment 5]
+            }
+            rect {
+                $encoder addRect {*}[lrange $segment 4 7]
+            }
+        }
+    }
+    $encoder end
+}
+puts "ECO wires written for [llength $spare_routes] nets"
 
 # LAYOUT CHECKS
 check_placement -verbose

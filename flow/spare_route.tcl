@@ -17,8 +17,7 @@ close $list_file
 # HELD NETS
 # Every net outside the change becomes special, with its wire as special boxes of the same
 # layers and vias, so that the router routes around it and never moves it. This session's
-# layout serves only the router; its wires of the changed nets are spliced into the connected
-# layout afterwards.
+# layout serves only the router. Its wires of the changed nets go into the connected database.
 proc hold_net {net} {
     set wire [$net getWire]
     $net setSpecial

@@ -55,33 +55,46 @@ def wire_layers(wiring):
     return layers
 
 
-# SPLICE
-# The connected layout with the wiring of the routed nets taken from the router's scratch layout.
-def splice(args):
-    connected_text = Path(args.connected).read_text()
-    routed_text = Path(args.routed).read_text()
-    section, connected = read_nets(connected_text, args.connected)
-    _, routed = read_nets(routed_text, args.routed)
+# ROUTES
+# The router's wires of the changed nets, as segment lists for the final stage to write into the
+# connected database. Each segment is one DEF path element: a via, a run along x or y, or a patch.
+SEGMENT = re.compile(r"^(M\d+) \( (-?\d+) (-?\d+) \) (?:(VIA\w+)|\( (\*|-?\d+) (\*|-?\d+) \)|RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \))$")
+
+
+def routes(args):
+    _, connected = read_nets(Path(args.connected).read_text(), args.connected)
+    _, routed = read_nets(Path(args.routed).read_text(), args.routed)
     touched = [line.strip() for line in Path(args.touched).read_text().splitlines() if line.strip()]
-    statements = []
-    for name, net in connected.items():
-        if name in touched:
-            if name not in routed:
-                raise CheckError(f"the router's layout lacks {name}")
-            if routed[name]["connections"].split() != net["connections"].split():
+    with open(args.out, "w") as out:
+        out.write("# Written by scripts/def_nets.py from the router's layout of the changed nets\n")
+        out.write("set spare_routes {\n")
+        for name in touched:
+            if name not in routed or name not in connected:
+                raise CheckError(f"{name} is missing from the router's or the connected layout")
+            if routed[name]["connections"].split() != connected[name]["connections"].split():
                 raise CheckError(f"the router's layout connects {name} otherwise")
-            statements.append(routed[name]["text"])
-        else:
-            statements.append(net["text"])
-    missing = [name for name in touched if name not in connected]
-    if missing:
-        raise CheckError(f"the connected layout lacks {missing[0]}")
-    unrouted = [name for name in touched if not routed[name]["wiring"] and len(re.findall(r"\(", routed[name]["connections"])) > 1]
-    if unrouted:
-        raise CheckError(f"the router left {len(unrouted)} nets without wire, first {unrouted[0]}")
-    spliced = connected_text[:section.start(2)] + "".join(statements) + connected_text[section.end(2):]
-    Path(args.out).write_text(spliced)
-    print(f"spliced {len(touched)} routed nets into {len(connected)} nets, written to {args.out}")
+            wiring = routed[name]["wiring"].rstrip().rstrip(";")
+            segments = []
+            for part in re.split(r"\s*(?:\+ ROUTED|\bNEW)\s+", wiring):
+                part = " ".join(part.split())
+                if not part:
+                    continue
+                match = SEGMENT.match(part)
+                if not match:
+                    raise CheckError(f"{name}: unparsed wire '{part}'")
+                layer, x, y, via, x2, y2 = match.group(1, 2, 3, 4, 5, 6)
+                if via:
+                    segments.append(f"{{via {layer} {x} {y} {via}}}")
+                elif x2 is not None:
+                    segments.append(f"{{run {layer} {x} {y} {x if x2 == '*' else x2} {y if y2 == '*' else y2}}}")
+                else:
+                    segments.append(f"{{rect {layer} {x} {y} {' '.join(match.group(7, 8, 9, 10))}}}")
+            pins = len(re.findall(r"\(", connected[name]["connections"]))
+            if not segments and pins > 1:
+                raise CheckError(f"the router left {name} without wire")
+            out.write(f"    {{{{{name}}} {{{' '.join(segments)}}}}}\n")
+        out.write("}\n")
+    print(f"wires of {len(touched)} routed nets written to {args.out}")
 
 
 # COMPARE
@@ -128,19 +141,19 @@ def compare(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="nets of a metal-only ECO in DEF: splice the routed ones, compare with the start")
+    parser = argparse.ArgumentParser(description="nets of a metal-only ECO in DEF: the routed wires, and the comparison with the start")
     commands = parser.add_subparsers(dest="command", required=True)
-    splice_parser = commands.add_parser("splice")
-    splice_parser.add_argument("--connected", required=True, help="the start with the change's connections")
-    splice_parser.add_argument("--routed", required=True, help="the router's scratch layout of the changed nets")
-    splice_parser.add_argument("--touched", required=True, help="names of the changed nets, one a line")
-    splice_parser.add_argument("--out", required=True)
+    routes_parser = commands.add_parser("routes")
+    routes_parser.add_argument("--connected", required=True, help="the start with the change's connections")
+    routes_parser.add_argument("--routed", required=True, help="the router's scratch layout of the changed nets")
+    routes_parser.add_argument("--touched", required=True, help="names of the changed nets, one a line")
+    routes_parser.add_argument("--out", required=True, help="Tcl list of each net's wire segments")
     compare_parser = commands.add_parser("compare")
     compare_parser.add_argument("--start", required=True)
     compare_parser.add_argument("--final", required=True)
     args = parser.parse_args()
-    if args.command == "splice":
-        splice(args)
+    if args.command == "routes":
+        routes(args)
         return 0
     return compare(args)
 

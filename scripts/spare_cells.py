@@ -268,9 +268,9 @@ def main():
     print(f"FIGURE spare_whole_group_from_{args.unit.strip('.')}_farthest_um {max(distances):.1f}")
 
     # REACH
-    # At points every 5.4 um along the rows, the spare flops and gates within 30 um.
-    flops = [(x, y) for _, _, kind, _, _, x, y, _ in listing if kind == "flop"]
-    gates = [(x, y) for _, _, kind, _, _, x, y, _ in listing if kind not in ("flop", "tie")]
+    # At points every 5.4 um along the rows, the free spare flops and gates within 30 um.
+    flops = [(x, y) for name, _, kind, _, _, x, y, _ in listing if kind == "flop" and name not in used]
+    gates = [(x, y) for name, _, kind, _, _, x, y, _ in listing if kind not in ("flop", "tie") and name not in used]
     least = {"flops": (math.inf, None), "gates": (math.inf, None)}
     samples = 0
     for row_x0, row_y, row_x1 in rows[::20]:
@@ -285,8 +285,8 @@ def main():
         raise CheckError("no row to sample")
 
     # NEAR GIVEN REGISTERS
-    # The spares within 30 and 40 um of any register of a change, the pool that a metal-only
-    # ECO of that change could draw on.
+    # The free spares within 30 and 40 um of any register of a change, the pool that a
+    # metal-only ECO of that change could draw on.
     if args.near:
         pattern = re.compile(args.near)
         targets = [(x, y) for name, (master, x, y) in components.items()
@@ -295,7 +295,7 @@ def main():
             raise CheckError(f"no register matches {args.near}")
         for reach in (REACH_UM, NEAR_REACH_UM):
             for label, kinds in (("flops", ("flop",)), ("gates", tuple(kind for kind in GROUP_KINDS if kind not in ("flop", "tie")))):
-                pool = {name for name, _, kind, _, _, x, y, _ in listing if kind in kinds
+                pool = {name for name, _, kind, _, _, x, y, _ in listing if kind in kinds and name not in used
                         and any(math.hypot(x - tx, y - ty) <= reach for tx, ty in targets)}
                 print(f"FIGURE spare_{label}_within_{reach:.0f}um_of_near {len(pool)}")
         print(f"{len(targets)} registers match {args.near}")
@@ -313,8 +313,8 @@ def main():
         print(f"  {unit:28} {count:5}")
     print(f"FIGURE spare_groups {len(groups)}")
     print(f"FIGURE spare_cells {len(spares)}")
-    print(f"FIGURE spare_flops {len(flops)}")
-    print(f"FIGURE spare_gates {len(gates)}")
+    print(f"FIGURE spare_free_flops {len(flops)}")
+    print(f"FIGURE spare_free_gates {len(gates)}")
     print(f"FIGURE spare_area_um2 {sum(entry[6] for entry in spares.values()):.1f}")
     print(f"FIGURE spare_fewest_flops_within_30um {least['flops'][0]} at {least['flops'][1]}")
     print(f"FIGURE spare_fewest_gates_within_30um {least['gates'][0]} at {least['gates'][1]}")
