@@ -272,11 +272,11 @@ $(BUILD)/6_detail_place.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 
 # CI
 # The README's test command: the model's self-checks, the bench with its coverage and
-# mutants, the flow through global placement with its checks, equivalence, the early
-# sign-off and the floorplan check.
+# mutants, each ECO's bench on its patched copy, the flow through global placement with its
+# checks, equivalence, the early sign-off and the floorplan check.
 SIGNOFF_JOBS ?= 8
 
-ci: model-check bench ci-flow equivalence check-floorplan early
+ci: model-check bench bench-ecos ci-flow equivalence check-floorplan early
 
 model-check:
 	python3 -m model.selfcheck
