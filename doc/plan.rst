@@ -453,6 +453,6 @@ A change asked for after the freeze goes the same way. The frozen RTL and script
 
 A functional change (``make ECO=NAME``) starts from the release's post-route database. The patched copy of the sources is synthesized as a whole, and its netlist is compared with the database's netlist by random simulation at every register, SRAM and clock gate input and every output port, since synthesis restructures logic far from the change. New registers and inputs whose function changed get the patched netlist's logic in front of them, where a net of the database with the same function is not already there. Logic of the database that then drives nothing is removed. New cells start at the mean position of the cells on their nets and are legalized into free sites with every release cell locked. A new register takes its clock from the leaf net of the nearest register of the same clock source and skew group, reached through tree buffers alone, and goes into the ch_core chain link that it lengthens least. The changed nets are routed incrementally and extracted, and repair then works only on the new cells and the nets that reach them, with the margins above. The stage prints every cell that it adds, removes or resizes and every net whose wires differ in any segment or via from the start database. Fill, the GDS, the project's checks and the views then follow as for the release, in build/NAME.
 
-A change in metal alone (``make ECO=NAME`` for an ECO listed in ``METAL_ECOS``) starts from the release's final, filled layout, since the fill cells are base layers too, and stops unless the release GDS that make rebuilt has the hash on record in eco/NAME/start.sha256. Its cones are found as for a functional change, with the unused spares left out of the start netlist. The new gates are written as one module of their Liberty functions and mapped by synthesis onto the eight spare gate types alone, in RVT, and the new registers become spare flops one for one, since both have only an inverted output. Each new cell then goes to a free spare of its type within 40 um of the box of the cells that the change joins. Cells with most fixed ends are placed first, each on the spare that adds least half-perimeter wire, and moves and swaps within a type are kept while they shorten the wire. A timing pass with wires estimated from placement follows, and every cell whose path has less than 150 ps of setup slack takes an LVT spare. A type that the spares in reach can't give, or a net longer than 120 um, stops the stage with a message that names it. Timing is repaired with spares alone. The stage does it by that choice of LVT spares, and a new path that still misses setup or hold after extraction stops it, to be mended by a spare buffer on the hold path or a shorter assignment.
+A change in metal alone (``make ECO=NAME`` for an ECO listed in ``METAL_ECOS``) starts from the release's final, filled layout, since the fill cells are base layers too, and stops unless the release GDS that make rebuilt has the hash on record in eco/NAME/start.sha256. Its cones are found as for a functional change, with the unused spares left out of the start netlist. The new gates are written as one module of their Liberty functions and mapped by synthesis onto the eight spare gate types alone, in RVT, and the new registers become spare flops one for one, since both have only an inverted output. Each new cell then goes to a free spare of its type within 40 um of the box of the cells that the change joins. Cells with most fixed ends are placed first, each on the spare that adds least half-perimeter wire, and moves and swaps within a type are kept while they shorten the wire. A timing pass with wires estimated from placement follows, and every cell whose path has less than 150 ps of setup slack takes an LVT spare. Any other cell is charged 20 um of wire for an LVT spare, so that those stay free for later timing fixes. The OAI21 spares are LVT only. A type that the spares in reach can't give, or a net longer than 120 um, stops the stage with a message that names it. Timing is repaired with spares alone. The stage does it by that choice of LVT spares, and a new path that still misses setup or hold after extraction stops it, to be mended by a spare buffer on the hold path or a shorter assignment.
 
 A used spare keeps its instance name and place. Its inputs leave the tie net for the logic, its output drives the new net, and a start cell's input that the change feeds leaves its old net. A spare flop keeps its clock leaf, which the stage follows back to the clock port through tree buffers alone, and its place in its ch_core chain, so the chains keep their order and lengths. Logic of the release that then drives nothing stays in place and connected. The touched nets are routed in a scratch layout read from the connected DEF, in which every other net is special with its wire as special boxes, so that the router neither moves nor rips any wire of the release. The change takes M2 and M3 only, and its wires are written into the connected database, which is extracted and timed. The stage prints every net whose wire differs from the start and every cell whose master or placement does, and fails on the latter. Overflow is measured by a full global route of a scratch copy of the final database (``make check-overflow``), since the scratch layout's own route sees the held nets as free space.

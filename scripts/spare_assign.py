@@ -17,7 +17,7 @@ FLOP_PINS = {"D": "D", "QN": "QN"}
 REACH_UM = 40.0
 LONGEST_NET_UM = 120.0
 NEAR_CRITICAL_PS = 150.0
-LVT_PENALTY_UM = 2.0
+LVT_PENALTY_UM = 20.0
 PASSES = 40
 
 
@@ -182,6 +182,8 @@ def main():
             return 0.0
         return max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
 
+    # An LVT spare is kept for a later timing fix, so a cell that is not near-critical pays
+    # 20 um of wire for one.
     def penalty(name, spare):
         flavour = reach[spare]["flavour"]
         if name in critical:
