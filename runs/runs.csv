@@ -39,3 +39,9 @@ release-1.2c,04f84e9,7,route,,,,0,8,,,,"fresh clone; detailed route left 8 viola
 gr-margin-2,b7b8cd9,7,route,24.8,0,6.6,0,0,,,,"global route and route stages alone on the first candidate's tree, flow timer; the M4 strip 0.096 um short of the pin edges and of the core's edge"
 release-1.2d,b7b8cd9,7,gds,48.4,0,7.8,0,0,6997.5,45423,54.79,"RELEASE 1.2; fresh clone, empty build folder, 41 minutes; SIGNOFF PASS, 28 checks; 1,320 spare cells (54.11% without); 0.47% hold buffers; 1.02% SLVT; IR 1.26%; ECO incremental route 1 edge over derated capacity; GDS sha256 b445f08e"
 drc-seeds-1.2,b7b8cd9,7,gds,,,,,0,,,,"drc alone on release 1.2's GDS with seeds 3 to 12 and the default draw of release-1.2d: 207 of 315 windows, no violation"
+spare-eco-1,934c5ef,7,gds,39.7,0,7.9,,0,,45423,54.79,"metal-only ECO of the gap-event count on release 1.2 (scripts ahead of 934c5ef), flow timer; incremental route on the start database: 70 nets rerouted, 9 of them neighbours with a clock leaf, shapes changed on M2 to M7"
+spare-eco-2,934c5ef,7,gds,39.7,0,7.9,,0,,45423,54.79,"as spare-eco-1 with the change's global routes on M2 to M5: 62 nets rerouted, M6 and M7 still changed; frozen check failed on the M1 pads of new vias"
+spare-eco-3,934c5ef,7,route,,,,,14325,,,,"detailed route with M5 as top layer on the start database: 3,249 nets routed anew, 14,325 violations, extraction refused"
+spare-eco-4,934c5ef,7,route,,,,,0,,,,"every other net held as special wire in a scratch layout, the change on M2 to M4: 61 nets, 0 violations in 13 s"
+spare-eco-5,934c5ef,7,gds,39.8,0,7.9,0,0,6997.5,45423,54.79,"every other net held, the change on M2 and M3: 61 nets rerouted, new shapes on M1 to M3 only; full global route of a scratch copy 0 overflow (tightest 116%); GDS sha256 1d5a1537; abstract identical from 09d084a"
+spare-eco-6,7db6f9a,7,gds,39.8,0,7.9,,0,6997.5,45423,54.79,"as spare-eco-5 with 20 um charged for an LVT spare on a cell that is not near-critical: 5 LVT spares (4 of them OAI21, LVT only), 8 groups, 62 nets rerouted; GDS sha256 240b803e"
