@@ -52,7 +52,7 @@ SDC_FILES := $(FUNC_SDC) constraints/oeiras_svd_shift.sdc
         pictures check-clock-schedule sram-paths hold-trace reports picture \
         ci-flow equivalence early check-floorplan versions clean-flow FORCE \
         checks check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-overflow check-clock-wire four-state scan-shift signoff \
-        prove-mutants prove-mutant-commit_timer_bit2 prove-mutant-commit_timer_bit0 prove-mutants-$(EQUIV_TOOL)
+        prove-mutants prove-mutant-commit_timer_bit2 prove-mutant-commit_timer_bit0 prove-mutant-gap_events_enable prove-mutants-$(EQUIV_TOOL)
 
 all: detail-place reports picture
 
@@ -322,13 +322,34 @@ clean-flow:
 # MUTANTS
 # Survivors of the mutant draw, each proved in a formal miter to change no output of its module
 # from reset, and a control mutant that the same miter must tell apart (tests/cases/mutants/)
-prove-mutants: prove-mutant-commit_timer_bit2 prove-mutant-commit_timer_bit0
+prove-mutants: prove-mutant-commit_timer_bit2 prove-mutant-commit_timer_bit0 prove-mutant-gap_events_enable
 
 prove-mutant-commit_timer_bit2:
 	scripts/prove_mutant.sh commit_timer_bit2 pass
 
 prove-mutant-commit_timer_bit0:
 	scripts/prove_mutant.sh commit_timer_bit0 fail
+
+# The control mutant of the gap-event ECO's draw at seed 4, whose result register of the count
+# loads in every cycle, against the patched wedge controller, and the same register never
+# loading as its control (tests/cases/mutants/README.rst). The block's own assertion is left to
+# the testbench, so the copy that the miter reads has it removed.
+GAP_EVENTS_FORMAL = build/mutants/formal/gap_events_enable
+
+prove-mutant-gap_events_enable: eco-sources
+	rm -rf $(GAP_EVENTS_FORMAL) && mkdir -p $(GAP_EVENTS_FORMAL)
+	sed '/^ *assert property/d' build/gap_events/src/rtl/svd_wedge_ctrl.sv > $(GAP_EVENTS_FORMAL)/svd_wedge_ctrl.sv
+	@test "$$(grep -c 'assert' $(GAP_EVENTS_FORMAL)/svd_wedge_ctrl.sv)" = 0 || { echo "FAIL: an assertion is left in the copy"; exit 1; }
+	sby -f -d $(GAP_EVENTS_FORMAL)/enable_stuck_1 tests/cases/mutants/gap_events_enable_miter.sby enable_stuck_1 \
+	    > $(GAP_EVENTS_FORMAL)/enable_stuck_1.log 2>&1; \
+	    grep -q 'successful proof by k-induction' $(GAP_EVENTS_FORMAL)/enable_stuck_1.log \
+	    || { tail -5 $(GAP_EVENTS_FORMAL)/enable_stuck_1.log; echo "FAIL: the enable stuck at 1 is not proved harmless"; exit 1; }
+	@echo "PASS: the gap-event result register with its enable stuck at 1 changes no word that the result unit takes"
+	sby -f -d $(GAP_EVENTS_FORMAL)/enable_stuck_0 tests/cases/mutants/gap_events_enable_miter.sby enable_stuck_0 \
+	    > $(GAP_EVENTS_FORMAL)/enable_stuck_0.log 2>&1; \
+	    grep -q 'failed assertion gap_events_enable_miter.word0_field_equal' $(GAP_EVENTS_FORMAL)/enable_stuck_0.log \
+	    || { tail -5 $(GAP_EVENTS_FORMAL)/enable_stuck_0.log; echo "FAIL: the control is not told apart"; exit 1; }
+	@echo "PASS: the register with its enable stuck at 0 is told apart"
 
 # The equivalence checker on the same pair. It tells bit 0 apart but ends with no answer for
 # bit 2 (exit 2), so this target fails, as tests/cases/mutants/README.rst lists.
