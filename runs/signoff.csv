@@ -27,3 +27,17 @@ oeiras_svd_gap_count,setup_slack_ns,0.046024
 oeiras_svd_gap_count,synth_cells,39607
 oeiras_svd_gap_count,timed_endpoints,33660
 oeiras_svd_gap_count,wire_length_um,411400
+oeiras_svd_gap_events,bench_samples_per_cycle,1
+oeiras_svd_gap_events,cell_area_um2,6997.54
+oeiras_svd_gap_events,core_area_um2,27776.6
+oeiras_svd_gap_events,die_area_um2,29265
+oeiras_svd_gap_events,excepted_endpoints,2048
+oeiras_svd_gap_events,exceptions,25
+oeiras_svd_gap_events,hold_slack_ns,0.007785
+oeiras_svd_gap_events,max_delays_ns,14.3
+oeiras_svd_gap_events,period_ns,1
+oeiras_svd_gap_events,power_mw,76.0742
+oeiras_svd_gap_events,setup_slack_ns,0.048387
+oeiras_svd_gap_events,synth_cells,40085
+oeiras_svd_gap_events,timed_endpoints,34164
+oeiras_svd_gap_events,wire_length_um,405325
