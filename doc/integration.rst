@@ -3,7 +3,7 @@ Oeiras-SVD integration notes
 
 Oeiras-SVD goes into the SoC top as one flat hard block with nine SRAMs inside it. It has no partitions. Every input is registered at its pin and every output comes from a register through a buffer, so no path crosses the block without a register. ``make handoff`` writes the views below from the final layout into build/handoff, and checks that the written constraints read back on the final netlist at SS and at FF with no name that matches nothing.
 
-The figures in these notes come from run release-1.2d (commit b7b8cd9), the layout of release 1.2 on the outline and pins frozen with release 1.0. Its sign-off figures stand under Targets and results in the project's overview. What changes for the top against release 1.1 is given under Release 1.2 below.
+The figures in these notes come from run release-1.2d (commit b7b8cd9), the layout of release 1.2 on the outline and pins frozen with release 1.0. Its sign-off figures stand under Targets and results in the project's overview. What changes for the top against release 1.1 is given under Release 1.2 below, and what release 1.3 changes under Release 1.3.
 
 Views
 -----
@@ -461,6 +461,37 @@ Release 1.2 (tag v1.2, commit b7b8cd9) is a new layout of the same block from it
 - Every output port is now driven by a BUFx2. The clock tree stage places one at the pin of each output whose driver was not already a buffer, 60 of the 90 outputs in run release-1.2d. The clock-to-output arcs of the views grow by that buffer.
 - The clocks reach the registers later than in release 1.1, by 6.4 ps on clk_ch at SS, and the timing views carry the new insertion.
 
+Release 1.3
+-----------
+
+Release 1.3 (tag v1.3, commit 0ba0057, run release-1.3) adds the gap-event count to result word 0, bits 63 to 60 (doc/interface.rst, Result group), as a change in metal alone on release 1.2's final layout (``make ECO=gap_events``, plan, Post-route ECO). ``make eco-sources`` and then ``make ECO=gap_events handoff`` write its views into build/gap_events/handoff. Every cell of release 1.2 keeps its master and place, fill included, and 41 spare cells became the new logic. For the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.3 against release 1.2
+   * - GDS
+     - changed, sha256 240b803e (release 1.2: b445f08e). New shapes on M1 (the pads of new vias to the pins), V1, M2, V2 and M3; old wire removed on V3, M4, V4, M5, V5 and M6. The base layers and V6, M7, V7, M8, V8 and M9 are unchanged.
+   * - netlist
+     - changed: the 41 used spares keep their names, their 33 gates drive 33 new nets and their 8 flops' outputs, still the chain links, now reach the logic too, and the D pins of ``u_results.g_staging[0].words[63:60]`` leave their four TIELO cells, which stay in place and drive nothing
+   * - parasitics and timing views
+     - written again from the ECO's layout, in which the clocks reach the registers within 0.1 ps of release 1.2. The views read every port against flat timing as release 1.2's did (``make check-views``).
+   * - abstract
+     - unchanged, byte for byte the file of releases 1.0 to 1.2 (sha256 3610045f)
+   * - constraints
+     - every budget, clock and exception unchanged. The written files name each budget's reference register afresh, the register nearest the mean arrival, and for clk_ch that is now ``u_results.u_fifo.entry0_high[67]`` in place of ``entry0_high[11]``. The two share a clock leaf, and their arrivals differ by 0.01 ps at most at SS and FF.
+   * - pins, outline, supply straps
+     - unchanged
+   * - scan chains
+     - the same 16 chains in the same order and lengths (``build/flow/7_cts.chains`` of release 1.2)
+   * - skew schedule
+     - unchanged. The latencies reached differ from release 1.2's by at most 0.1 ps.
+   * - test patterns
+     - to be generated again from the ECO's netlist. The 8 used spare flops and the four staging registers of word 0 bits 63 to 60 now capture logic where they captured a tied 0, so release 1.2's patterns fail on them.
+
+The used spares are ``spare_g23_inv_r0``, ``nor2_r1`` and ``oai21_l0``; ``spare_g29_ao22_r0``, ``aoi21_r0``, ``flop_r1``, ``inv_r0``, ``inv_r1``, ``nand2_r0``, ``nand2_r1``, ``nor2_r0`` and ``oai21_l0``; ``spare_g30_ao22_r0``; ``spare_g43_ao22_r0``, ``flop_r1`` and ``inv_r1``; ``spare_g45_ao22_r0``, ``flop_r1``, ``inv_r0`` and ``inv_r1``; ``spare_g46_ao22_l0``, ``ao22_r0``, ``aoi21_r0``, ``flop_r0``, ``flop_r1``, ``inv_r0``, ``inv_r1``, ``nand2_r0``, ``nand2_r1``, ``nor2_r1`` and ``oai21_l0``; ``spare_g47_ao22_r0``, ``flop_r1``, ``inv_r0``, ``inv_r1`` and ``oai21_l0``; and ``spare_g48_ao22_r0``, ``flop_r0``, ``flop_r1``, ``inv_r0`` and ``inv_r1``. Their 8 flops hold ``gap_events[3:0]`` and ``result_gap_events[3:0]`` of the wedge controller on their clk_ch leaves, which are ungated, and stay in their chains. ``make check-spares`` lists each with the cell that it serves. The other 1,219 spares are still tied, and 52 of the 60 groups are whole.
+
 What is left open
 -----------------
 
@@ -468,6 +499,11 @@ What is left open
 - The output arcs of the views are pessimistic by the clock-tree credit that a view can't carry, up to 29.5 ps at SS in run release-1.2d (``scan_out[15]`` on clk_ring, and 28.9 ps on ``svc_data[8]``). The top keeps that margin or times the block flat.
 - Shift mode has no timing view, so the top times shift flat with ``oeiras_svd_shift.sdc``, the final netlist and its parasitics.
 - The sign-off DRC check ran its deck on 63 of the die's 315 windows in run release-1.2d and found no violation, and ten further draws on the same GDS (seeds 3 to 12) found none either. Together they checked 207 windows. The other 108, which hold 1,877 of the 45,423 logic cells, were not checked by DRC on this layout.
+
+Release 1.3 leaves these open as well:
+
+- Its sign-off DRC check and nine further draws on its GDS found no violation, but window 15,8 (148.89 to 158.81 um by 74.88 to 84.24 um), which the rerouted net ``_07741_`` crosses, was drawn by none of them. With it, 107 of the 315 windows, holding 1,483 logic cells, were not checked by DRC on this layout.
+- The written constraints of release 1.3 name ``entry0_high[67]`` as clk_ch's reference register where those of release 1.2 name ``entry0_high[11]``. The top may keep either file, since the budgets are the same and the two registers' arrivals differ by 0.01 ps at most.
 
 Two items that release 1.0 left open are closed:
 

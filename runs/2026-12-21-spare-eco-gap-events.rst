@@ -65,9 +65,9 @@ Routing the change
      - as spare-eco-5, with the assignment's 20 um charge for an LVT spare
      - 62: one more tie net, since the change takes 8 groups
      - new wire on M1 to M3, removed wire on M4 to M6
-     - 0 violations; setup +39.8 ps at SS and hold +7.9 ps at FF in the flow's timer (commit 7db6f9a, the release layout)
+     - 0 violations; setup +39.8 ps at SS and hold +7.9 ps at FF in the flow's timer (commit 7db6f9a, the layout of release 1.3)
 
-Runs spare-eco-1 to spare-eco-4 ran the stage's scripts as they stood ahead of commit 934c5ef. The detailed router moves neighbouring wires and the clock trunks and leaves, whatever the global routes, so spare-eco-5 routes the change in a scratch layout read from the connected DEF, in which every other net is special with its wire as special boxes of the same layers and vias. The router can then neither move nor rip them. Only the touched nets change. In spare-eco-5 they were 61: 41 new, 7 tie nets of the used groups, 4 tie nets of the staging bits, 8 chain links from the used flops' outputs and 9 nets of the release that now reach new pins. The last two kinds are routed anew, so 11 of them lost old wire on M4, 3 on M5 and 2 on M6, and no shape was added above M3. In spare-eco-6 the 62 nets include 8 tie nets, and 10, 3 and 2 nets lose wire on M4, M5 and M6. M7 to M9 and the vias above M6 are frozen in the sign-off configuration. The first frozen check, which listed M1 too, failed on the M1 pads of the new vias to the pins (60 nets), so M1 is no longer listed.
+Runs spare-eco-1 to spare-eco-4 ran the stage's scripts as they stood ahead of commit 934c5ef. The detailed router moves neighbouring wires and the clock trunks and leaves, whatever the global routes, so spare-eco-5 routes the change in a scratch layout read from the connected DEF, in which every other net is special with its wire as special boxes of the same layers and vias. The router can then neither move nor rip them. Only the touched nets change. In spare-eco-5 they were 61: 33 new, 7 tie nets of the used groups, 4 tie nets of the staging bits, 8 chain links from the used flops' outputs and 9 nets of the release that now reach new pins. The last two kinds are routed anew, so 11 of them lost old wire on M4, 3 on M5 and 2 on M6, and no shape was added above M3. In spare-eco-6 the 62 nets include 8 tie nets, and 10, 3 and 2 nets lose wire on M4, M5 and M6. M7 to M9 and the vias above M6 are frozen in the sign-off configuration. The first frozen check, which listed M1 too, failed on the M1 pads of the new vias to the pins (60 nets), so M1 is no longer listed.
 
 The scratch layout's global route sees the held nets as free space, and its overflow line (1 track on 1 gcell edge after 59 on 21 in the first routes) measures nothing. ``make ECO=gap_events check-overflow`` measures overflow by a full global route, with the flow's layer adjustments, trunk rule and margin blockages, on a scratch copy of the final database, all signal wires removed first. It found no overflow on any layer, with the tightest place at (57.0, 0.0) um, 116% of what detailed routing can fill. The same route on release 1.2's final database found none either, tightest at the same place at 114%. The last iteration's line reads 1 track on 1 gcell edge, with no edge short of tracks, in both.
 

@@ -45,3 +45,6 @@ spare-eco-3,934c5ef,7,route,,,,,14325,,,,"detailed route with M5 as top layer on
 spare-eco-4,934c5ef,7,route,,,,,0,,,,"every other net held as special wire in a scratch layout, the change on M2 to M4: 61 nets, 0 violations in 13 s"
 spare-eco-5,934c5ef,7,gds,39.8,0,7.9,0,0,6997.5,45423,54.79,"every other net held, the change on M2 and M3: 61 nets rerouted, new shapes on M1 to M3 only; full global route of a scratch copy 0 overflow (tightest 116%); GDS sha256 1d5a1537; abstract identical from 09d084a"
 spare-eco-6,7db6f9a,7,gds,39.8,0,7.9,,0,6997.5,45423,54.79,"as spare-eco-5 with 20 um charged for an LVT spare on a cell that is not near-critical: 5 LVT spares (4 of them OAI21, LVT only), 8 groups, 62 nets rerouted; GDS sha256 240b803e"
+release-1.3a,7db6f9a,7,signoff,,,,,,,,,"fresh clone under /var/cache with an empty build folder; release 1.2 rebuilt and signed off with every check passing but lock, which had no locked folder beside the clone to compare; stopped at the ECO's plan and run again beside the project"
+release-1.3,0ba0057,7,gds,48.4,0,7.8,0,0,6997.5,45423,54.79,"RELEASE 1.3; fresh clone beside the project, empty build folder, 74 minutes; release 1.2 rebuilt (GDS b445f08e) and SIGNOFF PASS with 28 checks, then the gap-event ECO SIGNOFF PASS with 29 (frozen 12 of 12); 0 cells added, removed, resized or moved; 62 nets rerouted on M2 and M3; setup +48.39 ps, hold +7.79 ps; full global route of the final database 0 overflow (tightest 116%); abstract 3610045f; GDS sha256 240b803e"
+drc-seeds-1.3,0ba0057,7,gds,,,,,0,,,,"drc alone on release 1.3's GDS with seeds 3, 4, 5, 7, 9, 10, 13, 14 and 15 and the default draw of release-1.3: 208 of 315 windows and 44 of the 45 crossed by rerouted nets, no violation; window 15,8 undrawn"
