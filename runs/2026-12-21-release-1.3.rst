@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit 0ba0057, tagged v1.3. It adds the gap-event count to result word 0, bits 63 to 60 (doc/interface.rst, Result group), as a change in metal alone on the final layout of release 1.2: the RTL, model, case and testbench changes are the patches of eco/gap_events, and the layout is the stage of ``make ECO=gap_events`` (doc/plan.rst, Post-route ECO). Run release-1.3 at 0ba0057 is the release. The commits after it add the records, the documents and two mutant proofs, and change no stage of the flow.
+Release 1.3 is commit 0ba0057, tagged v1.3. It adds the gap-event count to result word 0, bits 63 to 60 (doc/interface.rst, Result group), as a change in metal alone on the final layout of release 1.2: the RTL, model, case and testbench changes are the patches of eco/gap_events, and the layout is the stage of ``make ECO=gap_events`` (doc/plan.rst, Post-route ECO). Run release-1.3 at 0ba0057 is the release. The commits after it add the records and documents, a mutant proof, the ECO's bench in CI and the package that it needs, and change no stage of the flow.
 
 The reason for the change after the freeze is the servo controller's: the gap count of word 5 says how many gate-high cycles the AFE dropped, not whether one long dropout or many short ones, which it judges differently.
 
@@ -126,7 +126,7 @@ Sign-off of the ECO
 - frozen: 12 of 12 items passed against release 1.2's final DEF: base_layers, ports, pins, pin_order, outline and clock_tree with 0 changes, and M7, M8, M9, V6, V7 and V8 with 0 changes. The check counted 62 rerouted nets, as the stage printed.
 - goals: cells added, removed, resized and moved 0 (at most 0 each), setup slack 0.048387 ns (at least 0.0434) and hold slack 0.007785 ns (at least 0.0028), with the locked goals on throughput and die area.
 - bench (17 of 17), coverage (3 of 3), mutants (2 of 2) on the patched copy, and gate simulation (24 of 24) on the synthesized and the ECO's final netlists.
-- equiv and rtl: the final netlist equals the patched synthesized netlist and the patched RTL, with the used spares' flops paired by function with ``gap_events[3:0]`` and ``result_gap_events[3:0]``.
+- equiv and rtl: the final netlist equals the patched synthesized netlist and the patched RTL, although the 8 flops that hold ``gap_events[3:0]`` and ``result_gap_events[3:0]`` keep their spare names.
 - record: 14 figures of each configuration were written to runs/signoff.csv. The rows of release 1.2 were written again with the values of run release-1.2d.
 
 Project checks on the ECO's layout
