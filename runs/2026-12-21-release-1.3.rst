@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit 0ba0057, tagged v1.3. It adds the gap-event count to result word 0, bits 63 to 60 (doc/interface.rst, Result group), as a change in metal alone on the final layout of release 1.2: the RTL, model, case and testbench changes are the patches of eco/gap_events, and the layout is the stage of ``make ECO=gap_events`` (doc/plan.rst, Post-route ECO). Run release-1.3 at 0ba0057 is the release. The commits after it add the records and documents, a mutant proof, the ECO's bench in CI and the package that it needs, and change no stage of the flow.
+Release 1.3 is commit 0ba0057, tagged v1.3. It adds the gap-event count to result word 0, bits 63 to 60 (doc/interface.rst, Result group), as a change in metal alone on the final layout of release 1.2: the RTL, model, case and testbench changes are the patches of eco/gap_events, and the layout is the stage of ``make ECO=gap_events`` (doc/plan.rst, Post-route ECO). Run release-1.3 at 0ba0057 is the release. The commits after it add the records and documents, a mutant proof and the package that CI needs for the ECO's bench, and change no stage of the flow.
 
 The reason for the change after the freeze is the servo controller's: the gap count of word 5 says how many gate-high cycles the AFE dropped, not whether one long dropout or many short ones, which it judges differently.
 
