@@ -476,7 +476,7 @@ Release 1.3 (tag v1.3, commit 0ba0057, run release-1.3) adds the gap-event count
    * - netlist
      - changed: the 41 used spares keep their names, their 33 gates drive 33 new nets and their 8 flops' outputs, still the chain links, now reach the logic too, and the D pins of ``u_results.g_staging[0].words[63:60]`` leave their four TIELO cells, which stay in place and drive nothing
    * - parasitics and timing views
-     - written again from the ECO's layout, in which the clocks reach the registers within 0.1 ps of release 1.2. The views read every port against flat timing as release 1.2's did (``make check-views``).
+     - written again from the ECO's layout, in which the clocks reach the registers within 0.1 ps of release 1.2. Against flat timing (``make check-views``) they read every input within 0.16 ps and the outputs up to 29.5 ps pessimistic at SS, as release 1.2's did.
    * - abstract
      - unchanged, byte for byte the file of releases 1.0 to 1.2 (sha256 3610045f)
    * - constraints
