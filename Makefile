@@ -5,10 +5,12 @@ LMS_TAPS ?= 7
 # The release builds in build/flow from the committed sources. An ECO (make ECO=NAME ...) builds in
 # build/NAME from a copy of the sources with the patches of eco/NAME. A functional ECO starts from
 # the release's routed database and may add cells; a metal-only ECO, listed in METAL_ECOS, starts
-# from the release's final, filled layout and turns spare cells into its logic.
+# from the release's final, filled layout and turns spare cells into its logic. Release 1.4 folds
+# the gap-event change of release 1.3 into the sources, so no ECO is listed now; releases 1.1 to
+# 1.3 are rebuilt from their tags (doc/releases.rst).
 RELEASE_BUILD := build/flow
-ECOS := gap_events
-METAL_ECOS := gap_events
+ECOS :=
+METAL_ECOS :=
 ECO ?=
 METAL_ECO := $(filter $(ECO),$(METAL_ECOS))
 
@@ -276,7 +278,7 @@ $(BUILD)/6_detail_place.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 # checks, equivalence, the early sign-off and the floorplan check.
 SIGNOFF_JOBS ?= 8
 
-ci: model-check bench bench-ecos ci-flow equivalence check-floorplan early
+ci: model-check bench ci-flow equivalence check-floorplan early
 
 model-check:
 	python3 -m model.selfcheck
@@ -330,15 +332,15 @@ prove-mutant-commit_timer_bit2:
 prove-mutant-commit_timer_bit0:
 	scripts/prove_mutant.sh commit_timer_bit0 fail
 
-# The control mutant of the gap-event ECO's draw at seed 4, whose result register of the count
-# loads in every cycle, against the patched wedge controller, and the same register never
+# The control mutant of the gap-event change's draw at seed 4, whose result register of the count
+# loads in every cycle, against the wedge controller, and the same register never
 # loading as its control (tests/cases/mutants/README.rst). The block's own assertion is left to
 # the testbench, so the copy that the miter reads has it removed.
 GAP_EVENTS_FORMAL = build/mutants/formal/gap_events_enable
 
-prove-mutant-gap_events_enable: eco-sources
+prove-mutant-gap_events_enable:
 	rm -rf $(GAP_EVENTS_FORMAL) && mkdir -p $(GAP_EVENTS_FORMAL)
-	sed '/^ *assert property/d' build/gap_events/src/rtl/svd_wedge_ctrl.sv > $(GAP_EVENTS_FORMAL)/svd_wedge_ctrl.sv
+	sed '/^ *assert property/d' rtl/svd_wedge_ctrl.sv > $(GAP_EVENTS_FORMAL)/svd_wedge_ctrl.sv
 	@test "$$(grep -c 'assert' $(GAP_EVENTS_FORMAL)/svd_wedge_ctrl.sv)" = 0 || { echo "FAIL: an assertion is left in the copy"; exit 1; }
 	sby -f -d $(GAP_EVENTS_FORMAL)/enable_stuck_1 tests/cases/mutants/gap_events_enable_miter.sby enable_stuck_1 \
 	    > $(GAP_EVENTS_FORMAL)/enable_stuck_1.log 2>&1; \

@@ -98,6 +98,8 @@ class Wedge:
         self.sam_pattern = config.sam_pattern
         self.gate_cycles = 0
         self.gap_cycles = 0
+        self.gap_events = 0
+        self.in_gap = False
         self.symbols = 0
         self.flags = set()
 
@@ -485,7 +487,8 @@ class Block:
         for name in flags:
             flag_word |= 1 << FLAG_BITS[name]
         words = [0] * 8
-        words[0] = (wedge.number & 0xFFFF) | (wedge.zone & 0x1FF) << 16 | flag_word
+        words[0] = ((wedge.number & 0xFFFF) | (wedge.zone & 0x1FF) << 16 | flag_word
+                    | min(wedge.gap_events, 0xF) << 60)
         track_word = wedge.track_word()
         words[1] = track_word
         track = track_word & 0xFFFF
@@ -553,6 +556,10 @@ class Block:
             if not valid_p:
                 wedge.flags.add("afe_gap")
                 wedge.gap_cycles += 1
+                # A new wedge starts outside any gap, even where afe_valid was low before its start.
+                if not wedge.in_gap:
+                    wedge.gap_events += 1
+            wedge.in_gap = not valid_p
 
         # NCO
         acc_next = self.acc

@@ -134,6 +134,11 @@ def setup(session, indices, zones, fields, control, nco_step=0x10000):
     session.write(CONTROL, control)
 
 
+def gap_train(first, count, length=1, pitch=2):
+    # Dropouts of length cycles, pitch cycles apart, so a pitch of length + 1 leaves one valid cycle between.
+    return [(first + pitch * number, length) for number in range(count)]
+
+
 def wedge_run(session, rng, head, fields, wedges, ratio=1.0, gap=400, lead_in=300, gaps=(),
               main_tap=MAIN_TAP):
     # Each entry is (length, zone, track) or a dict with the same keys and options.
@@ -239,8 +244,9 @@ def case_short_wedges(indices):
     wedge_run(session, rng, head, fields_dict(fields), [
         {"length": 700, "zone": 7, "track": 500, "gap": 300},
         {"length": 2, "zone": 300, "track": None, "gap": 5, "dropouts": [(0, 2)]},
-        {"length": 600, "zone": 300, "track": 501, "gap": 8},
-        {"length": 500, "zone": 300, "track": 502},
+        {"length": 600, "zone": 300, "track": 501, "gap": 8,
+         "dropouts": gap_train(470, 4, length=2, pitch=3) + [(595, 16)]},
+        {"length": 500, "zone": 300, "track": 502, "dropouts": gap_train(460, 3)},
     ])
     for zone in (7, 300):
         check_seeds(session, zone)
@@ -250,10 +256,10 @@ def case_short_wedges(indices):
     # after the third wedge's seeds have loaded, and their tag, two wedges
     # back, must keep them from adapting those taps. One dropout runs from the
     # aborted wedge's last cycles into the full wedge's first two, and the full
-    # wedge counts only its own.
+    # wedge counts only its own cycles and gaps.
     load_zone(session, Zone(301, OFFSETS, gains_for(AMPLITUDES), seed_rows(spread=1), 0x5A5A_0000 + 301))
     wedge_run(session, rng, head, fields_dict(fields), [
-        {"length": 60, "zone": 7, "track": 510, "gap": 0, "dropouts": [(50, 14)]},
+        {"length": 60, "zone": 7, "track": 510, "gap": 0, "dropouts": gap_train(20, 3) + [(50, 14)]},
         {"length": 2, "zone": 300, "track": None, "gap": 0},
         {"length": 600, "zone": 301, "track": 511, "dropouts": [(500, 40)]},
     ])
@@ -277,8 +283,8 @@ def case_two_reader(indices):
     session.write(CONTROL, control_word(loops=1, two_reader=1))
     wedge_run(session, rng, head, fields_dict(fields), [
         {"length": 800, "zone": 40, "track": 2001, "dropouts": [(-3, 5)]},
-        {"length": 700, "zone": 41, "track": 2002, "dropouts": [(690, 20)]},
-        {"length": 900, "zone": 40, "track": 2003, "dropouts": [(500, 37), (600, 1)]},
+        {"length": 700, "zone": 41, "track": 2002, "dropouts": [(600, 3), (604, 3), (690, 20)]},
+        {"length": 900, "zone": 40, "track": 2003, "dropouts": [(500, 37), (600, 1)] + gap_train(700, 16)},
     ])
     check_seeds(session, 40)
     check_seeds(session, 41)
@@ -317,7 +323,11 @@ def case_bursts(indices):
         rows[reader][TAPS - 1] = -(reader + 2)
     load_zone(session, Zone(92, OFFSETS, (0x6AA, 0x76A, 0x5AA), rows, 0x5A5A_0000 + 92))
     load_zone(session, Zone(93, OFFSETS, gains_for(AMPLITUDES, 2.5), rows, 0x5A5A_0000 + 93))
-    wedge_run(session, rng, head, fields_dict(fields), [(900, 92, 3002), (900, 93, 3003)])
+    # Exactly 15 gaps from the first gate-high cycle to the last, then 16, which the count holds at 15.
+    wedge_run(session, rng, head, fields_dict(fields), [
+        {"length": 900, "zone": 92, "track": 3002, "dropouts": [(0, 1)] + gap_train(700, 13) + [(899, 1)]},
+        {"length": 900, "zone": 93, "track": 3003, "dropouts": gap_train(650, 16, length=2, pitch=3)},
+    ])
     for zone in (92, 93):
         check_seeds(session, zone)
     session.wait()
@@ -333,7 +343,12 @@ def case_negative_tap(indices):
     head = Head(amplitudes, (0.2, 6.1, 11.85), POSITIONS, noise=1.0)
     fields = fields_word()
     setup(session, indices, zones, fields, control_word(loops=1))
-    wedge_run(session, rng, head, fields_dict(fields), [(900, 150, 4000), (900, 151, 4001), (900, 150, 4002)])
+    # Forty gaps of one cycle after the bursts, which the gap-event count holds at 15
+    wedge_run(session, rng, head, fields_dict(fields), [
+        {"length": 900, "zone": 150, "track": 4000, "dropouts": gap_train(600, 40)},
+        (900, 151, 4001),
+        (900, 150, 4002),
+    ])
     check_seeds(session, 150)
 
     # Timing loops at the other main taps
@@ -373,17 +388,20 @@ def case_backpressure(indices):
     setup(session, indices, zones, fields, control_word(loops=0))
     session.ready(0)
     wedge_run(session, rng, head, fields_dict(fields), [
-        (700, 60, 100),
+        {"length": 700, "zone": 60, "track": 100, "dropouts": gap_train(500, 2)},
         (700, 61, 101),
-        (700, 60, 102),
-        {"length": 620, "zone": 61, "track": 103, "gap": 0},
-        (700, 60, 104),
-        (700, 61, 105),
+        {"length": 700, "zone": 60, "track": 102, "dropouts": gap_train(500, 5)},
+        {"length": 620, "zone": 61, "track": 103, "gap": 0, "dropouts": gap_train(560, 20) + [(610, 15)]},
+        {"length": 700, "zone": 60, "track": 104, "dropouts": gap_train(500, 7)},
+        {"length": 700, "zone": 61, "track": 105, "dropouts": gap_train(500, 9)},
     ])
     session.read(STATUS)
     session.ready(1)
     session.idle(600)
-    wedge_run(session, rng, head, fields_dict(fields), [(700, 60, 106), (700, 61, 107)])
+    wedge_run(session, rng, head, fields_dict(fields), [
+        {"length": 700, "zone": 60, "track": 106, "dropouts": gap_train(500, 3)},
+        (700, 61, 107),
+    ])
     session.read(STATUS)
     session.wait()
     session.finish()
@@ -427,9 +445,9 @@ def summary(session):
             outcome = "aborted"
         else:
             outcome = "group" if any(group_wedge is wedge for group_wedge, _ in block.groups) else "no group"
-        lines.append("wedge %d zone %d start %d end %s gate %d gaps %d symbols %d sam %s %s flags %s" % (
+        lines.append("wedge %d zone %d start %d end %s gate %d gaps %d gap events %d symbols %d sam %s %s flags %s" % (
             wedge.number, wedge.zone, wedge.start, wedge.end, wedge.gate_cycles, wedge.gap_cycles,
-            wedge.symbols, wedge.sam_index, outcome, " ".join(sorted(wedge.flags))))
+            wedge.gap_events, wedge.symbols, wedge.sam_index, outcome, " ".join(sorted(wedge.flags))))
     lines.append("")
     for cycle, event, number in block.log:
         lines.append("cycle %d %s wedge %d" % (cycle, event, number))

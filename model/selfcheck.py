@@ -287,9 +287,10 @@ def check_bursts_hold():
 # GAP COUNT
 
 def stimulus_counts(session):
-    # Gate-high and afe_valid-low cycles of every wedge taken, from the stimulus lines alone.
+    # Gate-high cycles, afe_valid-low cycles and runs of them of every wedge taken, from the stimulus lines alone.
     enable = 0
     active = False
+    low_before = False
     counts = []
     for command in session.commands:
         value = int(command, 16)
@@ -304,13 +305,17 @@ def stimulus_counts(session):
         start = (value >> 31) & 1
         valid = (value >> 21) & 1
         if gate and start and enable:
-            counts.append([0, 0])
+            counts.append([0, 0, 0])
             active = True
+            low_before = False
         if not gate:
             active = False
         if active:
             counts[-1][0] += 1
             counts[-1][1] += 1 - valid
+            if not valid and not low_before:
+                counts[-1][2] += 1
+            low_before = not valid
     return counts
 
 
@@ -319,11 +324,13 @@ def gap_problems(session):
     problems = []
     for wedge, words in session.block.groups:
         number = words[0] & 0xFFFF
-        gate, gaps = counts[number]
+        gate, gaps, events = counts[number]
         field = words[5] >> 56
         flag = (words[0] >> FLAG_BITS["afe_gap"]) & 1
         if field != min(gaps, 255) or flag != int(gaps > 0) or (words[5] >> 54) & 3:
             problems.append("wedge %d: %d gaps, word 5 %016x, afe_gap %d" % (number, gaps, words[5], flag))
+        if words[0] >> 60 != min(events, 15):
+            problems.append("wedge %d: %d gap events, word 0 %016x" % (number, events, words[0]))
         if words[7] & 0xFFFFFFFF != gate:
             problems.append("wedge %d: %d gate-high cycles, word 7 %016x" % (number, gate, words[7]))
     return problems, counts
@@ -352,10 +359,10 @@ def check_gap_count():
     ])
     session.wait()
     problems, counts = gap_problems(session)
-    found = sorted(gaps for _, gaps in counts)
+    found = sorted(gaps for _, gaps, _ in counts)
     # The stimulus itself must reach what the field has to show.
     for wanted, seen in (("a count past 255", found[-1] > 255), ("a count of exactly 255", 255 in found),
-                         ("an aborted wedge ending in a dropout", counts[5] == [60, 10]),
+                         ("an aborted wedge ending in a dropout", counts[5][:2] == [60, 10]),
                          ("the next wedge's own four cycles", counts[6][1] == 4),
                          ("a two-reader wedge with a dropout", counts[7][1] == 20)):
         if not seen:
@@ -363,7 +370,50 @@ def check_gap_count():
     if len(session.block.groups) != len(counts) - 1:
         problems.append("%d groups for %d wedges with one aborted" % (len(session.block.groups), len(counts)))
     report("gap_count", not problems, "word 5 bits 63 to 56 and afe_gap of %d groups against the stimulus, "
-           "counts %s %s" % (len(session.block.groups), [gaps for _, gaps in counts], problems))
+           "counts %s %s" % (len(session.block.groups), [gaps for _, gaps, _ in counts], problems))
+
+
+def check_gap_events():
+    session = Session("gap_events")
+    zones = gen_cases.standard_zones([5, 6])
+    fields = gen_cases.fields_word()
+    gen_cases.setup(session, [{0}, {0}, {0}], zones, fields, gen_cases.control_word(loops=0))
+    head = Head(gen_cases.AMPLITUDES, gen_cases.DELAYS, gen_cases.POSITIONS, noise=1.0)
+    rng = Random(41)
+    train = gen_cases.gap_train
+    # The dropout of the fourth wedge runs through the eight gate-low cycles into the fifth.
+    gen_cases.wedge_run(session, rng, head, gen_cases.fields_dict(fields), [
+        {"length": 700, "zone": 5, "track": 80, "dropouts": [(0, 1)] + train(600, 13) + [(699, 1)]},
+        {"length": 700, "zone": 6, "track": 81, "dropouts": train(500, 16)},
+        {"length": 700, "zone": 5, "track": 82, "dropouts": train(500, 40)},
+        {"length": 700, "zone": 6, "track": 83, "gap": 8,
+         "dropouts": [(-3, 5)] + train(400, 3, length=2, pitch=3) + [(690, 30)]},
+        {"length": 700, "zone": 5, "track": 84, "dropouts": train(600, 2)},
+        {"length": 60, "zone": 6, "track": 85, "gap": 0, "dropouts": train(10, 5) + [(50, 14)]},
+        {"length": 700, "zone": 5, "track": 86, "dropouts": [(300, 200)]},
+    ])
+    session.write(CONTROL, gen_cases.control_word(loops=0, two_reader=1))
+    gen_cases.wedge_run(session, rng, head, gen_cases.fields_dict(fields), [
+        {"length": 700, "zone": 6, "track": 87, "dropouts": train(600, 20)},
+        {"length": 700, "zone": 5, "track": 88, "dropouts": [(650, 1)]},
+    ])
+    session.wait()
+    problems, counts = gap_problems(session)
+    events = [count[2] for count in counts]
+    # The stimulus itself must reach what the field has to show.
+    for wanted, seen in (("exactly 15, 16 and 40 gaps", events[:3] == [15, 16, 40]),
+                         ("gaps in a wedge's first and last cycles", counts[0][1] == 15),
+                         ("a gap running before the start and one into the next wedge",
+                          counts[3][1:] == [2 + 6 + 10, 5] and counts[4][1:] == [12 + 2, 3]),
+                         ("an aborted wedge ending in a gap", counts[5][1:] == [5 + 10, 6]),
+                         ("the next wedge's own two gaps", counts[6][1:] == [4 + 200, 2]),
+                         ("two-reader wedges with gaps", events[7:] == [20, 1])):
+        if not seen:
+            problems.append("stimulus lacks %s" % wanted)
+    if len(session.block.groups) != len(counts) - 1:
+        problems.append("%d groups for %d wedges with one aborted" % (len(session.block.groups), len(counts)))
+    report("gap_events", not problems, "word 0 bits 63 to 60 of %d groups against the gaps of the stimulus, "
+           "events %s %s" % (len(session.block.groups), events, problems))
 
 
 def main():
@@ -378,6 +428,7 @@ def main():
     check_timing_polarity()
     check_bursts_hold()
     check_gap_count()
+    check_gap_events()
     check_workload()
     failed = [name for name, passed in RESULTS if not passed]
     print("%d passed, %d failed" % (len(RESULTS) - len(failed), len(failed)))

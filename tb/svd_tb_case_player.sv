@@ -192,6 +192,7 @@ module svd_tb_case_player;
           mismatches++;
         end
       end
+      oeiras_svd_tb.servo.check_gap_relation(group_base + group, {"case ", case_name});
       if (mismatches != 0) begin
         oeiras_svd_tb.fail($sformatf("case %s: group %0d differs from the model in %0d of 8 words",
                                      case_name, group, mismatches));

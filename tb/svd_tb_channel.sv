@@ -42,9 +42,9 @@ module svd_tb_channel (
     afe_sample = sample;
   endtask
 
-  task automatic idle(input longint count);
+  task automatic idle(input longint count, input logic valid = 1'b1);
     for (longint index = 0; index < count; index++)
-      cycle(1'b0, 1'b0, 9'd0, 1'b1, 21'd0);
+      cycle(1'b0, 1'b0, 9'd0, valid, 21'd0);
   endtask
 
   function automatic logic [20:0] all_readers(input int value);
@@ -88,31 +88,43 @@ module svd_tb_channel (
   endfunction
 
   // Preamble first fills the delay line, then the gate opens with the start
-  // pulse. afe_valid is low in gap_length gate-high cycles from gap_cycle on,
-  // and a negative gap_cycle keeps it high. Frame samples from 240 on are 0,
-  // so a dropout there changes only afe_gap and the gap count.
+  // pulse. afe_valid is low in gap_count dropouts of gap_length gate-high
+  // cycles each, gap_pitch cycles apart, from gap_cycle on, and a negative
+  // gap_cycle keeps it high. Frame samples from 240 on are 0, so a dropout
+  // there changes only afe_gap, the gap count and the gap-event count.
   task automatic frame_wedge(input logic [8:0] zone, input logic [15:0] gray,
-                             input int gate_cycles, input int gap_cycle, input int gap_length = 1);
+                             input int gate_cycles, input int gap_cycle, input int gap_length = 1,
+                             input int gap_count = 1, input int gap_pitch = 0);
     int value;
     for (int index = -80; index < 0; index++)
       cycle(1'b0, 1'b0, 9'd0, 1'b1, all_readers(frame_sample(index, gray)));
     for (int index = 0; index < gate_cycles; index++) begin
       value = frame_sample(index, gray);
-      cycle(1'b1, index == 0, zone, in_dropout(index, gap_cycle, gap_length) ? 1'b0 : 1'b1, all_readers(value));
+      cycle(1'b1, index == 0, zone, in_dropout(index, gap_cycle, gap_length, gap_count, gap_pitch) ? 1'b0 : 1'b1,
+            all_readers(value));
     end
     cycle(1'b0, 1'b0, 9'd0, 1'b1, 21'd0);
   endtask
 
   // A wedge of constant samples, which the taps adapt to.
   task automatic plain_wedge(input logic [8:0] zone, input int gate_cycles, input int value,
-                             input int gap_cycle = -1, input int gap_length = 1);
+                             input int gap_cycle = -1, input int gap_length = 1,
+                             input int gap_count = 1, input int gap_pitch = 0);
     for (int index = 0; index < gate_cycles; index++)
-      cycle(1'b1, index == 0, zone, in_dropout(index, gap_cycle, gap_length) ? 1'b0 : 1'b1, all_readers(value));
+      cycle(1'b1, index == 0, zone, in_dropout(index, gap_cycle, gap_length, gap_count, gap_pitch) ? 1'b0 : 1'b1,
+            all_readers(value));
     cycle(1'b0, 1'b0, 9'd0, 1'b1, 21'd0);
   endtask
 
-  function automatic bit in_dropout(input int index, input int gap_cycle, input int gap_length);
-    return gap_cycle >= 0 && index >= gap_cycle && index < gap_cycle + gap_length;
+  function automatic bit in_dropout(input int index, input int gap_cycle, input int gap_length,
+                                    input int gap_count, input int gap_pitch);
+    int offset;
+    offset = index - gap_cycle;
+    if (gap_cycle < 0 || offset < 0)
+      return 1'b0;
+    if (gap_count <= 1 || gap_pitch <= 0)
+      return offset < gap_length;
+    return offset / gap_pitch < gap_count && offset % gap_pitch < gap_length;
   endfunction
 
   // Gate-high cycles with no start pulse, to continue a wedge.

@@ -509,7 +509,7 @@ module svd_tb_contention_runs;
     join
     oeiras_svd_tb.channel.idle(200);
     oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups, first + 3, ZONE_D, GRAY, 1'b0, 1'b0, FRAME_CYCLES, 0, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups, first + 3, ZONE_D, GRAY, 1'b0, 0, 0, FRAME_CYCLES, 0, 0, what);
     groups++;
     oeiras_svd_tb.channel.frame_wedge(ZONE_D, GRAY, FRAME_CYCLES, -1);
     oeiras_svd_tb.channel.idle(200);
@@ -523,11 +523,16 @@ module svd_tb_contention_runs;
 
     // A start while the gate is high aborts the wedge, with no group and no
     // write-back. The start falls in a dropout, and the new wedge counts only
-    // its own four cycles of it.
+    // its own four cycles of it, as one gap, and none of the aborted wedge's
+    // three gaps before it.
     what = "contention start in a wedge";
     oeiras_svd_tb.ring.write_register(CONTROL, ADAPTING_CONTROL);
     oeiras_svd_tb.channel.start_pulse(ZONE_F, 20);
-    oeiras_svd_tb.channel.gate_high(290, 20);
+    oeiras_svd_tb.channel.gate_high(284, 20);
+    for (int gap = 0; gap < 3; gap++) begin
+      oeiras_svd_tb.channel.gate_high(1, 20, 1'b0);
+      oeiras_svd_tb.channel.gate_high(1, 20);
+    end
     oeiras_svd_tb.channel.gate_high(10, 20, 1'b0);
     oeiras_svd_tb.channel.start_pulse(ZONE_C, 20, 1'b0);
     oeiras_svd_tb.channel.gate_high(3, 20, 1'b0);
@@ -535,7 +540,7 @@ module svd_tb_contention_runs;
     oeiras_svd_tb.channel.idle(200);
     oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
     oeiras_svd_tb.servo.expect_quiet(groups + 1, 300.0, what);
-    oeiras_svd_tb.servo.check_header(groups, first + 6, ZONE_C, 0, 1, what, 4);
+    oeiras_svd_tb.servo.check_header(groups, first + 6, ZONE_C, 0, 1, what, 4, 1);
     groups++;
     oeiras_svd_tb.ring.read_seed(ZONE_F, seed);
     if (seed !== oeiras_svd_tb.ring.unit_seed())
@@ -683,21 +688,22 @@ module svd_tb_contention_runs;
     oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, -1);
     oeiras_svd_tb.channel.idle(150);
     oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups, first, ZONE_A, GRAY, 1'b0, 1'b0, FRAME_CYCLES, 0, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups, first, ZONE_A, GRAY, 1'b0, 0, 0, FRAME_CYCLES, 0, 0, what);
 
+    // Sixteen gaps of two cycles, with one valid cycle between them
     what = "smoke two readers";
     oeiras_svd_tb.ring.write_register(CONTROL, TWO_READER_CONTROL);
-    oeiras_svd_tb.channel.frame_wedge(ZONE_B, OTHER_GRAY, FRAME_CYCLES, 251, 49);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_B, OTHER_GRAY, FRAME_CYCLES, 244, 2, 16, 3);
     oeiras_svd_tb.channel.idle(150);
     oeiras_svd_tb.servo.wait_groups(groups + 2, 1000.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups + 1, first + 1, ZONE_B, OTHER_GRAY, 1'b1, 49, FRAME_CYCLES, 0, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups + 1, first + 1, ZONE_B, OTHER_GRAY, 1'b1, 32, 16, FRAME_CYCLES, 0, 0, what);
 
     what = "smoke afe gap";
     oeiras_svd_tb.ring.write_register(CONTROL, DIRECTED_CONTROL);
     oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, FRAME_CYCLES - 5);
     oeiras_svd_tb.channel.idle(150);
     oeiras_svd_tb.servo.wait_groups(groups + 3, 1000.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups + 2, first + 2, ZONE_A, GRAY, 1'b0, 1'b1, FRAME_CYCLES, 0, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups + 2, first + 2, ZONE_A, GRAY, 1'b0, 1, 1, FRAME_CYCLES, 0, 0, what);
     oeiras_svd_tb.servo.expect_quiet(groups + 3, 300.0, what);
 
     // The largest reader offset moves the window deep into the delay line
@@ -707,7 +713,7 @@ module svd_tb_contention_runs;
     oeiras_svd_tb.channel.frame_wedge(ZONE_F, GRAY, FRAME_CYCLES, -1);
     oeiras_svd_tb.channel.idle(150);
     oeiras_svd_tb.servo.wait_groups(groups + 4, 1000.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups + 3, first + 3, ZONE_F, GRAY, 1'b0, 1'b0, FRAME_CYCLES, 0, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups + 3, first + 3, ZONE_F, GRAY, 1'b0, 0, 0, FRAME_CYCLES, 0, 0, what);
 
     oeiras_svd_tb.ring.read_register(STATUS, value);
     if (value[15:0] != 16'(first + 4) || value[18:16] != 3'd0)
@@ -719,6 +725,7 @@ module svd_tb_contention_runs;
     tap_saturation(first, groups);
     mark_history(first, groups);
     window_at_line_start(first, groups);
+    gap_events(first, groups);
     memory_addresses();
     memory_steps();
   endtask
@@ -882,6 +889,59 @@ module svd_tb_contention_runs;
     end
     oeiras_svd_tb.ring.write_offsets_gains(ZONE_F, UNITY_GAINS);
     oeiras_svd_tb.ring.restore_directed_registers(DIRECTED_CONTROL);
+  endtask
+
+  // GAP EVENTS
+  // Plain wedges whose gaps the header must count, one per run of gate-high
+  // cycles with afe_valid low, up to 15. The last two wedges lie one gate-low
+  // cycle apart with afe_valid low from the end of the first into the second,
+  // and each has one gap of its own.
+  task automatic gap_events(inout int number, inout int groups);
+    string what;
+    what = "smoke gap running before the start";
+    oeiras_svd_tb.channel.idle(3, 1'b0);
+    oeiras_svd_tb.channel.plain_wedge(ZONE_A, 100, 20, 0, 2);
+    oeiras_svd_tb.channel.idle(200);
+    oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
+    oeiras_svd_tb.servo.check_header(groups, number, ZONE_A, 0, 0, what, 2, 1);
+
+    what = "smoke 15 gaps from the first cycle";
+    oeiras_svd_tb.channel.plain_wedge(ZONE_A, 100, 20, 0, 1, 15, 2);
+    oeiras_svd_tb.channel.idle(200);
+    oeiras_svd_tb.servo.wait_groups(groups + 2, 1000.0, what);
+    oeiras_svd_tb.servo.check_header(groups + 1, number + 1, ZONE_A, 0, 0, what, 15, 15);
+
+    what = "smoke 16 gaps";
+    oeiras_svd_tb.channel.plain_wedge(ZONE_A, 100, 20, 1, 1, 16, 2);
+    oeiras_svd_tb.channel.idle(200);
+    oeiras_svd_tb.servo.wait_groups(groups + 3, 1000.0, what);
+    oeiras_svd_tb.servo.check_header(groups + 2, number + 2, ZONE_A, 0, 0, what, 16, 16);
+
+    what = "smoke 40 gaps up to the last cycle";
+    oeiras_svd_tb.channel.plain_wedge(ZONE_A, 97, 20, 18, 1, 40, 2);
+    oeiras_svd_tb.channel.idle(200);
+    oeiras_svd_tb.servo.wait_groups(groups + 4, 1000.0, what);
+    oeiras_svd_tb.servo.check_header(groups + 3, number + 3, ZONE_A, 0, 0, what, 40, 40);
+
+    what = "smoke long gap";
+    oeiras_svd_tb.channel.plain_wedge(ZONE_A, 400, 20, 10, 385);
+    oeiras_svd_tb.channel.idle(200);
+    oeiras_svd_tb.servo.wait_groups(groups + 5, 1000.0, what);
+    oeiras_svd_tb.servo.check_header(groups + 4, number + 4, ZONE_A, 0, 0, what, 385, 1);
+
+    what = "smoke gaps on both sides of a gate-low interval";
+    oeiras_svd_tb.channel.start_pulse(ZONE_A, 20);
+    oeiras_svd_tb.channel.gate_high(89, 20);
+    oeiras_svd_tb.channel.gate_high(10, 20, 1'b0);
+    oeiras_svd_tb.channel.idle(1, 1'b0);
+    oeiras_svd_tb.channel.plain_wedge(ZONE_B, 100, 20, 0, 5);
+    oeiras_svd_tb.channel.idle(200);
+    oeiras_svd_tb.servo.wait_groups(groups + 7, 1000.0, what);
+    oeiras_svd_tb.servo.check_header(groups + 5, number + 5, ZONE_A, 0, 0, what, 10, 1);
+    oeiras_svd_tb.servo.check_header(groups + 6, number + 6, ZONE_B, 0, 0, what, 5, 1);
+    oeiras_svd_tb.servo.expect_quiet(groups + 7, 300.0, what);
+    number += 7;
+    groups += 7;
   endtask
 
   // Words whose addresses differ in one bit must not alias, in every memory,

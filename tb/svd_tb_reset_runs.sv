@@ -98,13 +98,13 @@ module svd_tb_reset_runs;
 
     setup();
 
-    // A wedge cut by the reset in the middle of a dropout gives no group and
-    // no write-back.
+    // A wedge cut by the reset in the middle of its third gap gives no group
+    // and no write-back.
     what = "reset_ch mid-wedge";
     oeiras_svd_tb.ring.write_register(CONTROL, ADAPTING_CONTROL);
     groups = oeiras_svd_tb.servo.group_count;
     fork
-      oeiras_svd_tb.channel.plain_wedge(ZONE_A, 600, 20, 250, 200);
+      oeiras_svd_tb.channel.plain_wedge(ZONE_A, 600, 20, 200, 30, 5, 40);
       begin
         wait_ch_cycles(300);
         oeiras_svd_tb.pulse_ch_reset(7.3);
@@ -124,13 +124,14 @@ module svd_tb_reset_runs;
     oeiras_svd_tb.servo.expect_quiet(groups, 200.0, what);
     after_ch_reset(DIRECTED_CONTROL);
 
-    // The gap count has no reset of its own, so the first wedge after the
-    // reset must count only its own dropout, which starts with its start cycle.
+    // The gap counts have no reset of their own, so the first wedge after the
+    // reset must count only its own four gaps, the first of which starts with
+    // its start cycle.
     what = "reset_ch first wedge after a reset in a dropout";
-    oeiras_svd_tb.channel.plain_wedge(ZONE_A, 300, 20, 0, 7);
+    oeiras_svd_tb.channel.plain_wedge(ZONE_A, 300, 20, 0, 3, 4, 4);
     oeiras_svd_tb.channel.idle(100);
     oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
-    oeiras_svd_tb.servo.check_header(groups, 0, ZONE_A, 0, 0, what, 7);
+    oeiras_svd_tb.servo.check_header(groups, 0, ZONE_A, 0, 0, what, 12, 4);
     if (oeiras_svd_tb.servo.word(groups, 7) !== {32'd300, 32'd300})
       oeiras_svd_tb.fail($sformatf("%s: word 7 is %016h, expected 300 symbols and 300 gate-high cycles",
                                    what, oeiras_svd_tb.servo.word(groups, 7)));
@@ -162,7 +163,7 @@ module svd_tb_reset_runs;
     oeiras_svd_tb.channel.plain_wedge(ZONE_D, 120, 0, 110, 10);
     oeiras_svd_tb.channel.idle(100);
     oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
-    oeiras_svd_tb.servo.check_header(groups, first, ZONE_D, 0, 0, what, 10);
+    oeiras_svd_tb.servo.check_header(groups, first, ZONE_D, 0, 0, what, 10, 1);
     if (oeiras_svd_tb.servo.flag(groups, 48) !== 1'b1 || oeiras_svd_tb.servo.flag(groups, 49) !== 1'b0)
       oeiras_svd_tb.fail($sformatf("%s: header %016h, expected sam_found and not sam_timeout",
                                    what, oeiras_svd_tb.servo.word(groups, 0)));
@@ -200,15 +201,16 @@ module svd_tb_reset_runs;
       oeiras_svd_tb.ring.write_offsets_gains(ZONE_B, UNITY_GAINS);
     end
 
-    // Groups committed before the reset arrive whole and in order.
+    // Groups committed before the reset arrive whole and in order, with
+    // their gap counts.
     what = "reset_ch during delivery";
     next_wedge_number(first);
     oeiras_svd_tb.servo.set_take(1'b0);
     groups = oeiras_svd_tb.servo.group_count;
     words = oeiras_svd_tb.servo.words_taken;
-    oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, -1);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, 241, 1, 15, 2);
     oeiras_svd_tb.channel.idle(200);
-    oeiras_svd_tb.channel.frame_wedge(ZONE_C, GRAY, FRAME_CYCLES, -1);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_C, GRAY, FRAME_CYCLES, 240, 2, 20, 3);
     oeiras_svd_tb.channel.idle(200);
     fork
       begin
@@ -226,14 +228,14 @@ module svd_tb_reset_runs;
     oeiras_svd_tb.channel.idle(300);
     oeiras_svd_tb.servo.wait_groups(groups + 2, 2000.0, what);
     oeiras_svd_tb.servo.expect_quiet(groups + 2, 200.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups, first, ZONE_A, GRAY, 1'b0, 1'b0, FRAME_CYCLES, 0, 0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups + 1, first + 1, ZONE_C, GRAY, 1'b0, 1'b0, FRAME_CYCLES, 0, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups, first, ZONE_A, GRAY, 1'b0, 15, 15, FRAME_CYCLES, 0, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups + 1, first + 1, ZONE_C, GRAY, 1'b0, 40, 20, FRAME_CYCLES, 0, 0, what);
     if (oeiras_svd_tb.servo.partial_groups != 0)
       oeiras_svd_tb.fail($sformatf("%s: %0d groups delivered in part", what, oeiras_svd_tb.servo.partial_groups));
     after_ch_reset(DIRECTED_CONTROL);
-    oeiras_svd_tb.channel.frame_wedge(ZONE_C, GRAY, FRAME_CYCLES, 250, 50);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_C, GRAY, FRAME_CYCLES, 250, 3, 5, 6);
     oeiras_svd_tb.servo.wait_groups(groups + 3, 1000.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups + 2, 0, ZONE_C, GRAY, 1'b0, 50, FRAME_CYCLES, 0, 0,
+    oeiras_svd_tb.servo.check_frame_group(groups + 2, 0, ZONE_C, GRAY, 1'b0, 15, 5, FRAME_CYCLES, 0, 0,
                                           "reset_ch first wedge after the reset");
 
     // A 3 ns reset between clk_ring edges about the time the request is
@@ -277,10 +279,10 @@ module svd_tb_reset_runs;
     oeiras_svd_tb.ring.write_register(FIELDS, 64'h0100_A5F0_030F_4040);
     groups = oeiras_svd_tb.servo.group_count;
     oeiras_svd_tb.ring.write_register(CONTROL, DIRECTED_CONTROL);
-    oeiras_svd_tb.channel.plain_wedge(ZONE_C, 300, 20, 295, 5);
+    oeiras_svd_tb.channel.plain_wedge(ZONE_C, 300, 20, 281, 1, 10, 2);
     oeiras_svd_tb.channel.idle(100);
     oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
-    oeiras_svd_tb.servo.check_header(groups, 0, ZONE_C, 0, 0, what, 5);
+    oeiras_svd_tb.servo.check_header(groups, 0, ZONE_C, 0, 0, what, 10, 10);
     if (oeiras_svd_tb.servo.word(groups, 7) !== {32'd300, 32'd300})
       oeiras_svd_tb.fail($sformatf("%s: word 7 is %016h, expected 300 symbols and 300 gate-high cycles",
                                    what, oeiras_svd_tb.servo.word(groups, 7)));
@@ -306,9 +308,9 @@ module svd_tb_reset_runs;
     groups = oeiras_svd_tb.servo.group_count;
     words = oeiras_svd_tb.servo.words_taken;
     partial = oeiras_svd_tb.servo.partial_groups;
-    oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, -1);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, 250, 1, 8, 2);
     oeiras_svd_tb.channel.idle(200);
-    oeiras_svd_tb.channel.frame_wedge(ZONE_C, GRAY, FRAME_CYCLES, -1);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_C, GRAY, FRAME_CYCLES, 260, 2, 5, 4);
     oeiras_svd_tb.channel.idle(200);
     oeiras_svd_tb.servo.set_take(1'b1);
     wait_words(words + 3, what);
@@ -321,12 +323,13 @@ module svd_tb_reset_runs;
                                    what, oeiras_svd_tb.servo.group_count - groups, oeiras_svd_tb.servo.word_in_group));
     if (oeiras_svd_tb.servo.partial_groups != partial + 1)
       oeiras_svd_tb.fail($sformatf("%s: the reset cut %0d groups, expected 1", what, oeiras_svd_tb.servo.partial_groups - partial));
-    oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, 260, 40);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, 260, 2, 12, 3);
     oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups, first + 2, ZONE_A, GRAY, 1'b0, 40, FRAME_CYCLES, 0, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups, first + 2, ZONE_A, GRAY, 1'b0, 24, 12, FRAME_CYCLES, 0, 0, what);
     groups++;
 
-    // With the FIFO full, a group completed during the reset is dropped and counted.
+    // With the FIFO full, a group completed during the reset is dropped and
+    // counted, and its gaps do not reach the next group.
     what = "reset_svc with the FIFO full";
     oeiras_svd_tb.servo.set_take(1'b0);
     oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, -1);
@@ -335,21 +338,21 @@ module svd_tb_reset_runs;
     oeiras_svd_tb.channel.idle(200);
     oeiras_svd_tb.set_svc_reset(1'b0);
     #50.0;
-    oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, -1);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, 241, 1, 20, 2);
     oeiras_svd_tb.channel.idle(200);
     oeiras_svd_tb.servo.set_take(1'b1);
     oeiras_svd_tb.set_svc_reset(1'b1);
     oeiras_svd_tb.servo.expect_quiet(groups, 300.0, what);
-    oeiras_svd_tb.channel.frame_wedge(ZONE_C, GRAY, FRAME_CYCLES, 245, 55);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_C, GRAY, FRAME_CYCLES, 245, 5, 7, 8);
     oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups, first + 6, ZONE_C, GRAY, 1'b0, 55, FRAME_CYCLES, 1, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups, first + 6, ZONE_C, GRAY, 1'b0, 35, 7, FRAME_CYCLES, 1, 0, what);
     groups++;
 
     // A group committed soon after the reset ends is offered at once.
     what = "reset_svc first group after the reset";
     oeiras_svd_tb.set_svc_reset(1'b0);
     fork
-      oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, 240, 60);
+      oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, 241, 1, 30, 2);
       begin
         wait_ch_cycles(80 + FRAME_CYCLES + 30);
         oeiras_svd_tb.set_svc_reset(1'b1);
@@ -357,7 +360,7 @@ module svd_tb_reset_runs;
       end
     join
     oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups, first + 7, ZONE_A, GRAY, 1'b0, 60, FRAME_CYCLES, 0, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups, first + 7, ZONE_A, GRAY, 1'b0, 30, 30, FRAME_CYCLES, 0, 0, what);
     latency_ns = oeiras_svd_tb.servo.group_start_ns[groups] - oeiras_svd_tb.channel.gate_fall_ns;
     $display("%s: reset ended %0.1f ns after G, first word %0.1f ns after G", what,
              release_ns - oeiras_svd_tb.channel.gate_fall_ns, latency_ns);
@@ -479,28 +482,36 @@ module svd_tb_reset_runs;
     if (oeiras_svd_tb.ring.pending_responses() != 0)
       oeiras_svd_tb.fail($sformatf("%s: a response arrived with no request", what));
 
-    // A ring reset in a dropout leaves the wedge and its gap count alone, and
-    // the first wedge after the reset counts only its own dropout.
+    // A ring reset in a dropout leaves the wedge and its gap counts alone. A
+    // request sent in the first clk_ring cycle after the reset, while the
+    // wedge still runs, is answered, and the first wedge after the reset
+    // counts only its own gaps.
     what = "reset_ring in a dropout";
     next_wedge_number(first);
     groups = oeiras_svd_tb.servo.group_count;
     fork
-      oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, 242, 58);
+      oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, 242, 4, 9, 6);
       begin
         wait_ch_cycles(80 + 250);
         oeiras_svd_tb.set_ring_reset(1'b0);
-        #20.0;
+        repeat (2) @(posedge oeiras_svd_tb.clk_ring);
+        #2.5;
         oeiras_svd_tb.set_ring_reset(1'b1);
+        oeiras_svd_tb.ring.send_request(1'b0, STATUS, 64'd0, 1'b1);
+        oeiras_svd_tb.ring.wait_response(status, data);
+        if (status != OK || data[15:0] != 16'(first + 1))
+          oeiras_svd_tb.fail($sformatf("%s: first request after the reset gave %02h and STATUS %016h, expected 00 and %0d wedges",
+                                       what, status, data, first + 1));
       end
     join
     oeiras_svd_tb.channel.idle(200);
     oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups, first, ZONE_A, GRAY, 1'b0, 58, FRAME_CYCLES, 0, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups, first, ZONE_A, GRAY, 1'b0, 36, 9, FRAME_CYCLES, 0, 0, what);
     what = "reset_ring first wedge after the reset";
-    oeiras_svd_tb.channel.frame_wedge(ZONE_C, GRAY, FRAME_CYCLES, 271, 25);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_C, GRAY, FRAME_CYCLES, 271, 1, 15, 2);
     oeiras_svd_tb.channel.idle(200);
     oeiras_svd_tb.servo.wait_groups(groups + 2, 1000.0, what);
-    oeiras_svd_tb.servo.check_frame_group(groups + 1, first + 1, ZONE_C, GRAY, 1'b0, 25, FRAME_CYCLES, 0, 0, what);
+    oeiras_svd_tb.servo.check_frame_group(groups + 1, first + 1, ZONE_C, GRAY, 1'b0, 15, 15, FRAME_CYCLES, 0, 0, what);
     oeiras_svd_tb.servo.expect_quiet(groups + 2, 300.0, what);
   endtask
 

@@ -112,11 +112,11 @@ module svd_tb_servo (
   endtask
 
   // HEADER
-  // Every group checked here also has its gap count checked, which is 0 for a
-  // wedge with afe_valid high throughout.
+  // Every group checked here also has its gap count and gap-event count
+  // checked, which are 0 for a wedge with afe_valid high throughout.
   task automatic check_header(input int group, input int wedge_number, input logic [8:0] zone,
                               input int dropped, input int aborted, input string what,
-                              input int gap_cycles = 0);
+                              input int gap_cycles = 0, input int gap_events = 0);
     logic [63:0] header;
     header = word(group, 0);
     if (header[15:0] != wedge_number[15:0])
@@ -130,25 +130,47 @@ module svd_tb_servo (
     if (aborted >= 0 && header[47:40] != aborted[7:0])
       oeiras_svd_tb.fail($sformatf("%s: group %0d counts %0d aborted wedges, expected %0d",
                                    what, group, header[47:40], aborted));
-    if (header[31:25] != 0 || header[63:60] != 0)
+    if (header[31:25] != 0)
       oeiras_svd_tb.fail($sformatf("%s: group %0d header %016h has unlisted bits set", what, group, header));
-    check_gap_count(group, gap_cycles, what);
+    check_gap_count(group, gap_cycles, gap_events, what);
   endtask
 
-  // GAP COUNT
+  // GAP COUNT AND GAP EVENTS
   function automatic logic [7:0] gap_count(input int gap_cycles);
     return (gap_cycles > 255) ? 8'd255 : 8'(gap_cycles);
   endfunction
 
-  task automatic check_gap_count(input int group, input int gap_cycles, input string what);
+  function automatic logic [3:0] gap_event_count(input int gap_events);
+    return (gap_events > 15) ? 4'd15 : 4'(gap_events);
+  endfunction
+
+  task automatic check_gap_count(input int group, input int gap_cycles, input int gap_events, input string what);
     logic [63:0] position;
+    logic [63:0] header;
     position = word(group, 5);
+    header = word(group, 0);
     if (position[63:56] != gap_count(gap_cycles) || position[55:54] != 2'd0)
       oeiras_svd_tb.fail($sformatf("%s: group %0d word 5 is %016h, expected a gap count of %0d",
                                    what, group, position, gap_count(gap_cycles)));
     if (flag(group, 59) !== (gap_cycles != 0))
       oeiras_svd_tb.fail($sformatf("%s: group %0d header %016h, expected afe_gap %0d",
-                                   what, group, word(group, 0), gap_cycles != 0));
+                                   what, group, header, gap_cycles != 0));
+    if (header[63:60] !== gap_event_count(gap_events))
+      oeiras_svd_tb.fail($sformatf("%s: group %0d header %016h, expected %0d gap events",
+                                   what, group, header, gap_event_count(gap_events)));
+    check_gap_relation(group, what);
+  endtask
+
+  // Whatever the traffic, the gap-event count is 0 exactly when the gap count
+  // is, and never larger than it.
+  task automatic check_gap_relation(input int group, input string what);
+    logic [3:0] events;
+    logic [7:0] cycles;
+    events = word(group, 0) >> 60;
+    cycles = word(group, 5) >> 56;
+    if ((events == 0) != (cycles == 0) || 8'(events) > cycles)
+      oeiras_svd_tb.fail($sformatf("%s: group %0d has %0d gap events and a gap count of %0d",
+                                   what, group, events, cycles));
   endtask
 
   function automatic logic flag(input int group, input int position);
@@ -163,8 +185,8 @@ module svd_tb_servo (
   // the plan's formulas.
   task automatic check_frame_group(input int group, input int wedge_number, input logic [8:0] zone,
                                    input logic [15:0] gray, input bit two_reader, input int gap_cycles,
-                                   input int gate_cycles, input int dropped, input int aborted,
-                                   input string what);
+                                   input int gap_events, input int gate_cycles, input int dropped,
+                                   input int aborted, input string what);
     logic [63:0] expected [8];
     logic [63:0] mask [8];
     logic [15:0] track;
@@ -182,7 +204,7 @@ module svd_tb_servo (
     low_gray = track[1:0] ^ (track[1:0] >> 1);
     cross_passed = (quadrant == low_gray) ? (two_reader ? 3'b011 : 3'b111) : 3'b000;
 
-    expected[0] = {4'd0, gap_cycles != 0, two_reader, 6'd0, 4'b1101, 8'(aborted), 8'(dropped), 7'd0, zone, wedge_number[15:0]};
+    expected[0] = {gap_event_count(gap_events), gap_cycles != 0, two_reader, 6'd0, 4'b1101, 8'(aborted), 8'(dropped), 7'd0, zone, wedge_number[15:0]};
     expected[1] = {16'd0, gray, 11'd0, 4'd0, 1'b0, track};
     expected[2] = bursts;
     expected[3] = bursts;
@@ -209,6 +231,7 @@ module svd_tb_servo (
     end
     if (mismatches != 0)
       oeiras_svd_tb.fail($sformatf("%s: group %0d differs from the servo frame in %0d words", what, group, mismatches));
+    check_gap_relation(group, what);
   endtask
 
 endmodule
