@@ -20,8 +20,9 @@ read_lef [glob $env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.l
 
 # CELL CHOICE
 # DFFHQx4 has no scan twin, and the scan flops and clock gates come from the layout flow
-# and the RTL. SLVT is kept for the clk_ch tree and its gates, which the RTL instantiates.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* *_ASAP7_75t_SL}
+# and the RTL. Every Vt is offered, and synthesis puts SLVT on the cones that LVT can't close
+# at 0.833 ns (Vt plan, doc/plan.rst).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
 # REGISTERS
@@ -56,7 +57,7 @@ foreach folder $includes {
 read_rtl {*}$read_options {*}$sources
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/oeiras_svd_func.sdc
+read_sdc -read_dir /opt/signoff $env(FUNC_SDC)
 
 # BUILD
 synthesize -effort high -stages $out_dir/stages
