@@ -18,9 +18,9 @@ ifeq ($(ECO),)
 BUILD := $(RELEASE_BUILD)
 SOURCE :=
 CHAINS := $(BUILD)/7_cts.chains
-SIGNOFF_NAME := oeiras_svd
+SIGNOFF_NAME = $(GRADE_NAME)
 CHECK_DIR = build/checks
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff/$(GRADE)
 else
 BUILD := build/$(ECO)/flow
 SOURCE := build/$(ECO)/src/
@@ -47,13 +47,30 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 SETTINGS := flow/libraries.tcl flow/settings.tcl
-FUNC_SDC := constraints/oeiras_svd_func.sdc
-SDC_FILES := $(FUNC_SDC) constraints/oeiras_svd_shift.sdc
+
+# GRADES
+# One layout serves two speed grades. Every stage of the flow takes the constraints of the 1.2 GHz
+# grade (clk_ch 0.833 ns), and the layout is signed off at both: GRADE=1g2 under
+# signoff/oeiras_svd_1g2.toml and GRADE=1g0 (clk_ch 1.0 ns) under signoff/oeiras_svd.toml. The
+# grade's own checks, views and sign-off run take its functional constraints. Shift mode has no
+# clk_ch period, so one shift file serves both grades.
+GRADES := 1g2 1g0
+GRADE ?= 1g2
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
+endif
+grade_name = oeiras_svd$(if $(filter 1g2,$(1)),_1g2)
+GRADE_NAME := $(call grade_name,$(GRADE))
+GRADE_FUNC_SDC := constraints/$(GRADE_NAME)_func.sdc
+GRADE_ENV := FUNC_SDC=$(GRADE_FUNC_SDC)
+export FUNC_SDC := constraints/$(call grade_name,1g2)_func.sdc
+export SHIFT_SDC := constraints/oeiras_svd_shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC)
 
 .PHONY: all ci model-check bench bench-ecos eco-sources functional-ecos handoff-views synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
         pictures check-clock-schedule sram-paths hold-trace reports picture \
         ci-flow equivalence early check-floorplan versions clean-flow FORCE \
-        checks check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-overflow check-clock-wire four-state scan-shift signoff \
+        checks check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-overflow check-clock-wire four-state scan-shift signoff grade-signoff \
         prove-mutants prove-mutant-commit_timer_bit2 prove-mutant-commit_timer_bit0 prove-mutant-gap_events_enable prove-mutants-$(EQUIV_TOOL)
 
 all: detail-place reports picture
@@ -239,13 +256,14 @@ check-clock-schedule: $(BUILD)/10_eco.odb scripts/clock_arrivals.tcl scripts/che
 # SRAM PATHS
 # The worst setup and hold path into and out of every SRAM at SS and FF, on the final layout.
 # The SRAMs have a typical view only, so these slacks are estimates.
+# Each grade with its own functional constraints, in build/flow/sram_paths/GRADE.
 sram-paths: $(BUILD)/final.def scripts/sram_paths.tcl
-	@mkdir -p $(BUILD)/sram_paths
+	@mkdir -p $(BUILD)/sram_paths/$(GRADE)
 	for corner in ss ff; do \
-	    IN=$(BUILD)/final SPEF=$(BUILD)/10_eco.spef CORNER=$$corner OUT=$(BUILD)/sram_paths/$$corner.tsv \
-	        $(PNR) scripts/sram_paths.tcl > $(BUILD)/logs/sram_paths_$$corner.log 2>&1 || exit 1; \
-	    grep -q '^end.36$$' $(BUILD)/sram_paths/$$corner.tsv || { echo "FAIL: $$corner SRAM paths cut short"; exit 1; }; \
-	    echo "$$corner"; cut -f1-4 $(BUILD)/sram_paths/$$corner.tsv | column -t; \
+	    $(GRADE_ENV) IN=$(BUILD)/final SPEF=$(BUILD)/10_eco.spef CORNER=$$corner OUT=$(BUILD)/sram_paths/$(GRADE)/$$corner.tsv \
+	        $(PNR) scripts/sram_paths.tcl > $(BUILD)/logs/sram_paths_$(GRADE)_$$corner.log 2>&1 || exit 1; \
+	    grep -q '^end.36$$' $(BUILD)/sram_paths/$(GRADE)/$$corner.tsv || { echo "FAIL: $$corner SRAM paths cut short"; exit 1; }; \
+	    echo "$(GRADE) $$corner"; cut -f1-4 $(BUILD)/sram_paths/$(GRADE)/$$corner.tsv | column -t; \
 	done
 
 # HOLD BUFFER TRACE
@@ -284,7 +302,7 @@ model-check:
 	python3 -m model.selfcheck
 
 bench:
-	signoff run signoff/oeiras_svd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run signoff/oeiras_svd_1g2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 # Each ECO's bench on its patched copy of the sources
 bench-ecos: eco-sources
@@ -303,7 +321,7 @@ ci-flow: $(BUILD)/5_global_place.odb
 	    test $$status -eq 0 && grep -q '^PASS' $(BUILD)/logs/ci_checks.log
 
 early: $(PLACED_DEF)
-	signoff run signoff/oeiras_svd.toml --early $(PLACED_DEF)
+	signoff run signoff/oeiras_svd_1g2.toml --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(BUILD)/5_global_place.chains
@@ -444,12 +462,18 @@ scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # Without ECO, the release is signed off first and then each ECO. The pictures are drawn from
 # the latest layout.
+# Without ECO, the one layout is signed off at each grade in turn, with that grade's SRAM paths,
+# views and their comparison against flat timing.
 ifeq ($(ECO),)
-signoff: finish check-clock-schedule sram-paths hold-trace
-	$(MAKE) checks handoff-views check-views check-abstract $(if $(ECOS),,pictures)
-	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
+signoff: finish check-clock-schedule hold-trace
+	$(MAKE) checks $(if $(ECOS),,pictures)
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade grade-signoff || exit 1; done
 	$(if $(ECOS),$(MAKE) eco-sources)
 	for eco in $(ECOS); do $(MAKE) ECO=$$eco signoff || exit 1; done
+
+grade-signoff: finish
+	$(MAKE) sram-paths handoff-views check-views check-abstract
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
 else
 signoff: finish check-clock-schedule sram-paths hold-trace
 	$(MAKE) checks handoff-views check-views check-abstract pictures
@@ -463,29 +487,29 @@ endif
 
 HANDOFF_LAYOUT ?= $(BUILD)
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT)/,final.odb final.v final.gds 10_eco.spef)
-HANDOFF_SESSION = IN=$(HANDOFF_LAYOUT)/final SPEF=$(HANDOFF_LAYOUT)/10_eco.spef OUT=$(HANDOFF_DIR)
+HANDOFF_SESSION = $(GRADE_ENV) IN=$(HANDOFF_LAYOUT)/final SPEF=$(HANDOFF_LAYOUT)/10_eco.spef OUT=$(HANDOFF_DIR)
 
 $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def ;
 $(BUILD)/10_eco.spef: $(BUILD)/10_eco.odb ;
 
 handoff: finish
-	$(MAKE) handoff-views
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade handoff-views || exit 1; done
 
 handoff-views: $(addprefix $(HANDOFF_DIR)/,oeiras_svd.lef oeiras_svd_func.sdc oeiras_svd_shift.sdc \
     oeiras_svd_ss.lib oeiras_svd_ff.lib oeiras_svd.v oeiras_svd.gds oeiras_svd.spef \
     skew_schedule_reached.csv logs/readback_ss.log logs/readback_ff.log)
 
 $(HANDOFF_DIR)/oeiras_svd.lef $(HANDOFF_DIR)/oeiras_svd_func.sdc $(HANDOFF_DIR)/oeiras_svd_shift.sdc &: \
-        $(HANDOFF_INPUTS) flow/handoff.tcl flow/libraries.tcl $(SDC_FILES)
+        $(HANDOFF_INPUTS) flow/handoff.tcl flow/libraries.tcl $(GRADE_FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	VIEW=abstract $(HANDOFF_SESSION) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/logs/abstract.log; exit 1; }
 
 # write_timing_model counts the clock port's driving cell into every arc, about 25 ps, so the
 # timing views are written from the functional constraints without it.
-$(HANDOFF_DIR)/timing_view.sdc: $(FUNC_SDC)
+$(HANDOFF_DIR)/timing_view.sdc: $(GRADE_FUNC_SDC)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell ' $(FUNC_SDC) > $@.new
+	grep -v '^set_driving_cell ' $(GRADE_FUNC_SDC) > $@.new
 	@! grep -H set_driving_cell $@.new || { echo "FAIL: a driving cell is left in $@"; exit 1; }
 	mv $@.new $@
 
@@ -513,7 +537,7 @@ $(HANDOFF_DIR)/oeiras_svd.spef: $(HANDOFF_LAYOUT)/10_eco.spef
 $(HANDOFF_DIR)/logs/readback_%.log: $(addprefix $(HANDOFF_DIR)/,oeiras_svd.v oeiras_svd_func.sdc oeiras_svd_shift.sdc) \
         flow/handoff.tcl
 	@mkdir -p $(@D)
-	VIEW=check CORNER=$* OUT=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	$(GRADE_ENV) VIEW=check CORNER=$* OUT=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@! grep -H -E '$(UNMATCHED_CONSTRAINT)' $@.new || { echo "FAIL: a written constraint matches nothing"; exit 1; }
 	mv $@.new $@
 
@@ -537,7 +561,7 @@ $(HANDOFF_DIR)/skew_schedule_reached.csv: $(HANDOFF_LAYOUT)/clock_schedule/ss.ts
 .PHONY: check-views check-abstract
 
 VIEW_COMPARE = $(HANDOFF_DIR)/compare
-VIEW_SESSION = VIEWS=$(HANDOFF_DIR) LAYOUT=$(HANDOFF_LAYOUT) SPEF=$(HANDOFF_DIR)/oeiras_svd.spef $(PNR) scripts/view_timing.tcl
+VIEW_SESSION = $(GRADE_ENV) VIEWS=$(HANDOFF_DIR) LAYOUT=$(HANDOFF_LAYOUT) SPEF=$(HANDOFF_DIR)/oeiras_svd.spef $(PNR) scripts/view_timing.tcl
 VIEW_SCRIPTS = scripts/view_timing.tcl scripts/view_constraints.py scripts/view_files.py scripts/layout_files.py
 
 # Arguments: folder, corner

@@ -18,8 +18,8 @@ define_scene ss_func -mode func -liberty [concat $slow_libs $sram_libs]
 define_scene ff_func -mode func -liberty [concat $fast_libs $sram_libs]
 define_scene ss_shift -mode shift -liberty [concat $slow_libs $sram_libs]
 define_scene ff_shift -mode shift -liberty [concat $fast_libs $sram_libs]
-read_sdc -mode func constraints/oeiras_svd_func.sdc
-read_sdc -mode shift constraints/oeiras_svd_shift.sdc
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
 set_mode func
 
 # SCAN ENABLE TREE

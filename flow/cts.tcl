@@ -1,7 +1,7 @@
 read_db $::env(IN).odb
 source flow/libraries.tcl
 source flow/settings.tcl
-read_sdc constraints/oeiras_svd_func.sdc
+read_sdc $::env(FUNC_SDC)
 source flow/clock_groups.tcl
 source flow/clock_schedule.tcl
 source flow/reporting.tcl
@@ -27,13 +27,12 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 
 # TREES
-# SLVT buffers keep the clk_ch insertion under its 350 ps cap. They are barred elsewhere, so
-# the bar is lifted for the tree alone. The router may add options of its own (tools/).
+# SLVT buffers keep the clk_ch insertion under its 350 ps cap. The router may add options of
+# its own (tools/).
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 unset_dont_use [concat $clock_buffers BUFx24_ASAP7_75t_SL]
 set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -apply_ndr none {*}$tree_options
-set_dont_use {*_ASAP7_75t_SL}
 report_cts
 
 # SRAMS ON THE REGISTER TREE

@@ -1,7 +1,7 @@
 read_db $::env(IN).odb
 source flow/libraries.tcl
 source flow/settings.tcl
-read_sdc constraints/oeiras_svd_func.sdc
+read_sdc $::env(FUNC_SDC)
 
 # ELECTRICAL REPAIR
 # The case analysis on scan_en would leave its tree out of slew and capacitance repair, which

@@ -36,7 +36,8 @@ foreach inst [$block getInsts] {
 # REPAIR
 # The margins are those of the routed block's hand-off: 40 ps of setup on clk_ch at SS, which
 # sign-off reads some 6 ps better than this timer, and the 5 ps of hold that every earlier stage
-# keeps. Cells are sized and buffered where they stand, so that the routing around them holds.
+# keeps. Setup is repaired by sizing alone, as the global route stage has repaired it to the same
+# margin, and hold by buffers. Cells stay where they stand, so that the routing around them holds.
 set setup_margin 40
 set hold_margin 5
 # Sign-off's extraction read slews up to 1.5% above this stage's, so electrical repair keeps
@@ -44,7 +45,7 @@ set hold_margin 5
 with_scan_enable_free {
     repair_design -slew_margin 5 -cap_margin 5
 }
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_cell_moves -skip_placing_again -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
 # CHANGES

@@ -2,7 +2,7 @@ source flow/libraries.tcl
 
 read_verilog $::env(NETLIST)
 link_design oeiras_svd
-read_sdc constraints/oeiras_svd_func.sdc
+read_sdc $::env(FUNC_SDC)
 
 # OUTLINE
 # The core is fixed at RTL freeze from the area of the first routed layout at 54%

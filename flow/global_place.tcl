@@ -1,7 +1,7 @@
 read_db $::env(IN).odb
 source flow/libraries.tcl
 source flow/settings.tcl
-read_sdc constraints/oeiras_svd_func.sdc
+read_sdc $::env(FUNC_SDC)
 
 # PLACEMENT
 # The cells fill only a third of the area that the macros leave, so a low density spreads

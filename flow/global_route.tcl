@@ -98,7 +98,9 @@ report_worst_slacks
 with_scan_enable_free {
     repair_design
 }
-repair_timing -setup
+# Setup is repaired to the hand-off margin here, the last stage that adds cells ahead of
+# detailed routing, so that the post-route repair has only sizing left to do.
+repair_timing -setup -setup_margin 40
 set cells_before [llength [$block getInsts]]
 set area_before [cell_area]
 repair_timing -hold -hold_margin 5

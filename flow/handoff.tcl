@@ -76,8 +76,8 @@ switch $view {
         # written files name the chosen reference pins, so they stand without the procedures
         # of the sign-off command that find them.
         set ::clock_tree_built 1
-        read_sdc -mode func constraints/oeiras_svd_func.sdc
-        read_sdc -mode shift constraints/oeiras_svd_shift.sdc
+        read_sdc -mode func $::env(FUNC_SDC)
+        read_sdc -mode shift $::env(SHIFT_SDC)
 
         # With both corners loaded, the driving cells are written with the name of the slow
         # library, which a session at the fast corner can't find. The name is left out.

@@ -1,7 +1,7 @@
 read_db $::env(IN).odb
 source flow/libraries.tcl
 source flow/settings.tcl
-read_sdc constraints/oeiras_svd_func.sdc
+read_sdc $::env(FUNC_SDC)
 
 set block [ord::get_db_block]
 set placed [expr {[[lindex [$block getInsts] 0] isPlaced]}]

@@ -1,6 +1,7 @@
 # CELL CHOICE, ALL STAGES
-# SLVT is kept for the clk_ch tree and its clock gates, so repair uses LVT and RVT.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75t_SL}
+# Repair may use every Vt. SLVT goes only where LVT misses, and the Vt plan in doc/plan.rst
+# counts it against the 32% cap.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 
 # WIRES, ALL STAGES
 source $platform/setRC.tcl

@@ -15,7 +15,7 @@ foreach vt {RVT LVT SLVT} {
 set fast_libs [lmap lib [get_libs *_FF_*] {get_name $lib}]
 set libs [dict get [dict create ss $slow_libs ff $fast_libs] $corner]
 set ::clock_tree_built 1
-read_sdc constraints/oeiras_svd_func.sdc
+read_sdc $::env(FUNC_SDC)
 define_scene $corner -liberty [concat $libs $sram_libs]
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)

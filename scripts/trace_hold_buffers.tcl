@@ -22,8 +22,8 @@ set_mode func
 set_mode shift
 define_scene ff_func -mode func -liberty [concat $fast_libs $sram_libs]
 define_scene ff_shift -mode shift -liberty [concat $fast_libs $sram_libs]
-read_sdc -mode func constraints/oeiras_svd_func.sdc
-read_sdc -mode shift constraints/oeiras_svd_shift.sdc
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
 
 # PARASITICS
 # The layout's own SPEF where it has one, else the estimate that the stage used.
