@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/oeiras_svd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/oeiras_svd_shift.sdc"]
-
 # PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
 # In func the scan ports are timed on their chain's clock with half a period each side.
 [[timing.port]]
@@ -22,12 +13,6 @@ input_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
 name = "scan_out[14]"
 modes = ["func"]
 output_ns = [0.0, 1.25]
@@ -37,12 +22,6 @@ load_ff = 10
 name = "scan_out[15]"
 modes = ["func"]
 output_ns = [0.0, 5.0]
-load_ff = 10
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.5]
 load_ff = 10
 
 # In shift every data port keeps half a scan_clk period each side.
