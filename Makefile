@@ -244,14 +244,19 @@ doc/%.png: $(PICTURE_DIR)/%.png
 
 # CLOCK SCHEDULE ON THE ROUTED DESIGN
 # Arrivals at SS and FF, one corner a session, judged against the written schedule.
-check-clock-schedule: $(BUILD)/10_eco.odb scripts/clock_arrivals.tcl scripts/check_clock_schedule.py doc/skew_schedule.csv
+# The mean arrival at the port registers of each clock is judged against release 1.3's
+# (doc/port_arrivals_release13.csv), since the 1.0 GHz product's top was closed to those.
+check-clock-schedule: $(BUILD)/10_eco.odb scripts/clock_arrivals.tcl scripts/check_clock_schedule.py doc/skew_schedule.csv \
+        doc/port_arrivals_release13.csv
 	@mkdir -p $(BUILD)/clock_schedule
 	for corner in ss ff; do \
 	    IN=$(BUILD)/10_eco CORNER=$$corner OUT=$(BUILD)/clock_schedule/$$corner.tsv \
 	        $(PNR) scripts/clock_arrivals.tcl > $(BUILD)/logs/clock_arrivals_$$corner.log 2>&1 || exit 1; \
 	done
 	python3 scripts/check_clock_schedule.py --schedule doc/skew_schedule.csv \
-	    --slow $(BUILD)/clock_schedule/ss.tsv --fast $(BUILD)/clock_schedule/ff.tsv
+	    --slow $(BUILD)/clock_schedule/ss.tsv --fast $(BUILD)/clock_schedule/ff.tsv \
+	    --ports $(BUILD)/clock_schedule/ss.ports.tsv $(BUILD)/clock_schedule/ff.ports.tsv \
+	    --port-reference doc/port_arrivals_release13.csv
 
 # SRAM PATHS
 # The worst setup and hold path into and out of every SRAM at SS and FF, on the final layout.

@@ -9,6 +9,8 @@ SKEW_MAX_PS = 80.0
 MEAN_TOLERANCE_PS = 15.0
 GROUPS = ("ch_core", "ch_io", "ch_sram")
 SRAM_COUNT = 9
+PORT_GROUPS = ("ch_io", "svc_io", "ring_io")
+PORT_TOLERANCE_PS = 15.0
 
 
 def read_schedule(path):
@@ -56,6 +58,55 @@ def read_arrivals(path):
     if len(arrivals["ch_sram"]) != SRAM_COUNT:
         raise ValueError(f"{path}: {len(arrivals['ch_sram'])} SRAM clock pins, not {SRAM_COUNT}")
     return arrivals
+
+
+def read_port_arrivals(path):
+    means = {}
+    pins = {group: [] for group in PORT_GROUPS}
+    with open(path, newline="") as file:
+        reader = csv.reader(file, delimiter="\t")
+        if next(reader, None) != ["group", "pin", "early_ps", "late_ps"]:
+            raise ValueError(f"{path}: unexpected header")
+        end = None
+        for number, row in enumerate(reader, start=2):
+            if len(row) == 2 and row[0] == "end":
+                end = int(row[1])
+                continue
+            if end is not None or len(row) != 4 or row[0] not in pins:
+                raise ValueError(f"{path}:{number}: unreadable line {row}")
+            pins[row[0]].append((float(row[2]) + float(row[3])) / 2)
+    if end != sum(len(values) for values in pins.values()):
+        raise ValueError(f"{path}: the end line does not match the pins read")
+    for group, values in pins.items():
+        if not values:
+            raise ValueError(f"{path}: no port registers in {group}")
+        means[group] = (len(values), sum(values) / len(values))
+    return means
+
+
+def read_port_reference(path):
+    with open(path, newline="") as file:
+        rows = list(csv.DictReader(file))
+    reference = {row["group"]: row for row in rows}
+    missing = [group for group in PORT_GROUPS if group not in reference]
+    if missing:
+        raise ValueError(f"{path}: no row for {', '.join(missing)}")
+    return reference
+
+
+def judge_ports(corner, means, reference):
+    failures = []
+    for group in PORT_GROUPS:
+        count, mean = means[group]
+        before = float(reference[group][f"{corner}_mean_ps"])
+        print(f"PORTS {corner} {group:8} registers {count:4} mean {mean:6.1f} release 1.3 {before:6.1f} "
+              f"difference {mean - before:+5.1f}")
+        if int(reference[group]["registers"]) != count:
+            failures.append(f"{corner} {group}: {count} port registers, release 1.3 has {reference[group]['registers']}")
+        if abs(mean - before) > PORT_TOLERANCE_PS:
+            failures.append(f"{corner} {group}: mean arrival {mean:.1f} ps, {mean - before:+.1f} ps from release 1.3's "
+                            f"{before:.1f}, over {PORT_TOLERANCE_PS:.0f}")
+    return failures
 
 
 def judge_corner(corner, arrivals, schedule, judge_schedule, reached):
@@ -112,7 +163,24 @@ def main():
     parser.add_argument("--slow", required=True, help="arrivals at SS, where the schedule is judged")
     parser.add_argument("--fast", required=True, help="arrivals at FF, where the limits alone are judged")
     parser.add_argument("--csv", help="latency reached per group, written only when every check passes")
+    parser.add_argument("--ports", nargs=2, metavar=("SLOW", "FAST"),
+                        help="port register arrivals at SS and FF, judged against --port-reference")
+    parser.add_argument("--port-reference", help="mean port register arrivals of release 1.3")
+    parser.add_argument("--write-port-reference", help="write the means of --ports as a reference file instead")
     args = parser.parse_args()
+
+    if args.write_port_reference:
+        try:
+            slow, fast = (read_port_arrivals(path) for path in args.ports)
+        except (OSError, ValueError, TypeError) as error:
+            print(f"FAIL: {error}")
+            return 1
+        with open(args.write_port_reference, "w", newline="") as file:
+            writer = csv.writer(file, lineterminator="\n")
+            writer.writerow(["group", "registers", "ss_mean_ps", "ff_mean_ps"])
+            for group in PORT_GROUPS:
+                writer.writerow([group, slow[group][0], f"{slow[group][1]:.1f}", f"{fast[group][1]:.1f}"])
+        return 0
 
     try:
         schedule = read_schedule(args.schedule)
@@ -125,13 +193,22 @@ def main():
     reached = {}
     for corner, arrivals, judge_schedule in corners:
         failures += judge_corner(corner, arrivals, schedule, judge_schedule, reached)
+    if args.ports:
+        try:
+            reference = read_port_reference(args.port_reference)
+            port_means = [read_port_arrivals(path) for path in args.ports]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            print(f"FAIL: {error}")
+            return 1
+        for corner, means in zip(("ss", "ff"), port_means):
+            failures += judge_ports(corner, means, reference)
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
         return 1
     if args.csv:
         write_reached(args.csv, schedule, reached)
-    print("PASS: clk_ch insertion, skew and schedule")
+    print("PASS: clk_ch insertion, skew and schedule" + (", port register arrivals" if args.ports else ""))
     return 0
 
 
