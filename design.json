@@ -105,7 +105,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/oeiras_svd_func.sdc",
+      "constraints/oeiras_svd_1g2_func.sdc",
       "constraints/oeiras_svd_shift.sdc"
     ]
   },

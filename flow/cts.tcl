@@ -35,6 +35,71 @@ set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OP
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -apply_ndr none {*}$tree_options
 report_cts
 
+# ROOT CHAINS
+# A chain of buffers between a clock port and its tree's root brings the mean arrival at the
+# given clock pins to a target. Three passes set the chain's length from the measured delay of
+# a stage, and two more its buffers' drive. The closest chain is built again at the end.
+set balance_masters {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+
+proc balance_root {port sink_pins target_command} {
+    global block dbu balance_masters
+    set root [tree_root $port]
+    set port_net [[$block findBTerm $port] getNet]
+    set port_box [[$block findBTerm $port] getBBox]
+    set from_x [expr {[$port_box xCenter] / double($dbu)}]
+    set from_y [expr {[$port_box yCenter] / double($dbu)}]
+    set count 1
+    set size 1
+    set best {}
+    foreach pass {1 2 3 4 5 6} {
+        build_clock_chain "${port}_balance_buffer" "${port}_balance" $port_net $from_x $from_y \
+            [$root findITerm A] $count [lindex $balance_masters $size]
+        detailed_placement
+        estimate_parasitics -placement
+        set target [uplevel #0 $target_command]
+        set mean [mean_arrival $sink_pins]
+        puts [format "pass %d %s %d stages of %s, mean %.1f ps, target %.1f ps" $pass $port $count \
+            [lindex $balance_masters $size] $mean $target]
+        set miss [expr {abs($mean - $target)}]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss $count $size]
+        }
+        if {$pass < 4} {
+            set start [pin_arrival "${port}_balance_buffer_1/A"]
+            set stage_delay [expr {max(1.0, [pin_arrival "${port}_balance_buffer_$count/Y"] - $start) / $count}]
+            if {$pass > 1 && $count != $last_count} {
+                set stage_delay [expr {max(1.0, ($mean - $last_mean) / ($count - $last_count))}]
+            }
+            set last_count $count
+            set last_mean $mean
+            set count [expr {max(1, $count + round(($target - $mean) / $stage_delay))}]
+        } elseif {$mean > $target + 4 && $size < [llength $balance_masters] - 1} {
+            incr size
+        } elseif {$mean < $target - 4 && $size > 0} {
+            incr size -1
+        }
+    }
+    lassign $best miss count size
+    build_clock_chain "${port}_balance_buffer" "${port}_balance" $port_net $from_x $from_y \
+        [$root findITerm A] $count [lindex $balance_masters $size]
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "%s balanced with %d stages of %s, mean %.1f ps, target %.1f ps" $port $count \
+        [lindex $balance_masters $size] [mean_arrival $sink_pins] [uplevel #0 $target_command]]
+}
+
+# PORT REGISTER ARRIVALS
+# The 1.0 GHz product takes this layout, and its AFE, formatter, servo controller and ring were
+# timed to the port register arrivals of release 1.3 (doc/port_arrivals_release13.csv). The
+# SLVT repair leaves a tree some 10 ps shorter, so a chain ahead of the clk_ch root brings the
+# ch_core mean, as this stage estimates it, to 203.7 ps: this stage's estimate on release 1.3's
+# tree, whose extracted arrivals are that reference. clk_svc and clk_ring follow below.
+set core_estimate_target 203.7
+estimate_parasitics -placement
+if {[mean_arrival [clock_pins [dict get [clock_groups] ch_core]]] < $core_estimate_target - 2.0} {
+    balance_root clk_ch [clock_pins [dict get [clock_groups] ch_core]] [list expr $core_estimate_target]
+}
+
 # SRAMS ON THE REGISTER TREE
 # The tree reaches its second level near 135 ps, so no tree net near an SRAM is early enough
 # for the ch_sram offset, and loading the trunk would delay every register. Each SRAM gets a
@@ -123,56 +188,8 @@ set_dont_touch [get_cells sram_clock_buffer_*]
 # arrival over all of them, which the clk_ch tree sets. The clk_svc and clk_ring trees are
 # some 90 ps shorter, so their output ports and the paths between the domains would take hold
 # buffers. A chain ahead of each root brings its mean to the clk_ch register mean.
-set balance_masters {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 foreach port {clk_svc clk_ring} {
-    set root [tree_root $port]
-    set port_net [[$block findBTerm $port] getNet]
-    set sink_pins [clock_pins [clock_sinks $port]]
-    set port_box [[$block findBTerm $port] getBBox]
-    set from_x [expr {[$port_box xCenter] / double($dbu)}]
-    set from_y [expr {[$port_box yCenter] / double($dbu)}]
-
-    # Three passes set the chain's length from the measured delay of a stage, and two more
-    # its buffers' drive. The closest chain is built again at the end.
-    set count 1
-    set size 1
-    set best {}
-    foreach pass {1 2 3 4 5 6} {
-        build_clock_chain "${port}_balance_buffer" "${port}_balance" $port_net $from_x $from_y \
-            [$root findITerm A] $count [lindex $balance_masters $size]
-        detailed_placement
-        estimate_parasitics -placement
-        set core_mean [mean_arrival [clock_pins [dict get [clock_groups] ch_core]]]
-        set mean [mean_arrival $sink_pins]
-        puts [format "pass %d %s %d stages of %s, mean %.1f ps, clk_ch mean %.1f ps" $pass $port $count \
-            [lindex $balance_masters $size] $mean $core_mean]
-        set miss [expr {abs($mean - $core_mean)}]
-        if {![llength $best] || $miss < [lindex $best 0]} {
-            set best [list $miss $count $size]
-        }
-        if {$pass < 4} {
-            set start [pin_arrival "${port}_balance_buffer_1/A"]
-            set stage_delay [expr {max(1.0, [pin_arrival "${port}_balance_buffer_$count/Y"] - $start) / $count}]
-            if {$pass > 1 && $count != $last_count} {
-                set stage_delay [expr {max(1.0, ($mean - $last_mean) / ($count - $last_count))}]
-            }
-            set last_count $count
-            set last_mean $mean
-            set count [expr {max(1, $count + round(($core_mean - $mean) / $stage_delay))}]
-        } elseif {$mean > $core_mean + 4 && $size < [llength $balance_masters] - 1} {
-            incr size
-        } elseif {$mean < $core_mean - 4 && $size > 0} {
-            incr size -1
-        }
-    }
-    lassign $best miss count size
-    build_clock_chain "${port}_balance_buffer" "${port}_balance" $port_net $from_x $from_y \
-        [$root findITerm A] $count [lindex $balance_masters $size]
-    detailed_placement
-    estimate_parasitics -placement
-    puts [format "%s balanced with %d stages of %s, mean %.1f ps, clk_ch mean %.1f ps" $port $count \
-        [lindex $balance_masters $size] [mean_arrival $sink_pins] \
-        [mean_arrival [clock_pins [dict get [clock_groups] ch_core]]]]
+    balance_root $port [clock_pins [clock_sinks $port]] {mean_arrival [clock_pins [dict get [clock_groups] ch_core]]}
 }
 set_dont_touch [get_cells *_balance_buffer_*]
 
