@@ -398,7 +398,7 @@ check-hold-buffers: $(CHECK_DEF)
 	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF)
 
 check-vt-mix: $(CHECK_DEF)
-	python3 scripts/check_vt_mix.py --def $(CHECK_DEF)
+	python3 scripts/check_vt_mix.py --def $(CHECK_DEF) --liberty $(LIB_DIR)
 
 check-size: $(CHECK_DEF)
 	python3 scripts/check_size.py --def $(CHECK_DEF) --lms-taps $(LMS_TAPS) --frozen
