@@ -75,3 +75,6 @@ endef
 
 # The router's overflow and tightest-area lines of a global route, from its log
 OVERFLOW_LINES = grep -E 'GRT-(9038|9011|0096)|^(M[0-9]|Total) '
+
+# Fails unless the router's last congestion table of a global route gives a total overflow of 0
+OVERFLOW_ZERO = awk '/^Total / {total = $$NF} END {if (total == "") {print "FAIL: no congestion table"; exit 1} if (total != 0) {print "FAIL: global routing overflow " total; exit 1} print "PASS: global routing overflow 0"}'
