@@ -391,8 +391,8 @@ CHECK_DEF ?= $(BUILD)/final.def
 CHECK_NETLIST ?= $(BUILD)/final.v
 RTL_SOURCES = $(filter-out $(SOURCE)rtl/files.f,$(RTL_FILES))
 
-checks: check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-clock-wire four-state scan-shift prove-mutants \
-        $(if $(METAL_ECO),check-overflow)
+checks: check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-overflow check-clock-wire four-state \
+        scan-shift prove-mutants
 
 check-hold-buffers: $(CHECK_DEF)
 	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF)
@@ -451,6 +451,7 @@ check-overflow: $(BUILD)/final.def flow/overflow_check.tcl
 	IN=$(CHECK_DIR)/overflow/scratch OUT=$(CHECK_DIR)/overflow $(PNR) flow/overflow_check.tcl \
 	    > $(CHECK_DIR)/overflow/global_route.log 2>&1 || { tail -20 $(CHECK_DIR)/overflow/global_route.log; exit 1; }
 	$(OVERFLOW_LINES) $(CHECK_DIR)/overflow/global_route.log
+	$(OVERFLOW_ZERO) $(CHECK_DIR)/overflow/global_route.log
 
 # The chains as the tree stage ordered them again
 CHECK_CHAINS ?= $(CHAINS)
