@@ -139,21 +139,25 @@ module svd_datapath #(
   );
 
   // SYMBOL NCO
-  logic [15:0] phase_fraction;
-  logic [47:0] frequency_next;
+  logic [15:0] phase_base;
+  logic [15:0] phase_step;
+  logic        phase_wrap;
+  logic [15:0] phase_start;
+  logic [92:0] frequency_scaled;
 
   svd_symbol_nco u_symbol_nco (
-    .clk            (clk),
-    .rst            (rst),
-    .wedge_starting (wedge_starting),
-    .nco_advance    (nco_advance),
-    .cfg_two_reader (cfg_two_reader),
-    .cfg_nco_step   (cfg_nco_step),
-    .frequency_next (frequency_next),
-    .phase_fraction (phase_fraction),
-    .symbol_carry   (symbol_carry),
-    .step_clamped   (step_clamped),
-    .step_now       (step_now)
+    .clk              (clk),
+    .wedge_starting   (wedge_starting),
+    .nco_advance      (nco_advance),
+    .cfg_nco_step     (cfg_nco_step),
+    .frequency_scaled (frequency_scaled),
+    .phase_base       (phase_base),
+    .phase_step       (phase_step),
+    .phase_wrap       (phase_wrap),
+    .phase_start      (phase_start),
+    .symbol_carry     (symbol_carry),
+    .step_clamped     (step_clamped),
+    .step_now         (step_now)
   );
 
   // COMBINER
@@ -221,7 +225,10 @@ module svd_datapath #(
     .clk               (clk),
     .rst               (rst),
     .wedge_starting    (wedge_starting),
-    .phase_fraction    (phase_fraction),
+    .phase_base        (phase_base),
+    .phase_step        (phase_step),
+    .phase_wrap        (phase_wrap),
+    .phase_start       (phase_start),
     .phase             (phase[0]),
     .theta_clamped     (theta_clamped[0]),
     .adapt8            (adapt8),
@@ -233,7 +240,7 @@ module svd_datapath #(
     .cfg_two_reader    (cfg_two_reader),
     .cfg_kp_shift      (cfg_kp_shift),
     .cfg_ki_shift      (cfg_ki_shift),
-    .frequency_next    (frequency_next[15:0]),
+    .frequency_scaled  (frequency_scaled[30:0]),
     .tau_now           (tau_now[15:0])
   );
 
@@ -295,7 +302,10 @@ module svd_datapath #(
     .clk               (clk),
     .rst               (rst),
     .wedge_starting    (wedge_starting),
-    .phase_fraction    (phase_fraction),
+    .phase_base        (phase_base),
+    .phase_step        (phase_step),
+    .phase_wrap        (phase_wrap),
+    .phase_start       (phase_start),
     .phase             (phase[1]),
     .theta_clamped     (theta_clamped[1]),
     .adapt8            (adapt8),
@@ -307,7 +317,7 @@ module svd_datapath #(
     .cfg_two_reader    (cfg_two_reader),
     .cfg_kp_shift      (cfg_kp_shift),
     .cfg_ki_shift      (cfg_ki_shift),
-    .frequency_next    (frequency_next[31:16]),
+    .frequency_scaled  (frequency_scaled[61:31]),
     .tau_now           (tau_now[31:16])
   );
 
@@ -369,7 +379,10 @@ module svd_datapath #(
     .clk               (clk),
     .rst               (rst),
     .wedge_starting    (wedge_starting),
-    .phase_fraction    (phase_fraction),
+    .phase_base        (phase_base),
+    .phase_step        (phase_step),
+    .phase_wrap        (phase_wrap),
+    .phase_start       (phase_start),
     .phase             (phase[2]),
     .theta_clamped     (theta_clamped[2]),
     .adapt8            (adapt8),
@@ -381,7 +394,7 @@ module svd_datapath #(
     .cfg_two_reader    (cfg_two_reader),
     .cfg_kp_shift      (cfg_kp_shift),
     .cfg_ki_shift      (cfg_ki_shift),
-    .frequency_next    (frequency_next[47:32]),
+    .frequency_scaled  (frequency_scaled[92:62]),
     .tau_now           (tau_now[47:32])
   );
 

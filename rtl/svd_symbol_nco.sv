@@ -1,16 +1,17 @@
 // Common symbol NCO whose carry marks the cycles that hold a symbol.
 module svd_symbol_nco (
   input  logic         clk,
-  input  logic         rst,
   input  logic         wedge_starting,
   input  logic         nco_advance,
-  input  logic         cfg_two_reader,
   input  logic [16:0]  cfg_nco_step,
-  input  logic [47:0]  frequency_next,   // f_r of readers 0..2 as they load at edge 9
-  output logic [15:0]  phase_fraction,   // accumulator value written in this cycle
+  input  logic [92:0]  frequency_scaled,  // f_r * 21845, or f_r * 2^15 with two readers, of readers 0..2
+  output logic [15:0]  phase_base,        // accumulator
+  output logic [15:0]  phase_step,        // step register bits 15..0
+  output logic         phase_wrap,        // carry of phase_base + phase_step
+  output logic [15:0]  phase_start,       // fraction of the start cycle
   output logic         symbol_carry,
-  output logic         step_clamped,     // the step added in this cycle was clamped
-  output logic [15:0]  step_now          // step register bits 16..1
+  output logic         step_clamped,      // the step added in this cycle was clamped
+  output logic [15:0]  step_now           // step register bits 16..1
 );
 
   localparam logic [16:0] STEP_LIMIT = 17'h10000;
@@ -28,80 +29,66 @@ module svd_symbol_nco (
 
   // ACCUMULATOR
   // The start cycle adds the register's own nominal step to an empty
-  // accumulator, and only the step register is clamped.
-  logic [16:0] sum;
+  // accumulator, and only the step register is clamped. The timing loops take
+  // the operands rather than the sum, so that each forms acc_new + tau_r in a
+  // single carry chain.
+  logic [16:0] fraction;
 
-  assign sum = wedge_starting ? cfg_nco_step : {1'b0, accumulator} + step;
-  assign phase_fraction = sum[15:0];
-  assign symbol_carry = sum[16];
+  assign fraction = {1'b0, accumulator} + {1'b0, step[15:0]};
+  assign phase_base = accumulator;
+  assign phase_step = step[15:0];
+  assign phase_wrap = fraction[16];
+  assign phase_start = cfg_nco_step[15:0];
+  assign symbol_carry = wedge_starting ? cfg_nco_step[16] : fraction[16] ^ step[16];
   assign step_clamped = ~wedge_starting & step_was_clamped;
 
   always_ff @(posedge clk) begin
     if (nco_advance) begin
-      accumulator <= sum[15:0];
-    end
-  end
-
-  // SUM OF THE FREQUENCY TERMS
-  // The sum is registered beside the terms themselves, so that the step
-  // register sees f0 + f1 + f2 of the same cycle without a three-input add.
-  // Reader 2's term stays 0 through a two-reader wedge, so the same sum
-  // serves both modes.
-  logic signed [17:0] frequency_sum;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      frequency_sum <= 18'sd0;
-    end else begin
-      frequency_sum <= 18'($signed(frequency_next[15:0])) + 18'($signed(frequency_next[31:16])) + 18'($signed(frequency_next[47:32]));
+      accumulator <= wedge_starting ? cfg_nco_step[15:0] : fraction[15:0];
     end
   end
 
   // STEP TARGET
-  // nominal + floor(sum * 21845 / 2^16) is taken as one sum of rows scaled
-  // by 2^16, with 21845 = 0x5555 giving eight rows of the sum. Two readers
-  // give nominal + floor(sum / 2), one row of the sum at 2^15.
+  // Each loop keeps its frequency term already scaled by 21845 (by 2^15 with
+  // two readers), so the target is one sum of four rows shifted down by 16.
+  // Reader 2's term stays 0 through a two-reader wedge.
   localparam int WIDTH = 36;
+  localparam logic [WIDTH-1:0] OVER_OFFSET = 36'hE_FFFF_0000;  // -(0x10001 * 2^16)
 
-  logic [WIDTH-1:0] target_rows [9];
+  logic [WIDTH-1:0] target_rows [4];
   logic [WIDTH-1:0] target_pair [2];
-  logic signed [19:0] step_target;
+  logic [WIDTH-1:0] target;
+  logic [WIDTH-1:0] over_check;
 
-  for (genvar row = 0; row < 8; row++) begin : scaled_row
-    if (row == 0) begin : first
-      assign target_rows[row] = cfg_two_reader ? WIDTH'(frequency_sum) << 15 : WIDTH'(frequency_sum);
-    end else begin : other
-      assign target_rows[row] = cfg_two_reader ? '0 : WIDTH'(frequency_sum) << (2 * row);
-    end
+  for (genvar reader = 0; reader < 3; reader++) begin : scaled_row
+    assign target_rows[reader] = WIDTH'($signed(frequency_scaled[31*reader +: 31]));
   end
 
-  assign target_rows[8] = WIDTH'(cfg_nco_step) << 16;
+  assign target_rows[3] = WIDTH'(cfg_nco_step) << 16;
 
   svd_compressor_tree #(
-    .ROWS  (9),
+    .ROWS  (4),
     .WIDTH (WIDTH)
   ) u_target_tree (
     .rows    (target_rows),
     .reduced (target_pair)
   );
 
-  assign step_target = 20'((target_pair[0] + target_pair[1]) >> 16);
-
   // STEP REGISTER
+  // The clamp is decided by the signs of the total and of the total less
+  // 0x10001 * 2^16, which are summed side by side.
+  logic        target_negative;
+  logic        target_over;
+  logic        target_in_range;
   logic [16:0] step_next;
-  logic        step_next_clamped;
 
-  always_comb begin
-    step_next_clamped = 1'b0;
-    if (step_target < 0) begin
-      step_next = 17'd0;
-    end else if (step_target > $signed({3'b000, STEP_LIMIT})) begin
-      step_next = STEP_LIMIT;
-      step_next_clamped = 1'b1;
-    end else begin
-      step_next = step_target[16:0];
-    end
-  end
+  assign target = target_pair[0] + target_pair[1];
+  assign over_check = target_pair[0] + target_pair[1] + OVER_OFFSET;
+  assign target_negative = target[WIDTH-1];
+  assign target_over = ~over_check[WIDTH-1];
+  assign target_in_range = ~target_negative & ~target_over;
+  assign step_next[16] = target_over | (target_in_range & target[32]);
+  assign step_next[15:0] = target[31:16] & {16{target_in_range}};
 
   always_ff @(posedge clk) begin
     if (wedge_starting) begin
@@ -109,7 +96,7 @@ module svd_symbol_nco (
       step_was_clamped <= nominal_over;
     end else begin
       step <= step_next;
-      step_was_clamped <= step_next_clamped;
+      step_was_clamped <= target_over;
     end
   end
 
