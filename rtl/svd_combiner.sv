@@ -32,7 +32,6 @@ module svd_combiner #(
 
   localparam int READERS = 3;
   localparam int WIDTH = 26;
-  localparam int ROWS = LMS_TAPS * 5;
 
   // TAPS' TAG
   always_ff @(posedge clk) begin
@@ -53,28 +52,6 @@ module svd_combiner #(
     delayed_samples8 <= samples7;
   end
 
-  // SLICER AND ERROR COPIES AT EDGE 8
-  logic signed [11:0] equalized7;
-  logic [2:0]         error_negative_taps;
-  logic               error_negative;
-
-  always_comb begin
-    if (equalized7 >= 0) begin
-      error_negative = 13'(equalized7) > $signed({1'b0, cfg_slicer_level});
-    end else begin
-      error_negative = -13'(equalized7) < $signed({1'b0, cfg_slicer_level});
-    end
-  end
-
-  // The error sign fans out to every tap and to the three timing loops, so
-  // it is registered in one copy per reader for each.
-  always_ff @(posedge clk) begin
-    decision8 <= equalized7 >= 0;
-    equalized8 <= equalized7;
-    error_negative8 <= {3{error_negative}};
-    error_negative_taps <= {3{error_negative}};
-  end
-
   // MAIN TAP
   // The main tap is decoded into a register, off the timing error's path.
   // The control register is written only between wedges.
@@ -87,43 +64,89 @@ module svd_combiner #(
   end
 
   // READERS
-  localparam int PARTS = 4;              // carry-save rows of each reader at edge 6
+  // Each reader's products leave edge 6 as PARTS carry-save rows. Taps 1 and
+  // up take Booth digits that were recoded as their samples entered the tap
+  // line. Tap 0 is recoded from the incoming sample within the cycle, so its
+  // rows join the tree one layer later, and the count of the top rows'
+  // negations joins at the last layer.
+  localparam int PARTS = 6;              // carry-save rows of each reader at edge 6
+  localparam int LINE_ROWS = 5 * (LMS_TAPS - 1);
+  localparam int FIRST_ROWS = 2 * (LINE_ROWS / 3) + LINE_ROWS % 3;
+  localparam int MIDDLE_ROWS = 8;
 
-  logic [WIDTH-1:0] reader_rows [READERS][PARTS];
-  logic [READERS-1:0] reader_saturated;
-  logic [LMS_TAPS-1:0] reader_last_negative [READERS];
+  // Each Booth row has its sign bit inverted rather than extended, which leaves
+  // -2^(12+2d) for row d of every tap. The rounding constant of the shift by 8
+  // rides in reader 0's row, since reader 0 is never switched off.
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(-(LMS_TAPS * 32'h0015_5000));
+
+  function automatic int count_width(int most);
+    int width;
+    width = 1;
+    while ((1 << width) <= most) begin
+      width++;
+    end
+    return width;
+  endfunction
+
+  localparam int COUNT_WIDTH = count_width(LMS_TAPS);
+
+  // Radix-4 Booth digits as one-hot selects {-2, +2, -1, +1}
+  function automatic logic [19:0] booth_digits(logic [9:0] sample);
+    logic [10:0] recoded;
+    logic [2:0]  triple;
+    logic        one;
+    logic        two;
+    recoded = {sample, 1'b0};
+    for (int digit = 0; digit < 5; digit++) begin
+      triple = recoded[2 * digit +: 3];
+      one = triple[1] ^ triple[0];
+      two = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
+      booth_digits[4 * digit +: 4] = {two & triple[2], two & ~triple[2], one & triple[2], one & ~triple[2]};
+    end
+  endfunction
+
+  logic [WIDTH-1:0]    reader_rows [READERS][PARTS];
+  logic [PARTS-1:0]    rows_active [READERS];  // reader taken into the sum, one copy for each row
+  logic [READERS-1:0]  reader_saturated;
+  logic [2:0]          error_negative_taps;
+  logic [WIDTH-1:0]    sum_rows [2];
 
   for (genvar reader = 0; reader < READERS; reader++) begin : lane
     localparam bit OPTIONAL = reader == READERS - 1;
 
-    logic               reader_active;
-    logic signed [9:0]  vector [LMS_TAPS];
-    logic signed [9:0]  delayed_vector [LMS_TAPS];
-    logic signed [9:0]  tap_line [1:LMS_TAPS-1];
-    logic signed [9:0]  delayed_tap_line [1:LMS_TAPS-1];
-    logic [WIDTH-1:0]   rows [ROWS];
-    logic [WIDTH-1:0]   tree_rows [PARTS];
-    logic [LMS_TAPS-1:0] saturated;
-    logic [11:0]        coefficient [LMS_TAPS];
-    logic               update9;
-    logic [3:0]         mu_shift;
-    logic               apply;
-    logic               accumulator_clk;
+    logic                   reader_active;
+    logic signed [9:0]      vector [LMS_TAPS];
+    logic signed [9:0]      delayed_vector [LMS_TAPS];
+    logic signed [9:0]      tap_line [1:LMS_TAPS-1];
+    logic signed [9:0]      delayed_tap_line [1:LMS_TAPS-1];
+    logic [19:0]            digits [LMS_TAPS];
+    logic [19:0]            digit_line [1:LMS_TAPS-1];
+    logic [WIDTH-1:0]       tap_rows [LMS_TAPS][5];
+    logic [LMS_TAPS-1:0]    last_negative;
+    logic [LMS_TAPS-1:0]    saturated;
+    logic [11:0]            coefficient [LMS_TAPS];
+    logic                   update9;
+    logic                   apply;
+    logic                   accumulator_clk;
 
     assign reader_active = !(OPTIONAL && cfg_two_reader);
 
     // Tap lines
+    // The Booth digits of every sample in the line shift beside it.
     always_ff @(posedge clk) begin
       if (rst) begin
         for (int tap = 1; tap < LMS_TAPS; tap++) begin
           tap_line[tap] <= 10'sd0;
+          digit_line[tap] <= 20'd0;
           delayed_tap_line[tap] <= 10'sd0;
         end
       end else begin
         if (symbol_valid5) begin
           tap_line[1] <= samples[10 * reader +: 10];
+          digit_line[1] <= digits[0];
           for (int tap = 2; tap < LMS_TAPS; tap++) begin
             tap_line[tap] <= tap_line[tap - 1];
+            digit_line[tap] <= digit_line[tap - 1];
           end
         end
         if (symbol_valid8) begin
@@ -137,15 +160,12 @@ module svd_combiner #(
 
     assign vector[0] = samples[10 * reader +: 10];
     assign delayed_vector[0] = delayed_samples8[10 * reader +: 10];
+    assign digits[0] = booth_digits(samples[10 * reader +: 10]);
 
     for (genvar tap = 1; tap < LMS_TAPS; tap++) begin : line_taps
       assign vector[tap] = tap_line[tap];
       assign delayed_vector[tap] = delayed_tap_line[tap];
-    end
-
-    // The step shift is copied into each reader, close to its taps.
-    always_ff @(posedge clk) begin
-      mu_shift <= cfg_mu_shift;
+      assign digits[tap] = digit_line[tap];
     end
 
     // Update enable at edge 9
@@ -157,31 +177,31 @@ module svd_combiner #(
       end
     end
 
-    assign apply = update9 & (symbol_tag9 == taps_tag) & ~load_valid;
+    assign apply = update9 & (symbol_tag9 == taps_tag);
 
+    // The accumulators' clock runs only for a reset, a load or an update that
+    // applies, so they need no hold path behind their adders.
     svd_clock_gate u_accumulator_gate (
       .clk       (clk),
-      .enable    (update9 | load_valid | rst),
+      .enable    (apply | load_valid | rst),
       .scan_en   (scan_en),
       .gated_clk (accumulator_clk)
     );
 
     // Taps
     for (genvar tap = 0; tap < LMS_TAPS; tap++) begin : tap_unit
-      logic [WIDTH-1:0] tap_rows [5];
-
       svd_lms_tap #(
         .WIDTH (WIDTH)
       ) u_tap (
         .clk             (clk),
         .accumulator_clk (accumulator_clk),
         .rst             (rst),
-        .vector_sample   (vector[tap]),
-        .rows            (tap_rows),
-        .last_negative   (reader_last_negative[reader][tap]),
+        .digits          (digits[tap]),
+        .rows            (tap_rows[tap]),
+        .last_negative   (last_negative[tap]),
         .delayed_sample  (delayed_vector[tap]),
         .error_negative8 (error_negative_taps[reader]),
-        .cfg_mu_shift    (mu_shift),
+        .cfg_mu_shift    (cfg_mu_shift),
         .apply           (apply),
         .load_valid      (load_valid),
         .seed            (load_seeds[12 * (reader * LMS_TAPS + tap) +: 12]),
@@ -189,32 +209,78 @@ module svd_combiner #(
         .saturated       (saturated[tap])
       );
 
-      for (genvar row = 0; row < 5; row++) begin : collect
-        assign rows[5 * tap + row] = tap_rows[row];
-      end
-
       assign coefficients[12 * (reader * LMS_TAPS + tap) +: 12] = coefficient[tap];
     end
 
     assign reader_saturated[reader] = |saturated;
 
-    // Products of the reader in carry-save form at edge 6
-    // The tree stops at four rows, and edge 7 finishes it.
+    // PRODUCTS IN CARRY-SAVE FORM AT EDGE 6
+    logic [WIDTH-1:0]       line_rows [LINE_ROWS];
+    logic [WIDTH-1:0]       first_rows [FIRST_ROWS];
+    logic [WIDTH-1:0]       middle_inputs [FIRST_ROWS + 5];
+    logic [WIDTH-1:0]       middle_rows [MIDDLE_ROWS];
+    logic [WIDTH-1:0]       last_inputs [MIDDLE_ROWS + 1];
+    logic [WIDTH-1:0]       tree_rows [PARTS];
+    logic [COUNT_WIDTH-1:0] negation_count;
+
+    for (genvar tap = 1; tap < LMS_TAPS; tap++) begin : line_products
+      for (genvar row = 0; row < 5; row++) begin : collect
+        assign line_rows[5 * (tap - 1) + row] = tap_rows[tap][row];
+      end
+    end
+
     svd_compressor_tree #(
-      .ROWS    (ROWS),
+      .ROWS    (LINE_ROWS),
+      .WIDTH   (WIDTH),
+      .OUTPUTS (FIRST_ROWS)
+    ) u_first_tree (
+      .rows    (line_rows),
+      .reduced (first_rows)
+    );
+
+    for (genvar row = 0; row < FIRST_ROWS; row++) begin : first_collect
+      assign middle_inputs[row] = first_rows[row];
+    end
+    for (genvar row = 0; row < 5; row++) begin : newest_collect
+      assign middle_inputs[FIRST_ROWS + row] = tap_rows[0][row];
+    end
+
+    svd_compressor_tree #(
+      .ROWS    (FIRST_ROWS + 5),
+      .WIDTH   (WIDTH),
+      .OUTPUTS (MIDDLE_ROWS)
+    ) u_middle_tree (
+      .rows    (middle_inputs),
+      .reduced (middle_rows)
+    );
+
+    // Top rows' negations
+    always_comb begin
+      negation_count = '0;
+      for (int tap = 0; tap < LMS_TAPS; tap++) begin
+        negation_count = negation_count + COUNT_WIDTH'(last_negative[tap]);
+      end
+    end
+
+    for (genvar row = 0; row < MIDDLE_ROWS; row++) begin : middle_collect
+      assign last_inputs[row] = middle_rows[row];
+    end
+
+    // The counted negations sit at bit 8, below the sign constant.
+    assign last_inputs[MIDDLE_ROWS] = SIGN_CONSTANT | (WIDTH'(negation_count) << 8) | WIDTH'(reader == 0 ? 128 : 0);
+
+    svd_compressor_tree #(
+      .ROWS    (MIDDLE_ROWS + 1),
       .WIDTH   (WIDTH),
       .OUTPUTS (PARTS)
-    ) u_tree (
-      .rows    (rows),
+    ) u_last_tree (
+      .rows    (last_inputs),
       .reduced (tree_rows)
     );
 
     always_ff @(posedge clk) begin
-      if (reader_active) begin
-        reader_rows[reader] <= tree_rows;
-      end else begin
-        reader_rows[reader] <= '{default: '0};
-      end
+      reader_rows[reader] <= tree_rows;
+      rows_active[reader] <= {PARTS{reader_active}};
     end
 
     // Slope at the main tap, the older neighbour less the newer, delayed from edge 6 to edge 8
@@ -256,68 +322,105 @@ module svd_combiner #(
     end
   end
 
-  // COUNT OF THE TOP ROWS' NEGATIONS AT EDGE 6
-  function automatic int count_width(int most);
-    int width;
-    width = 1;
-    while ((1 << width) <= most) begin
-      width++;
-    end
-    return width;
-  endfunction
-
-  localparam int COUNT_WIDTH = count_width(READERS * LMS_TAPS);
-
-  logic [COUNT_WIDTH-1:0] negation_count;
-  logic [COUNT_WIDTH-1:0] negation_total;
-
-  always_comb begin
-    negation_total = '0;
-    for (int reader = 0; reader < READERS; reader++) begin
-      if (reader < READERS - 1 || !cfg_two_reader) begin
-        for (int tap = 0; tap < LMS_TAPS; tap++) begin
-          negation_total = negation_total + COUNT_WIDTH'(reader_last_negative[reader][tap]);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    negation_count <= negation_total;
-  end
-
-  // EQUALIZER OUTPUT AT EDGE 7
-  logic [WIDTH-1:0]        output_rows [PARTS * READERS + 1];
-  logic [WIDTH-1:0]        output_pair [2];
-  logic signed [17:0]      output_shifted;
+  // EQUALIZER SUM IN CARRY-SAVE FORM AT EDGE 7
+  // Reader 2's rows are dropped here in two-reader mode, by the setting that
+  // held when they were formed, to keep the gate off the product tree.
+  logic [WIDTH-1:0] output_rows [PARTS * READERS];
+  logic [WIDTH-1:0] output_pair [2];
 
   for (genvar reader = 0; reader < READERS; reader++) begin : collect_reader
     for (genvar part = 0; part < PARTS; part++) begin : part_rows
-      assign output_rows[PARTS * reader + part] = reader_rows[reader][part];
+      assign output_rows[PARTS * reader + part] = rows_active[reader][part] ? reader_rows[reader][part] : '0;
     end
   end
 
-  // The counted negations sit at bit 8, beside the rounding constant of the shift by 8.
-  assign output_rows[PARTS * READERS] = WIDTH'({negation_count, 8'd128});
-
   svd_compressor_tree #(
-    .ROWS  (PARTS * READERS + 1),
+    .ROWS  (PARTS * READERS),
     .WIDTH (WIDTH)
   ) u_output_tree (
     .rows    (output_rows),
     .reduced (output_pair)
   );
 
-  assign output_shifted = 18'((output_pair[0] + output_pair[1]) >> 8);
-
   always_ff @(posedge clk) begin
-    if (output_shifted > 18'sd2047) begin
-      equalized7 <= 12'sd2047;
-    end else if (output_shifted < -18'sd2048) begin
-      equalized7 <= -12'sd2048;
+    sum_rows <= output_pair;
+  end
+
+  // DECISION AND ERROR AT EDGE 8
+  // The sum T arrives in carry-save form with its rounding, and the final add
+  // and the clamp of z = sat(T >>> 8, 12) happen here. Neither the clamp nor
+  // the error sign waits for z. Each compares T with a bound in an add of its
+  // own, of which only the sign is used. The clamp reaches the error sign
+  // through the level alone, because a clamped z of 2047 exceeds L only for
+  // L < 2047, and -2048 lies above -L only for L > 2048.
+  function automatic logic [2*WIDTH-1:0] carry_save(logic [WIDTH-1:0] first, logic [WIDTH-1:0] second,
+                                                    logic [WIDTH-1:0] third);
+    carry_save[WIDTH-1:0] = first ^ second ^ third;
+    carry_save[2*WIDTH-1:WIDTH] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  function automatic logic sum_negative(logic [2*WIDTH-1:0] pair);
+    logic [WIDTH-1:0] sum;
+    sum = pair[WIDTH-1:0] + pair[2*WIDTH-1:WIDTH];
+    return sum[WIDTH-1];
+  endfunction
+
+  localparam logic [WIDTH-1:0] TOP_BOUND = WIDTH'(-(2048 * 256));      // T >= 2048 * 256 clamps to 2047
+  localparam logic [WIDTH-1:0] BOTTOM_BOUND = WIDTH'(2048 * 256);      // T < -2048 * 256 clamps to -2048
+  localparam logic [WIDTH-1:0] LEVEL_OFFSET = WIDTH'(-256);
+
+  logic [WIDTH-1:0]   total;
+  logic [WIDTH-1:0]   level;
+  logic [WIDTH-1:0]   level_complement;
+  logic [2*WIDTH-1:0] negative_level_pair;
+  logic               clamp_high;
+  logic               clamp_low;
+  logic               above_level;                // z > L
+  logic               above_negative_level;       // z > -L
+  logic               level_below_top;
+  logic               level_beyond_bottom;
+  logic signed [11:0] equalized;
+  logic               error_negative;
+
+  assign total = sum_rows[0] + sum_rows[1];
+  assign clamp_high = !sum_negative(carry_save(sum_rows[0], sum_rows[1], TOP_BOUND));
+  assign clamp_low = sum_negative(carry_save(sum_rows[0], sum_rows[1], BOTTOM_BOUND));
+
+  always_comb begin
+    if (clamp_high) begin
+      equalized = 12'sd2047;
+    end else if (clamp_low) begin
+      equalized = -12'sd2048;
     end else begin
-      equalized7 <= output_shifted[11:0];
+      equalized = total[19:8];
     end
+  end
+
+  // T - (L + 1) * 256 and T + (L - 1) * 256
+  assign level = WIDTH'(cfg_slicer_level) << 8;
+  assign level_complement = {~(WIDTH - 8)'(cfg_slicer_level), 8'h00};
+  assign negative_level_pair = carry_save(sum_rows[0], sum_rows[1], level);
+  assign above_level = !sum_negative(carry_save(sum_rows[0], sum_rows[1], level_complement));
+  assign above_negative_level = !sum_negative(carry_save(negative_level_pair[WIDTH-1:0],
+                                                         negative_level_pair[2*WIDTH-1:WIDTH], LEVEL_OFFSET));
+  assign level_below_top = cfg_slicer_level < 12'd2047;
+  assign level_beyond_bottom = cfg_slicer_level > 12'd2048;
+
+  always_comb begin
+    if (total[WIDTH-1]) begin
+      error_negative = above_negative_level || level_beyond_bottom;
+    end else begin
+      error_negative = above_level && level_below_top;
+    end
+  end
+
+  // The error sign fans out to every tap and to the three timing loops, so
+  // it is registered in one copy per reader for each.
+  always_ff @(posedge clk) begin
+    decision8 <= !total[WIDTH-1];
+    equalized8 <= equalized;
+    error_negative8 <= {3{error_negative}};
+    error_negative_taps <= {3{error_negative}};
   end
 
 endmodule
