@@ -5,6 +5,7 @@ rtl/svd_sram_128x64.sv
 rtl/svd_sram_256x64.sv
 rtl/svd_sram_256x128.sv
 rtl/svd_compressor_tree.sv
+rtl/svd_carry_select_adder.sv
 rtl/svd_capture.sv
 rtl/svd_interp.sv
 rtl/svd_symbol_nco.sv

@@ -216,7 +216,7 @@ module svd_datapath #(
 
   // READERS
   logic [20:0] phase [READERS];
-  logic [41:0] window [READERS];
+  logic [77:0] window [READERS];
   logic [63:0] host_read_data [READERS];
 
   svd_timing_loop #(

@@ -7,7 +7,7 @@ module svd_interp #(
   input  logic         scan_en,
   input  logic         wedge_active,
   input  logic [6:0]   phase_index,          // phase register bits 15..9, edge 0
-  input  logic [41:0]  window,               // edge 2
+  input  logic [77:0]  window,               // edge 2, Booth selects of x_j
   input  logic         load_valid,
   input  logic [11:0]  load_gain,
   input  logic         coef_host_request,
@@ -22,7 +22,7 @@ module svd_interp #(
   localparam int TAPS = 6;
   localparam int DIGITS = 4;
   localparam int WIDTH = 19;
-  localparam int ROWS = TAPS * DIGITS;
+  localparam int ROWS = TAPS * DIGITS + 1;
 
   // COEFFICIENT SRAM
   logic        host_selected;
@@ -65,47 +65,61 @@ module svd_interp #(
   end
 
   // BOOTH PARTIAL PRODUCTS
-  logic [WIDTH-1:0] rows [ROWS];
+  // Each row has its sign bit inverted, and the -2^top of all rows sits in
+  // one constant with the rounding 16. A negative multiple is a complement,
+  // and its +1 goes into a free low bit of the next row. The top digits have
+  // no such bit, so their +1 are counted into the constant row.
+  localparam logic [WIDTH-1:0] PRODUCT_CONSTANT = WIDTH'(16 - TAPS * ((1 << 10) + (1 << 12) + (1 << 14) + (1 << 15)));
 
-  // A negative multiple is taken as its complement, and the +1 that
-  // completes it goes into a free low bit of the next row. The top rows'
-  // +1 have no free bit and are counted and added at edge 4.
-  logic [TAPS-1:0] last_negative;
+  logic [WIDTH-1:0] rows [ROWS];
+  logic [TAPS-1:0]  last_negative;
+  logic [2:0]       negation_total;
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : product
-    logic signed [9:0]  multiplicand;
-    logic [8:0]         recoded;          // x_j sign-extended, with a 0 below bit 0
-    logic [DIGITS-1:0]  negative;
+    logic [9:0]        multiplicand;
+    logic [10:0]       once;
+    logic [10:0]       twice;
+    logic [13:0]       select;
+    logic [DIGITS-2:0] negative;
 
     assign multiplicand = coefficient[10 * tap +: 10];
-    assign recoded = {window[7 * tap + 6], window[7 * tap +: 7], 1'b0};
+    assign once = {multiplicand[9], multiplicand};
+    assign twice = {multiplicand, 1'b0};
+    // Digit 0 has no +2 select
+    assign select = {window[13 * tap + 3 +: 10], window[13 * tap + 1 +: 2], 1'b0, window[13 * tap]};
 
-    for (genvar digit = 0; digit < DIGITS; digit++) begin : booth
-      logic [2:0]         triple;
-      logic               one;
-      logic               two;
-      logic signed [10:0] multiple;
-      logic signed [10:0] selected;
+    for (genvar digit = 0; digit < DIGITS - 1; digit++) begin : booth
+      logic [10:0] multiple;
 
-      assign triple = recoded[2 * digit +: 3];
-      assign one = triple[1] ^ triple[0];
-      assign two = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
-      assign negative[digit] = triple[2] & ~(triple[1] & triple[0]);
-      assign multiple = one ? 11'(multiplicand) : (two ? {multiplicand, 1'b0} : 11'sd0);
-      assign selected = negative[digit] ? ~multiple : multiple;
+      assign multiple = ({11{select[4 * digit]}} & once) | ({11{select[4 * digit + 1]}} & twice) | ({11{select[4 * digit + 2]}} & ~once) | ({11{select[4 * digit + 3]}} & ~twice);
+      assign negative[digit] = select[4 * digit + 2] | select[4 * digit + 3];
 
       if (digit == 0) begin : first
-        assign rows[DIGITS * tap + digit] = WIDTH'(selected);
+        assign rows[DIGITS * tap] = WIDTH'({~multiple[10], multiple[9:0]});
       end else begin : later
-        assign rows[DIGITS * tap + digit] = (WIDTH'(selected) << (2 * digit)) | (WIDTH'(negative[digit - 1]) << (2 * digit - 2));
+        assign rows[DIGITS * tap + digit] = (WIDTH'({~multiple[10], multiple[9:0]}) << (2 * digit)) | (WIDTH'(negative[digit - 1]) << (2 * digit - 2));
       end
     end
 
-    assign last_negative[tap] = negative[DIGITS - 1];
+    // Top digit
+    logic [9:0] top_multiple;
+
+    assign top_multiple = ({10{select[12]}} & multiplicand) | ({10{select[13]}} & ~multiplicand);
+    assign rows[DIGITS * tap + DIGITS - 1] = (WIDTH'({~top_multiple[9], top_multiple[8:0]}) << 6) | (WIDTH'(negative[DIGITS - 2]) << 4);
+    assign last_negative[tap] = select[13];
   end
 
+  always_comb begin
+    negation_total = 3'd0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      negation_total = negation_total + 3'(last_negative[tap]);
+    end
+  end
+
+  // The count sits at bit 6, clear of the constant's bits 4, 11, 16 and 17.
+  assign rows[ROWS - 1] = PRODUCT_CONSTANT | (WIDTH'(negation_total) << 6);
+
   // PRODUCTS IN CARRY-SAVE FORM AT EDGE 3
-  // The tree stops at four rows, and edge 4 finishes it.
   logic [WIDTH-1:0] tree_rows [4];
   logic [WIDTH-1:0] product_rows [4];
 
@@ -118,119 +132,208 @@ module svd_interp #(
     .reduced (tree_rows)
   );
 
-  logic [2:0] negation_count;
-  logic [2:0] negation_total;
-
-  always_comb begin
-    negation_total = 3'd0;
-    for (int tap = 0; tap < TAPS; tap++) begin
-      negation_total = negation_total + 3'(last_negative[tap]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     product_rows <= tree_rows;
-    negation_count <= negation_total;
   end
 
-  // INTERPOLATED SAMPLE AT EDGE 4
-  logic [WIDTH-1:0]   final_rows [5];
-  logic [WIDTH-1:0]   final_pair [2];
-  logic signed [13:0] total_shifted;
-  logic signed [9:0]  interpolated;
-
-  assign final_rows[0:3] = product_rows;
-
-  // The counted negations sit at bit 6, beside the rounding constant of the shift by 5.
-  assign final_rows[4] = WIDTH'({negation_count, 6'd16});
+  // INTERPOLATED SAMPLE
+  // The upper bits from 14 are added for both values of their carry in, so
+  // that the lower carry only selects.
+  logic [WIDTH-1:0] final_pair [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [13:0]      lower_sum;            // bits 4..0 only carry
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             lower_carry;
+  logic [4:0]       upper_plain;
+  logic [4:0]       upper_carried;
+  logic             overflow_plain;
+  logic             overflow_carried;
+  logic [9:0]       unsaturated;
 
   svd_compressor_tree #(
-    .ROWS  (5),
+    .ROWS  (4),
     .WIDTH (WIDTH)
   ) u_final_tree (
-    .rows    (final_rows),
+    .rows    (product_rows),
     .reduced (final_pair)
   );
 
-  assign total_shifted = 14'((final_pair[0] + final_pair[1]) >> 5);
+  svd_carry_select_adder #(
+    .WIDTH (14)
+  ) u_lower_adder (
+    .first  (final_pair[0][13:0]),
+    .second (final_pair[1][13:0]),
+    .sum    (lower_sum),
+    .carry  (lower_carry)
+  );
+
+  assign upper_plain = final_pair[0][18:14] + final_pair[1][18:14];
+  assign upper_carried = final_pair[0][18:14] + final_pair[1][18:14] + 5'd1;
+  assign overflow_plain = ~((&upper_plain) | ~(|upper_plain));
+  assign overflow_carried = ~((&upper_carried) | ~(|upper_carried));
+  assign unsaturated = {lower_carry ? upper_carried[0] : upper_plain[0], lower_sum[13:5]};
+
+  // The saturation of y is applied at edge 5, where a saturated y gives a
+  // sample that depends on the gain alone.
+  logic y_overflow;
+  logic y_negative;
 
   always_ff @(posedge clk) begin
-    if (total_shifted > 14'sd511) begin
-      interpolated <= 10'sd511;
-    end else if (total_shifted < -14'sd512) begin
-      interpolated <= -10'sd512;
-    end else begin
-      interpolated <= total_shifted[9:0];
-    end
+    y_overflow <= lower_carry ? overflow_carried : overflow_plain;
+    y_negative <= lower_carry ? upper_carried[4] : upper_plain[4];
+  end
+
+  // BOOTH SELECTS OF Y AT EDGE 4
+  // Radix 8 keeps the gain stage at four rows. Digit 3 is only -1, 0 or +1.
+  localparam int GAIN_DIGITS = 4;
+
+  logic [9:0] unsaturated_extended;      // bits 8..0, with a 0 below bit 0
+  logic [7:0] gain_selects [GAIN_DIGITS - 1];    // +1, +2, +3, +4, -1, -2, -3, -4
+  logic [1:0] top_selects;                       // +1, -1
+  logic [7:0] interpolated [GAIN_DIGITS - 1];    // y as Booth selects, edge 4
+  logic [1:0] interpolated_top;
+
+  assign unsaturated_extended = {unsaturated[8:0], 1'b0};
+
+  for (genvar digit = 0; digit < GAIN_DIGITS - 1; digit++) begin : y_booth
+    logic       upper;
+    logic [4:0] weight;                   // one-hot, 2 * b[3i+1] + b[3i] + b[3i-1]
+
+    assign upper = unsaturated_extended[3 * digit + 3];
+    assign weight[0] = ~unsaturated_extended[3 * digit + 2] & ~unsaturated_extended[3 * digit + 1] & ~unsaturated_extended[3 * digit];
+    assign weight[1] = ~unsaturated_extended[3 * digit + 2] & (unsaturated_extended[3 * digit + 1] ^ unsaturated_extended[3 * digit]);
+    assign weight[2] = (~unsaturated_extended[3 * digit + 2] & unsaturated_extended[3 * digit + 1] & unsaturated_extended[3 * digit]) | (unsaturated_extended[3 * digit + 2] & ~unsaturated_extended[3 * digit + 1] & ~unsaturated_extended[3 * digit]);
+    assign weight[3] = unsaturated_extended[3 * digit + 2] & (unsaturated_extended[3 * digit + 1] ^ unsaturated_extended[3 * digit]);
+    assign weight[4] = unsaturated_extended[3 * digit + 2] & unsaturated_extended[3 * digit + 1] & unsaturated_extended[3 * digit];
+    assign gain_selects[digit][3:0] = {4{~upper}} & weight[4:1];
+    assign gain_selects[digit][7:4] = {4{upper}} & {weight[0], weight[1], weight[2], weight[3]};
+  end
+
+  assign top_selects[0] = ~unsaturated[9] & unsaturated[8];
+  assign top_selects[1] = unsaturated[9] & ~unsaturated[8];
+
+  always_ff @(posedge clk) begin
+    interpolated <= gain_selects;
+    interpolated_top <= top_selects;
   end
 
   // READER GAIN
-  // The gain only changes at a seed load, so it is kept as its Booth digits.
-  // Its top digit is never negative, as the gain is unsigned.
-  localparam int GAIN_DIGITS = 7;
-  localparam int GAIN_WIDTH = 24;
-
-  logic [14:0]            gain_recoded;
-  logic [GAIN_DIGITS-1:0] gain_one;
-  logic [GAIN_DIGITS-1:0] gain_two;
-  logic [GAIN_DIGITS-1:0] gain_negative;
-
-  assign gain_recoded = {2'b00, load_gain, 1'b0};
+  // The gain changes only at a seed load, so its odd multiples are loaded
+  // beside it.
+  logic [11:0] gain;
+  logic [12:0] gain_negated;
+  logic [13:0] gain_triple;
+  logic [14:0] gain_triple_negated;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gain_one <= '0;
-      gain_two <= '0;
-      gain_negative <= '0;
+      gain <= 12'd0;
+      gain_negated <= 13'd0;
+      gain_triple <= 14'd0;
+      gain_triple_negated <= 15'd0;
     end else if (load_valid) begin
-      for (int digit = 0; digit < GAIN_DIGITS; digit++) begin
-        gain_one[digit] <= gain_recoded[2 * digit + 1] ^ gain_recoded[2 * digit];
-        gain_two[digit] <= (gain_recoded[2 * digit + 2] & ~gain_recoded[2 * digit + 1] & ~gain_recoded[2 * digit]) | (~gain_recoded[2 * digit + 2] & gain_recoded[2 * digit + 1] & gain_recoded[2 * digit]);
-        gain_negative[digit] <= gain_recoded[2 * digit + 2] & ~(gain_recoded[2 * digit + 1] & gain_recoded[2 * digit]);
-      end
+      gain <= load_gain;
+      gain_negated <= -{1'b0, load_gain};
+      gain_triple <= {2'b00, load_gain} + {1'b0, load_gain, 1'b0};
+      gain_triple_negated <= -({3'b000, load_gain} + {2'b00, load_gain, 1'b0});
     end
   end
 
   // GAINED SAMPLE AT EDGE 5
-  logic [GAIN_WIDTH-1:0] gain_rows [GAIN_DIGITS + 1];
+  // The rounding 512 fills free low bits of rows 1 and 3, as 1 and 511.
+  localparam int GAIN_WIDTH = 22;
+
+  logic [14:0]           multiples [8];
+  logic [14:0]           digit_values [GAIN_DIGITS - 1];
+  logic [12:0]           top_value;
+  logic [GAIN_WIDTH-1:0] gain_rows [GAIN_DIGITS];
   logic [GAIN_WIDTH-1:0] gain_pair [2];
-  logic signed [13:0]    gained_shifted;
 
-  for (genvar digit = 0; digit < GAIN_DIGITS; digit++) begin : gain_booth
-    logic signed [10:0] multiple;
-    logic signed [10:0] selected;
+  assign multiples[0] = {3'b000, gain};
+  assign multiples[1] = {2'b00, gain, 1'b0};
+  assign multiples[2] = {1'b0, gain_triple};
+  assign multiples[3] = {1'b0, gain, 2'b00};
+  assign multiples[4] = {{2{gain_negated[12]}}, gain_negated};
+  assign multiples[5] = {gain_negated[12], gain_negated, 1'b0};
+  assign multiples[6] = gain_triple_negated;
+  assign multiples[7] = {gain_negated, 2'b00};
 
-    assign multiple = gain_one[digit] ? 11'(interpolated) : (gain_two[digit] ? {interpolated, 1'b0} : 11'sd0);
-    assign selected = gain_negative[digit] ? ~multiple : multiple;
-
-    if (digit == 0) begin : first
-      assign gain_rows[digit] = GAIN_WIDTH'(selected);
-    end else begin : later
-      assign gain_rows[digit] = (GAIN_WIDTH'(selected) << (2 * digit)) | (GAIN_WIDTH'(gain_negative[digit - 1]) << (2 * digit - 2));
+  always_comb begin
+    for (int digit = 0; digit < GAIN_DIGITS - 1; digit++) begin
+      digit_values[digit] = 15'd0;
+      for (int multiple = 0; multiple < 8; multiple++) begin
+        digit_values[digit] = digit_values[digit] | ({15{interpolated[digit][multiple]}} & multiples[multiple]);
+      end
     end
+    top_value = ({13{interpolated_top[0]}} & {1'b0, gain}) | ({13{interpolated_top[1]}} & gain_negated);
   end
 
-  // Rounding constant of the shift by 10.
-  assign gain_rows[GAIN_DIGITS] = GAIN_WIDTH'(512);
+  assign gain_rows[0] = GAIN_WIDTH'($signed(digit_values[0]));
+  assign gain_rows[1] = (GAIN_WIDTH'($signed(digit_values[1])) << 3) | GAIN_WIDTH'(1);
+  assign gain_rows[2] = GAIN_WIDTH'($signed(digit_values[2])) << 6;
+  assign gain_rows[3] = (GAIN_WIDTH'($signed(top_value)) << 9) | GAIN_WIDTH'(511);
 
   svd_compressor_tree #(
-    .ROWS  (GAIN_DIGITS + 1),
+    .ROWS  (GAIN_DIGITS),
     .WIDTH (GAIN_WIDTH)
   ) u_gain_tree (
     .rows    (gain_rows),
     .reduced (gain_pair)
   );
 
-  assign gained_shifted = 14'((gain_pair[0] + gain_pair[1]) >> 10);
+  // The sample is formed for both values of the carry into bit 19, so that
+  // the carry only selects.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0] gained_lower;              // bits 9..0 only carry
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        gained_carry;
+  logic [2:0]  gained_plain;
+  logic [2:0]  gained_carried;
+  logic [9:0]  sample_plain;
+  logic [9:0]  sample_carried;
+
+  svd_carry_select_adder #(
+    .WIDTH (19)
+  ) u_gained_adder (
+    .first  (gain_pair[0][18:0]),
+    .second (gain_pair[1][18:0]),
+    .sum    (gained_lower),
+    .carry  (gained_carry)
+  );
+
+  assign gained_plain = gain_pair[0][21:19] + gain_pair[1][21:19];
+  assign gained_carried = gain_pair[0][21:19] + gain_pair[1][21:19] + 3'd1;
+
+  // SATURATED Y
+  // sat((511 * gain + 512) >>> 10) and sat((-512 * gain + 512) >>> 10)
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [21:0] high_product;              // bits 9..0 are rounded off
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0] high_scaled;
+  logic [9:0]  clamp_high;
+  logic [9:0]  clamp_low;
+
+  assign high_product = {1'b0, gain, 9'd0} - {10'd0, gain} + 22'd512;
+  assign high_scaled = high_product[21:10];
+  assign clamp_high = (high_scaled > 12'd511) ? 10'd511 : high_scaled[9:0];
+  assign clamp_low = (gain[11:1] > 11'd512) ? 10'h200 : 10'(-{1'b0, gain[11:1]});
+
+  // Saturation
+  function automatic logic [9:0] gained(input logic [2:0] upper, input logic [8:0] lower);
+    if ((&upper) | ~(|upper)) begin
+      return {upper[0], lower};
+    end else if (upper[2]) begin
+      return 10'h200;
+    end else begin
+      return 10'h1FF;
+    end
+  endfunction
+
+  assign sample_plain = y_overflow ? (y_negative ? clamp_low : clamp_high) : gained(gained_plain, gained_lower[18:10]);
+  assign sample_carried = y_overflow ? (y_negative ? clamp_low : clamp_high) : gained(gained_carried, gained_lower[18:10]);
 
   always_ff @(posedge clk) begin
-    if (gained_shifted > 14'sd511) begin
-      sample <= 10'sd511;
-    end else if (gained_shifted < -14'sd512) begin
-      sample <= -10'sd512;
-    end else begin
-      sample <= gained_shifted[9:0];
-    end
+    sample <= gained_carry ? sample_carried : sample_plain;
   end
 
 endmodule
