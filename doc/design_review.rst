@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements three times, each reading after one class of failure: ordinary operation, limits and mode changes, and budgets. A second reading later added four cases (R2 rows), and a reading of the metal-only change plan of release 1.3 added DR-12 to DR-15. Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that shows it. A row whose run does not exist yet says so.
+The plan was read against the requirements three times, each reading after one class of failure: ordinary operation, limits and mode changes, and budgets. A second reading later added four cases (R2 rows), a reading of the metal-only change plan of release 1.3 added DR-12 to DR-15, and a reading of the 1.2 GHz grade's plan added DR-16 to DR-20. Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that shows it. A row whose run does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -107,5 +107,30 @@ The plan was read against the requirements three times, each reading after one c
      - medium
      - A full global route with the flow's layer adjustments and blockages on a scratch copy of the ECO's database gives the overflow figure (``make ECO=gap_events check-overflow``).
      - runs/2026-12-21-release-1.3.rst, Global routing
+   * - DR-16
+     - With a schedule written per grade, ch_sram at -80 ps for the fast grade would sit 20 ps off the 1.0 GHz schedule of -60 ps in the 1.0 GHz sign-off of the same GDS, over the 15 ps tolerance.
+     - high
+     - The schedule is written per layout (doc/skew_schedule.rst), and both sign-offs of the one layout are measured against it.
+     - ``make check-clock-schedule`` on the release layout, cited in both grades' columns of the README (runs/2026-12-22-release-1.4.rst, Clock tree)
+   * - DR-17
+     - Folding the gap-event patch into the sources means that main's ``make signoff`` can no longer rebuild release 1.2 and apply the ECO on it, as the frozen-design rule asks of an ECO.
+     - medium
+     - No change to the plan: the patch is rolled into the sources at the next full layout, as release 1.2 did with the gap count. Releases 1.1 to 1.3 are rebuilt from their tags, and a rebuild at an older tag is judged against today's locked files, so its lock item fails there.
+     - doc/releases.rst, Rebuilding a release
+   * - DR-18
+     - The worst path of release 1.3, the frequency terms into the symbol NCO's frequency sum, keeps +48 ps at 1.0 ns and about -118 ps at 0.833 ns, beyond what Vt and sizing give, inside the timing loop.
+     - high
+     - Release 1.3's database is timed at 0.833 ns before any placement, every short endpoint is listed by unit and loop stage, and the frequency sum and NCO adder, with every unit short by more than about 100 ps, are restructured.
+     - runs/2026-12-21-paths-1g2.rst (the listing and the first placements at 0.833 ns)
+   * - DR-19
+     - The worst SRAM input path kept about 200 ps at 1.0 GHz and would keep about 35 ps at 0.833 ns, under the margin. Moving ch_sram earlier gives the read stages time and takes it from every address, data and enable path.
+     - medium
+     - SRAM paths are counted with the paths to repair, and the ch_sram offset is chosen from the worst input and output paths of all nine SRAMs.
+     - ``make sram-paths`` at SS and FF for each grade in the release run (runs/2026-12-22-release-1.4.rst, SRAM paths)
+   * - DR-20
+     - Port budgets count from the mean arrival at the port registers. If ch_core and ch_io move later in the new tree, the 1.0 GHz product, which takes the same GDS, loses hold margin at its top, and the block's own check can't see it.
+     - medium
+     - The mean arrival at the port registers of each clock stays within 15 ps of release 1.3's, which ``make check-clock-schedule`` judges (doc/port_arrivals_release13.csv). ch_sram moves only by clocking the SRAMs earlier or later.
+     - the port register arrivals against release 1.3's in doc/integration.rst, Release 1.4
 
 The readings found these sound: macro area and outline, word widths for LMS_TAPS 4 to 7, the 56-sample delay line, the loop cycle counts, the derated SRAM access of 240 ps, port budgets, pin counts per edge, and static drop with M9 pins. The reading of the release 1.3 plan found sound the spare flops' clock leaves and chain places against the frozen clock tree, the result word's staging registers and FIFO bits, the spare count within 30 um of the result unit, and setup at SS with x1 spares over 40 um hops.

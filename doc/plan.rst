@@ -3,7 +3,7 @@ Oeiras-SVD specification
 
 Oeiras-SVD is the servo demodulator of the array-reader disk SoC. It takes free-running 7-bit samples from three readers on clk_ch, interpolates each reader to the symbol timing, combines the readers in a sign-error LMS equalizer, decodes the Gray-coded track ID with a two-track Viterbi detector, measures the A, B, C and D bursts of every reader with single-bin DFTs, and hands one group of eight 64-bit results per wedge to the servo controller on clk_svc. Zone tables hold per-head-zone offsets, gains and equalizer seeds. They are read at each wedge start and the seeds are written back after the wedge.
 
-The block is one flat ASAP7 design of about 50,000 placed cells and nine SRAMs, closed at 1.0 GHz at SS 0.63 V 100 C. Ports, registers and result words are given in the interface specification (doc/interface.rst). This document gives the function, the pipeline, the clocking and the physical plan.
+The block is one flat ASAP7 design of about 50,000 placed cells and nine SRAMs, closed at SS 0.63 V 100 C. One layout serves two speed grades, clk_ch at 1.0 GHz and at 1.2 GHz (0.833 ns), and is signed off at both (1.2 GHz grade, below). Ports, registers and result words are given in the interface specification (doc/interface.rst). This document gives the function, the pipeline, the clocking and the physical plan.
 
 Numbers
 -------
@@ -92,8 +92,8 @@ The common NCO has a 16-bit accumulator ``acc`` and a 17-bit step. While a wedge
 
 The NCO steps in every cycle n in which the port register shows the gate high and a wedge is active or starts, and the phase register holds the result in cycle n + 1. The last symbol of a wedge thus reaches the phase register by cycle G (defined under Write-back). In the start cycle S the NCO adds ``nominal_step`` to an accumulator of 0. From cycle S + 1 the step register, the frequency terms and the phase offsets start from ``nominal_step``, 0 and 0.
 
-The step is registered and renewed in every cycle as ``step = nominal_step + mean_frequency``, clamped to 0 .. 0x10000. ``nominal_step`` is the register ``nco_step`` (0x10000 divided by the nominal symbol ratio). A value above 0x10000 would need two symbols in a cycle: the step is then held at 0x10000 and the wedge's ``nco_saturated`` flag is set. ``mean_frequency`` is ``((f0 + f1 + f2) * 21845) >>> 16`` with three readers and ``(f0 + f1) >>> 1`` with two, from the readers' 16-bit frequency terms. 
-The reader phase is ``theta_r = acc_new + tau_r``, a 21-bit number with 16 fraction bits, where ``acc_new`` is the accumulator value written in the same cycle and ``tau_r`` is the reader's phase offset. ``theta_r`` is clamped to ``-8.0 .. 8.0 + 65535/65536`` (the clamp sets ``loop_saturated``). Its integer part is k and its bits 15 to 9 are the coefficient index.
+The step is registered and renewed in every cycle as ``step = nominal_step + mean_frequency``, clamped to 0 .. 0x10000. Each timing loop keeps its term scaled beside it, ``f_r * 21845`` with three readers and ``f_r * 2^15`` with two, so the step register takes bits 32 to 16 of ``nominal_step * 2^16`` plus the three scaled terms, with the clamp decided beside that add. ``nominal_step`` is the register ``nco_step`` (0x10000 divided by the nominal symbol ratio). A value above 0x10000 would need two symbols in a cycle: the step is then held at 0x10000 and the wedge's ``nco_saturated`` flag is set. ``mean_frequency`` is ``((f0 + f1 + f2) * 21845) >>> 16`` with three readers and ``(f0 + f1) >>> 1`` with two, from the readers' 16-bit frequency terms. 
+The reader phase is ``theta_r = acc_new + tau_r``, formed in each timing loop from the accumulator and the step, a 21-bit number with 16 fraction bits, where ``acc_new`` is the accumulator value written in the same cycle and ``tau_r`` is the reader's phase offset. ``theta_r`` is clamped to ``-8.0 .. 8.0 + 65535/65536`` (the clamp sets ``loop_saturated``). Its integer part is k and its bits 15 to 9 are the coefficient index.
 
 Timing loop (10 cycles)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,32 +108,32 @@ Timing loop (10 cycles)
      - phase
      - ``theta_r``, valid = symbol carry of the NCO while the wedge is active
    * - 1
-     - coefficient SRAM address, k
-     - the SRAM latches ``theta_r[15:9]``, k is registered
+     - coefficient SRAM address, k, window selects
+     - the SRAM latches ``theta_r[15:9]``, k is registered, and ``p0`` is decoded into one-hot selects of ``p0[5:3]`` and ``p0[2:0]``
    * - 2
      - coefficients, window
-     - ``c_j = rd_out[10j+9:10j]`` (signed 10 bits, j = 0..5), ``x_j = line[p0+j]``
+     - ``c_j = rd_out[10j+9:10j]`` (signed 10 bits, j = 0..5), and the radix-4 Booth digits of ``x_j = line[p0+j]`` as one-hot selects
    * - 3
      - products
-     - the six products ``c_j * x_j`` in carry-save form
+     - ``sum_j c_j * x_j + 16`` in carry-save form
    * - 4
      - interpolated sample
-     - ``y = sat((sum_j c_j * x_j + 16) >>> 5, 10)``
+     - the radix-8 Booth digits of the low 10 bits of ``(sum_j c_j * x_j + 16) >>> 5``, with flags for its overflow and sign, which give ``y = sat((sum_j c_j * x_j + 16) >>> 5, 10)``
    * - 5
      - gained sample u
      - ``u = sat((y * gain_r + 512) >>> 10, 10)``, gain unsigned 12 bits, 1.0 = 0x400
    * - 6
      - combiner products
-     - ``w[r][t] * v_r[t]`` in carry-save form
+     - ``w[r][t] * v_r[t]`` in carry-save form, from the Booth digits that the tap line holds beside each ``v_r[t]``
    * - 7
-     - equalizer output
-     - ``z = sat((sum + 128) >>> 8, 12)``
+     - equalizer sum
+     - ``sum + 128`` in carry-save form
    * - 8
-     - decision and error
-     - ``d = z >= 0``, ``e = (d ? L : -L) - z``, error sign ``e < 0``, in copies for fan-out
+     - equalizer output, decision and error
+     - ``z = sat((sum + 128) >>> 8, 12)``, ``d = z >= 0``, ``e = (d ? L : -L) - z``, error sign ``e < 0``, in copies for fan-out
    * - 9
      - timing error, loop filter
-     - ``te_r`` and the frequency term ``f_r``
+     - ``te_r``, the frequency term ``f_r`` and its scaled copy ``f_r * 21845`` (``f_r * 2^15`` with two readers)
    * - 10
      - phase offset
      - ``tau_r = sat(tau_r + te_r * 2^kp_shift, 21)``
@@ -147,7 +147,7 @@ The timing error of reader r uses the slope at the main tap m (register ``main_t
 Combiner loop (7 cycles)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each tap holds a 20-bit accumulator ``a[r][t]`` whose top 12 bits are the coefficient ``w[r][t]`` (signed, 1.0 = 0x100). The sum at edge 7 runs over all 3 x T taps, with reader 2's products taken as 0 in two-reader mode. L is the register ``slicer_level``.
+Each tap holds a 20-bit accumulator ``a[r][t]`` whose top 12 bits are the coefficient ``w[r][t]`` (signed, 1.0 = 0x100). The sum runs over all 3 x T taps, held in carry-save form at edge 7 and added at edge 8, with reader 2's products taken as 0 in two-reader mode. L is the register ``slicer_level``.
 
 The update of a symbol is formed at edge 9 from a copy of its vector delayed to line up with its error: ``delta = v_r[t] >>> mu_shift``, taken positive when e is 0 or more and negative otherwise. It is added at edge 10, ``a = sat(a + delta, 20)``. The loop thus runs from the equalizer input at edge 5 to the applied update at edge 10, five cycles against the bound of seven. Products at edge 6 use the coefficients of that cycle, so a symbol's product sees the updates of symbols up to four places before it.
 
@@ -251,7 +251,7 @@ Clocks and resets
      - setup / hold uncertainty
      - logic
    * - clk_ch
-     - 1.0 ns
+     - 1.0 ns, 0.833 ns in the 1.2 GHz grade
      - 30 / 10 ps
      - capture, datapath, zone tables, registers, FIFO write side
    * - clk_svc
@@ -278,6 +278,8 @@ Crossings
 - Result FIFO: Gray pointers ``write_gray`` and ``read_gray`` through ``svd_sync``, entry words read on clk_svc qualified by the synchronized write pointer.
 
 Held data and toggles are bounded at one period of the faster clock. Gray pointer bits are bounded at 0.8 ns, one clk_ch period less the launch skew. With a 1.0 ns bound, one bit of a step could arrive 0.99 ns late and a bit of the next step 0.03 ns early from a flop clocked 80 ps before it, and the clk_svc side could see a pointer that was never written.
+
+In the 1.2 GHz grade every bound derived from the clk_ch period is derived again. Held data, toggles and reset states to or from clk_ch are bounded at 833 ps, and Gray pointer bits at 633 ps, one period less the same 200 ps of launch skew. A two-flop synchronizer on clk_ch then keeps about 690 ps of resolution time. The bounds on clk_svc and clk_ring alone do not change.
 
 No reset of one domain moves a FIFO pointer or a handshake toggle. They are cleared only while the resets of both domains that they join are asserted together, as at power-up, for which all three resets must be held together for at least four clk_ring cycles.
 
@@ -371,6 +373,41 @@ The trunk of each tree, every clock net from the port down to the last buffer ah
 In shift mode scan_clk drives all three trees, and every port counts from its mean arrival over all registers, which the clk_ch tree sets. The clk_svc and clk_ring trees are built with a buffer chain ahead of their roots that brings their register mean to the clk_ch mean. Without it their outputs and the paths between the domains took hold buffers against a clock about 100 ps later than their own at SS (runs/, signoff-4).
 
 The block is flat, so timing across a hierarchy of hardened partitions does not arise.
+
+1.2 GHz grade
+-------------
+
+A faster product of the SoC runs clk_ch at 1.2 GHz. From release 1.4 the block is laid out once with clk_ch at 0.833 ns and signed off twice, under signoff/oeiras_svd_1g2.toml at 0.833 ns and under signoff/oeiras_svd.toml at 1.0 ns, so both products take the same GDS. Each grade has its own functional constraints (constraints/oeiras_svd_1g2_func.sdc and constraints/oeiras_svd_func.sdc), timing views and sign-off. Shift mode has no clk_ch period, and constraints/oeiras_svd_shift.sdc serves both grades. The function, the cycle behaviour at the ports, the outline, pins, SRAMs, power grid, spare cells and skew schedule are the same at both grades. The port budgets stay in ns (450, 550, 4,500 and 1,000 ps), since the AFE's and the formatter's launch and flight times do not shrink with the period, so the AFE inputs keep about 353 ps and the formatter inputs about 253 ps to their capture registers. For static drop each SRAM is taken at its full rate at 1.2 GHz: 3.6, 4.8 and 7.2 mW.
+
+Stage budget
+~~~~~~~~~~~~
+
+At SS a stage has 833 ps less clock-to-output (91 ps in RVT), setup (55 ps) and 30 ps of uncertainty, about 657 ps, and about 625 ps after the 5% derates, 20% less than at 1.0 GHz. Release 1.3's final layout, timed at 0.833 ns, had 1,814 clk_ch endpoints under the 40 ps hand-off margin, worst -127 ps, almost all on LVT cells already (runs/2026-12-21-paths-1g2.rst).
+
+Vt plan
+~~~~~~~
+
+Synthesis and every repair may use RVT, LVT and SLVT. LVT is not restricted. SLVT goes where LVT misses: synthesis maps the cones that it can't close at 0.833 ns onto SLVT, and repair swaps further cells on paths under the margin. SLVT is counted against its cap of 32% of cells by ``make check-vt-mix``, which also gives the LVT share and the leakage at TT. Scan flops keep the Vt that synthesis gave their plain flops, and the clk_ch tree and its clock gates stay SLVT.
+
+Setup is repaired to the 40 ps hand-off margin at global route, the last stage that adds cells ahead of detailed routing. The post-route repair only sizes cells for setup and buffers for hold, so that a routed layout never takes a bulk buffering pass for a few picoseconds (runs/2026-12-21-post-route-eco-1.2.rst).
+
+Restructured stages
+~~~~~~~~~~~~~~~~~~~
+
+The units that release 1.3's listing left short by more than about 100 ps inside the loops were restructured, the frequency sum and the NCO adder first. No stage was added to either loop, and the tables above give the stages as they now stand.
+
+- Symbol NCO and timing loops: the loops keep their frequency terms scaled, so the NCO's nine-row scaling tree and its frequency sum register are gone, and the step target is one short tree and one add with the clamp decided beside it. The accumulation stays one add a cycle. Each loop forms its own phase, with both clamped integer parts prepared from the phase offset alone, and the frequency term and phase offset add their steps with saturation decided off the carry chain.
+- Combiner: samples enter the tap line with their Booth digits, so a product row is one AND-OR of a coefficient copy with registered selects. The equalizer sum is kept in carry-save form at edge 7, and edge 8 adds and saturates it, with the decision and the error sign each taken from an add of its own. The tap update is a conditional sum whose outcomes are saturated before the carry selects one.
+- Capture and interpolators: the window is chosen by one-hot selects decoded a cycle earlier and registered as Booth digits, the interpolated sample is registered as Booth digits of its unsaturated value with two flags, and the gain stage picks from multiples of the gain loaded with the seeds.
+
+The Viterbi add-compare-select, the burst DFTs, the position divider and wedge control are outside the loops and were left to Vt and sizing, which closed them on the first layouts (runs/2026-12-21-paths-1g2.rst).
+
+SRAM offset and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ch_sram offset is chosen from the worst input and output paths of all nine SRAMs, since time given to the read stages is taken from the address, data and enable paths. On the first layouts at 0.833 ns the inputs kept over 115 ps at SS and the read paths over 200 ps, with over 50 ps of hold at FF each way, so the offset stays at -60 ps and the schedule is that of release 1.3 (doc/skew_schedule.rst). Both sign-offs of the one layout are measured against it.
+
+The 1.0 GHz product takes this layout, and its AFE, formatter, servo controller and ring timing was closed to release 1.3's clock arrivals. The mean arrival at the port registers of each clock (``ch_io``, and the clk_svc and clk_ring port registers) must stay within 15 ps of release 1.3's, at SS and at FF. ``make check-clock-schedule`` judges it against doc/port_arrivals_release13.csv, which was written by the same scripts from release 1.3's final layout. With SLVT repair the clk_ch tree came out about 10 ps shorter, so a chain of buffers ahead of the clk_ch root brings the ``ch_core`` mean, as the tree stage estimates it, to that stage's estimate on release 1.3's tree (203.7 ps).
 
 Scan
 ----
