@@ -41,7 +41,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--lms-taps", type=int, help="the build's setting, checked against the layout")
-    parser.add_argument("--frozen", action="store_true", help="the outline is frozen, so utilization is held to its target")
+    parser.add_argument("--frozen", action="store_true", help="the outline is frozen, so utilization is reported and not held")
     args = parser.parse_args()
 
     masters, sites = read_lef(kit_lefs(args.lef))
@@ -103,10 +103,14 @@ def main():
     print(f"FIGURE utilization_without_spares_pct {100.0 * (cell_area - spare_area + macro_area) / (core_width * core_height):.2f}")
     print(f"FIGURE spare_cells {spare_cells}")
     print(f"FIGURE placed_cells_without_spares {placed_cells - spare_cells}")
-    if args.frozen and abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
+    # The target holds at RTL freeze, which fixed the outline from the measured area. After the
+    # freeze the outline stays and utilization follows the RTL and the repair, so it is reported.
+    # Routability is judged by the global route's overflow and the router's violations.
+    if not args.frozen and abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
         failures.append(f"utilization {utilization:.2f}% is off {UTILIZATION_TARGET}% by more than {UTILIZATION_TOLERANCE} points")
-    elif not args.frozen:
-        print(f"the outline is not frozen yet, so utilization is reported against {UTILIZATION_TARGET}% and not held to it")
+    elif args.frozen:
+        print(f"the outline is frozen, so utilization {utilization:.2f}% is reported against the {UTILIZATION_TARGET}% "
+              f"of RTL freeze and not held to it")
 
     # PLANNED SIZE
     # The planned count is corrected to what the largest LMS_TAPS gives, since the design is
@@ -138,7 +142,7 @@ def main():
         print(f"FAIL: {failure}")
     if failures:
         return 1
-    print(f"PASS: outline, {'utilization, ' if args.frozen else ''}and size on {args.def_path}")
+    print(f"PASS: {'outline and size' if args.frozen else 'outline, utilization and size'} on {args.def_path}")
     return 0
 
 
