@@ -70,7 +70,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC)
 .PHONY: all ci model-check bench bench-ecos eco-sources functional-ecos handoff-views synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
         pictures check-clock-schedule sram-paths hold-trace reports picture \
         ci-flow equivalence early check-floorplan versions clean-flow FORCE \
-        checks check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-overflow check-clock-wire four-state scan-shift signoff grade-signoff \
+        checks check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-overflow check-route-overflow check-clock-wire four-state scan-shift signoff grade-signoff \
         prove-mutants prove-mutant-commit_timer_bit2 prove-mutant-commit_timer_bit0 prove-mutant-gap_events_enable prove-mutants-$(EQUIV_TOOL)
 
 all: detail-place reports picture
@@ -391,8 +391,8 @@ CHECK_DEF ?= $(BUILD)/final.def
 CHECK_NETLIST ?= $(BUILD)/final.v
 RTL_SOURCES = $(filter-out $(SOURCE)rtl/files.f,$(RTL_FILES))
 
-checks: check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-overflow check-clock-wire four-state \
-        scan-shift prove-mutants
+checks: check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-clock-wire four-state scan-shift \
+        prove-mutants $(if $(METAL_ECO),check-overflow,check-route-overflow)
 
 check-hold-buffers: $(CHECK_DEF)
 	python3 scripts/check_hold_buffers.py --def $(CHECK_DEF)
@@ -443,8 +443,15 @@ check-spare-refusal: $(RELEASE_BUILD)/final.def scripts/spare_assign.py
 	    || { echo "FAIL: the assignment took a change that the spares in reach cannot hold"; exit 1; }
 	@echo "PASS: the assignment stops on $(SPARE_CASE)"
 
+# Overflow of the layout's own global route, the first route of the global route stage, which
+# must total 0. Repair's incremental route after it reports overflow only where it leaves some.
+check-route-overflow: $(BUILD)/8_global_route.odb
+	$(OVERFLOW_LINES) $(BUILD)/logs/8_global_route.log
+	$(OVERFLOW_ZERO) $(BUILD)/logs/8_global_route.log
+
 # Overflow of a full global route on a scratch copy of the final database, which an incremental
-# route that finds none does not report. The router's own lines on it go to the log.
+# route that finds none does not report: the measure for a metal-only ECO, whose own route is
+# incremental. The router's own lines on it go to the log.
 check-overflow: $(BUILD)/final.def flow/overflow_check.tcl
 	rm -rf $(CHECK_DIR)/overflow && mkdir -p $(CHECK_DIR)/overflow
 	cp $(BUILD)/final.odb $(CHECK_DIR)/overflow/scratch.odb

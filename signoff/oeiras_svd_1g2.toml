@@ -29,3 +29,8 @@ name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]
 modes = ["func"]
 output_ns = [0.0, 0.4165]
 load_ff = 10
+
+# WORKLOAD FOR POWER
+# The workload run with clk_ch at the grade's period
+[power]
+workload = "test=workload,case=workload +period_ns=0.833"
