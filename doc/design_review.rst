@@ -91,7 +91,7 @@ The plan was read against the requirements three times, each reading after one c
      - The top follows notes that list only the netlist, parasitics and timing views as changed by release 1.3, keeps release 1.2's GDS and test patterns, and builds the chip without the change. The used spare flops and word 0's staging registers no longer capture a tied 0, so release 1.2's patterns fail.
      - high
      - The integration notes list the GDS (its hash and the mask layers that changed), the netlist, parasitics and timing views as changed, the abstract, constraints, pins, chains and skew schedule as unchanged, and the test patterns as to be generated again from the ECO's netlist.
-     - doc/integration.rst, Release 1.3
+     - doc/integration.rst at v1.3, Release 1.3
    * - DR-13
      - The frozen start is the routed database before fill, so every filler reads as added. A used spare renamed to its register reads as removed and added. The ECO is compared with a rebuild of release 1.2 that nothing ties to the tagged GDS.
      - high

@@ -59,7 +59,7 @@ The first candidate, commit 25bad15 (run release-1.2), also passed sign-off, but
 - The clock trunk's rule is double spacing at the default width. Measured on the routed DEF (``make check-clock-wire``), the narrowest trunk spacing is 0.049, 0.066 and 0.074 um on M5, M6 and M7, against the rule's 0.048 and 0.064 um. The rule of releases 1.0 and 1.1 asked for double width as well, which the layers' width tables lack, so the router wrote their trunk at the default width and spacing: 0.024, 0.032 and 0.032 um.
 - The surviving mutant of the default draw is proved to change no output of svd_results by a formal miter (``make prove-mutants``, tests/cases/mutants/README.rst). The equivalence checker gave no answer for it.
 - Closed: every target of the specification, the whole sign-off, global routing without overflow at the global route stage, the project's checks (hold buffers, SLVT share, size and outline, spare cells, trunk spacing, clock schedule, four-state and scan shift simulations), the mutant bars at the default draw and at seeds 1 to 4, the views against flat timing at every port, and the abstract, which is byte-identical to release 1.1's.
-- Open: the typical-only SRAM views and the SRAM abstracts in the GDS, the view pessimism on outputs (up to 29.5 ps at SS), 108 of the 315 DRC windows (34.3% of the die, 1,877 of its 45,423 logic cells) not checked by DRC on this layout, one gcell edge 1 track over its derated capacity in the post-route ECO's incremental route (tracks free, detailed routing clean), and the equivalence checker's own attempt on the surviving mutant, which ends with no answer (doc/integration.rst, What is left open).
+- Open: the typical-only SRAM views and the SRAM abstracts in the GDS, the view pessimism on outputs (up to 29.5 ps at SS), 108 of the 315 DRC windows (34.3% of the die, 1,877 of its 45,423 logic cells) not checked by DRC on this layout, one gcell edge 1 track over its derated capacity in the post-route ECO's incremental route (tracks free, detailed routing clean), and the equivalence checker's own attempt on the surviving mutant, which ends with no answer (runs/2026-12-21-release-1.2.rst; doc/integration.rst at v1.2, What is left open).
 
 Release 1.3
 -----------
@@ -72,9 +72,9 @@ At v1.3 the RTL, model, case and testbench changes are patches in eco/gap_events
 - The layout: no cell added, removed, resized or moved, fill included. 62 nets are routed anew, all on M2 and M3, in a scratch layout that holds every other net as fixed wire. New shapes lie on M1 (via pads) to M3, old wire of the nets that now reach new pins leaves M4 to M6, and M7 to M9 are frozen. The stage stops unless the rebuilt release 1.2 GDS has run release-1.2d's hash.
 - Spares left: 1,219 of 1,320, with 52 of the 60 groups whole. A whole group of free spares lies within 26.8 um of every point along the rows, the farthest point being (201.3, 66.4) um beside the used groups, and within 0.4 to 27.2 um of every register of the result unit.
 - The review of release 1.2's post-route ECO, whose repair kept one bulk buffering pass of 346 setup buffers for 2 ps where the first candidate's was taken back, is in runs/2026-12-21-post-route-eco-1.2.rst, with the change that the next full layout should make.
-- The abstract is byte-identical to release 1.2's, the chains keep their order and lengths, and the clocks reach the registers within 0.1 ps of release 1.2. The test patterns must be generated again (doc/integration.rst, Release 1.3).
+- The abstract is byte-identical to release 1.2's, the chains keep their order and lengths, and the clocks reach the registers within 0.1 ps of release 1.2. The test patterns must be generated again (doc/integration.rst at v1.3, Release 1.3).
 - Closed: both sign-offs (release 1.2 with 28 checks and the ECO with 29, frozen among them), every target of the change (no cell added, removed, resized or moved, 0.03 ps of setup and no hold given up, no overflow in a full global route), the project's checks on the ECO's layout, the bench on the patched RTL and both netlists, the mutant bars at the default draw and seeds 1 to 4 with the set-aside mutant of seed 4 proved harmless, the views against flat timing at every port, and the abstract, byte-identical to release 1.2's.
-- Open: DRC window 15,8, which the rerouted net ``_07741_`` crosses, and 106 other windows (1,483 logic cells) unchecked after the budget of ten draws; the clk_ch reference register of the written constraints renamed for an equal one on the same leaf; old wire of 10 nets removed from M4 to M6; a change in the gap-event count that no test sees, resting on reasoning and a bounded check; and release 1.2's open items (doc/integration.rst, What is left open).
+- Open: DRC window 15,8, which the rerouted net ``_07741_`` crosses, and 106 other windows (1,483 logic cells) unchecked after the budget of ten draws; the clk_ch reference register of the written constraints renamed for an equal one on the same leaf; old wire of 10 nets removed from M4 to M6; a change in the gap-event count that no test sees, resting on reasoning and a bounded check; and release 1.2's open items (doc/integration.rst at v1.3, What is left open).
 
 Results of releases 1.0 to 1.2
 ------------------------------
