@@ -1,7 +1,7 @@
 clk_ch skew schedule
 ====================
 
-The clk_ch tree is built to the schedule below. The table is the file ``doc/skew_schedule.csv``, which the clock tree script and the schedule check both read, so the schedule is written in one place only. Offsets count from the mean arrival of ``ch_core``.
+The clk_ch tree is built to the schedule below. The table is the file ``doc/skew_schedule.csv``, which the clock tree script and the schedule check both read, so the schedule is written in one place only. Offsets count from the mean arrival of ``ch_core``. The schedule belongs to the layout, not to a speed grade: release 1.4's one layout is signed off at 1.2 GHz and at 1.0 GHz against this one table, since the arrivals do not depend on the period.
 
 .. csv-table::
    :file: skew_schedule.csv
@@ -15,6 +15,8 @@ How the tree is built
 We build the register tree first, with the nine SRAM clock pins taken off the clock net. The tree builder would otherwise put the SRAMs on a macro tree of their own, clocked far from the registers. The tree uses SLVT buffers and is planned with M5's wire resistance, since clock nets are routed on M5 to M7. The clock gates were SLVT from synthesis.
 
 The tree reaches its second level at about 135 ps, so no tree net near an SRAM is early enough for the -60 ps offset, and hanging SRAMs on the trunk would delay every register. Each SRAM therefore gets a short chain of its own from one buffer beside the tree's root. The tree script measures the register mean, then sets each chain's length and its buffers' drive so that the SRAM's pin lands at the scheduled offset. These buffers are marked so that repair leaves them alone.
+
+Ahead of the SRAM chains, a chain of buffers between the clk_ch port and the tree's root brings the ``ch_core`` mean, as the tree stage estimates it with placement parasitics, to 203.7 ps. That is the same stage's estimate on release 1.3's tree, whose extracted arrivals the SoC top of the 1.0 GHz product was timed against (doc/port_arrivals_release13.csv). With SLVT repair the tree alone came out about 10 ps shorter.
 
 The capture registers of ``afe_*`` and ``fmt_*`` need nothing of their own. The tree balances them with ``ch_core``, and their spread stays within a few picoseconds.
 
@@ -31,12 +33,14 @@ How it is measured
 - Insertion is the late arrival, derate included, at the latest pin of a group.
 - The schedule (offsets, skew targets and the 270 ps cap on the ``ch_core`` mean) is judged at SS. At FF every delay shrinks, and the SRAM offset with it (about 36 ps, as the specification expects), so only the 350 ps cap and the 80 ps skew limit are judged there.
 
+- The mean arrival at the port registers of each clock (``ch_io``, and the registers that capture or launch the clk_svc and clk_ring ports) must lie within 15 ps of release 1.3's, at SS and at FF, with the same register count.
+
 The check fails on any miss, on an arrivals file that is missing, cut short or unreadable, and on a count of SRAM pins other than nine.
 
 Latency reached
 ---------------
 
-Run release-1.0 (commit c39194c), with LMS_TAPS = 7 on the frozen outline, after the post-route ECO stage. ``make handoff`` writes the same figures to ``skew_schedule_reached.csv``.
+Run release-1.4 (commit 9471ce8), after the post-route ECO stage, on the layout that both grades sign off. ``make handoff`` writes the same figures to ``skew_schedule_reached.csv`` in each grade's folder.
 
 .. list-table::
    :header-rows: 1
@@ -50,28 +54,28 @@ Run release-1.0 (commit c39194c), with LMS_TAPS = 7 on the frozen outline, after
      - offset at FF
      - skew at FF
    * - ``ch_core``
-     - 7,534
-     - 187.8 ps
+     - 9,131
+     - 202.9 ps
      - 0
      - 22.1 ps
-     - 218.0 ps
+     - 232.7 ps
      - 0
-     - 16.1 ps
+     - 18.6 ps
    * - ``ch_io``
      - 35
-     - 187.3 ps
-     - -0.5 ps
-     - 7.8 ps
-     - 207.9 ps
-     - 0.5 ps
-     - 8.7 ps
+     - 199.1 ps
+     - -3.8 ps
+     - 7.7 ps
+     - 219.6 ps
+     - -1.9 ps
+     - 6.3 ps
    * - ``ch_sram``
      - 9
-     - 132.2 ps
-     - -55.6 ps
-     - 23.4 ps
-     - 152.3 ps
-     - -36.3 ps
-     - 25.2 ps
+     - 142.6 ps
+     - -60.3 ps
+     - 23.0 ps
+     - 166.4 ps
+     - -43.6 ps
+     - 17.0 ps
 
-Every limit and target holds at SS. The largest insertion is 218.0 ps, which leaves 132 ps of the 350 ps cap.
+Every limit and target holds at SS. The largest insertion is 232.7 ps, which leaves 117 ps of the 350 ps cap. The port register means lie 2.5 to 5.1 ps after release 1.3's at SS and 2.2 to 5.0 ps after them at FF.
