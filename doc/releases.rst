@@ -32,6 +32,13 @@ Each release of Oeiras-SVD is a tagged commit whose ``make signoff``, run on a f
      - 0ba0057
      - release-1.3
      - gap-event count in result word 0, as a change in metal alone on release 1.2
+   * - 1.4
+     - v1.4
+     - 9471ce8
+     - release-1.4
+     - new layout at clk_ch 0.833 ns, signed off at 1.2 GHz and at 1.0 GHz; the gap-event change in the sources
+
+Release 1.4 is the current release, and its figures stand in the README (runs/2026-12-22-release-1.4.rst).
 
 Release 1.0
 -----------
@@ -252,7 +259,10 @@ We rebuild a release from its tag in a fresh clone of its own, placed beside the
    * - v1.3
      - 0ba0057
      - release 1.2, then the gap-event ECO of release 1.3 on it
+   * - v1.4
+     - 9471ce8
+     - release 1.4, signed off under signoff/oeiras_svd_1g2.toml and signoff/oeiras_svd.toml
 
-Main rebuilds none of these, since the gap-event change is now part of its sources.
+Main rebuilds none of releases 1.0 to 1.3, since the gap-event change is now part of its sources.
 
 Note that a rebuild at an older tag is judged against the locked files of today, not those of its release. They now hold the release 1.3 testbench, tb/pending and the limits of the 1.2 GHz grade, which the older tags lack or hold in another form, so the lock item fails in such a rebuild. The other checks of each release are recorded in runs/ as its release run gave them.

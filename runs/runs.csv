@@ -48,3 +48,9 @@ spare-eco-6,7db6f9a,7,gds,39.8,0,7.9,,0,6997.5,45423,54.79,"as spare-eco-5 with 
 release-1.3a,7db6f9a,7,signoff,,,,,,,,,"fresh clone under /var/cache with an empty build folder; release 1.2 rebuilt and signed off with every check passing but lock, which had no locked folder beside the clone to compare; stopped at the ECO's plan and run again beside the project"
 release-1.3,0ba0057,7,gds,48.4,0,7.8,0,0,6997.5,45423,54.79,"RELEASE 1.3; fresh clone beside the project, empty build folder, 74 minutes; release 1.2 rebuilt (GDS b445f08e) and SIGNOFF PASS with 28 checks, then the gap-event ECO SIGNOFF PASS with 29 (frozen 12 of 12); 0 cells added, removed, resized or moved; 62 nets rerouted on M2 and M3; setup +48.39 ps, hold +7.79 ps; full global route of the final database 0 overflow (tightest 116%); abstract 3610045f; GDS sha256 240b803e"
 drc-seeds-1.3,0ba0057,7,gds,,,,,0,,,,"drc alone on release 1.3's GDS with seeds 3, 4, 5, 7, 9, 10, 13, 14 and 15 and the default draw of release-1.3: 208 of 315 windows and 44 of the 45 crossed by rerouted nets, no violation; window 15,8 undrawn"
+1g2-att1,749b690,7,gds,41.7,0,6.9,1,,,47210,55.38,"1.2 GHz grade, release 1.3 RTL at 0.833 ns with SLVT in synthesis and repair, setup repaired to 40 ps at global route, post-route sizing only; first route of the global route stage 1 track over on M3; sign-off --only slack,electrical,clocks,sdc,constrained,exceptions all pass: setup +41.7 ps at 0.833 ns and +195.6 ps at 1.0 ns, hold +6.9 ps; SLVT 23.0%, LVT 22.5%, leakage 211.9 uW at TT; port register means 10.5 to 12.7 ps before release 1.3's at SS"
+1g2-att1c,bc7d0c2,7,gds,40.0,0,7.5,10,,,47425,55.41,"att1 with a chain ahead of the clk_ch root; flow's slack after the post-route stage; port register means within 3.0 ps (SS) and 6.0 ps (FF) of release 1.3's; first route 10 tracks over on M3 between bank 0's seed SRAMs, full route of the final database 0; SLVT 22.1%, leakage 203.1 uW"
+1g2-att2,5cfb80a,7,gds,75.9,0,6.9,0,,,49276,57.42,"restructured NCO and timing loops, combiner, capture and interpolators on att1c's flow; sign-off --only slack,electrical,clocks at 0.833 ns: setup +75.9 ps, hold +6.9 ps; 1,325 registers more; SLVT 17.9%, LVT 17.4%, leakage 181.3 uW; no overflow at any step of the global route stage; GDS sha256 a00de045, the one that run release-1.4 rebuilt"
+release-1.4a,b3a284e,7,synthesis,,,,,,,,,"fresh clone beside the project, empty build folder; stopped during the flow when the checks on run 1g2-att2's identical layout failed the size check (utilization 57.42% held to 54 +-1 points)"
+release-1.4b,9f82ce3,7,synthesis,,,,,,,,,"fresh clone; stopped, since 9f82ce3 was amended into 2a9ff6c for one printed message"
+release-1.4c,2a9ff6c,7,gds,,,,1,,,49276,57.42,"fresh clone; the layout of 1g2-att2 (GDS a00de045); stopped in make checks: the full global route of a scratch copy of the final database 1 track over on M2; the layout's own global route has none"
