@@ -299,7 +299,7 @@ The design has full scan with 16 chains, stitched by location after placement, n
 Size
 ----
 
-The plan estimated 32,000 cells at synthesis with 5 taps. The first placements measured 36,040 cells at synthesis and 38,872 placed with repair at 5 taps, 40,823 placed at 6 and 43,130 at 7 (the record is in runs/). A tap per reader costs about 2,000 placed cells. ``LMS_TAPS`` is therefore 7, the largest value allowed, and the planned size is corrected to about 45,000 placed cells, the 7-tap placement plus the clock tree and hold buffers. Nothing is added to reach the earlier figure of 50,000.
+The plan estimated 32,000 cells at synthesis with 5 taps. The first placements measured 36,040 cells at synthesis and 38,872 placed with repair at 5 taps, 40,823 placed at 6 and 43,130 at 7 (the record is in runs/). A tap per reader costs about 2,000 placed cells. ``LMS_TAPS`` is therefore 7, the largest value allowed, and the planned size is corrected to about 45,000 placed cells, the 7-tap placement plus the clock tree and hold buffers. Nothing is added to reach the earlier figure of 50,000. Release 1.4's restructured stages and the SLVT repair of the 1.2 GHz grade bring it to 49,276 placed cells, 1,320 spare cells among them, and utilization to 57.4% on the frozen outline.
 
 Floorplan
 ---------
@@ -412,7 +412,7 @@ The 1.0 GHz product takes this layout, and its AFE, formatter, servo controller 
 Scan
 ----
 
-The flops are swapped for scan flops after the floorplan, 7,900 of them with 7 taps. The three asynchronous first stages of the reset synchronizers have no scan twin and stay out of the chains. After the first global placement 16 chains are stitched by location: 13 in ``ch_core`` of about 600 flops each (580 before the spare flops of release 1.2), one in ``ch_io``, one on clk_svc and one on clk_ring. ``scan_en`` gets its own buffer tree.
+The flops are swapped for scan flops after the floorplan, 9,500 of them with 7 taps and the restructured stages of release 1.4 (7,900 before). The three asynchronous first stages of the reset synchronizers have no scan twin and stay out of the chains. After the first global placement 16 chains are stitched by location: 13 in ``ch_core`` of about 700 flops each (600 before release 1.4), one in ``ch_io``, one on clk_svc and one on clk_ring. ``scan_en`` gets its own buffer tree.
 
 Once the tree is built, each chain is ordered again with the same flops, length and ports. The first order knows nothing of the tree, and in shift mode a link from one leaf buffer to another sees the derated clock of two branches, which made almost every such link take a hold buffer. The new order walks the leaf clusters one after the next. A jump between clusters is priced by its wire and by the hold skew above 8 ps at SS, and the flops inside a cluster follow their nearest neighbour. No chain ends on a synchronizer's first stage. The order is written to ``7_cts.chains``, which the scan shift simulation reads.
 
