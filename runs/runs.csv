@@ -54,3 +54,6 @@ drc-seeds-1.3,0ba0057,7,gds,,,,,0,,,,"drc alone on release 1.3's GDS with seeds 
 release-1.4a,b3a284e,7,synthesis,,,,,,,,,"fresh clone beside the project, empty build folder; stopped during the flow when the checks on run 1g2-att2's identical layout failed the size check (utilization 57.42% held to 54 +-1 points)"
 release-1.4b,9f82ce3,7,synthesis,,,,,,,,,"fresh clone; stopped, since 9f82ce3 was amended into 2a9ff6c for one printed message"
 release-1.4c,2a9ff6c,7,gds,,,,1,,,49276,57.42,"fresh clone; the layout of 1g2-att2 (GDS a00de045); stopped in make checks: the full global route of a scratch copy of the final database 1 track over on M2; the layout's own global route has none"
+release-1.4,9471ce8,7,signoff,75.9,0,6.9,0,0,7728.2,49276,57.42,"RELEASE 1.4; fresh clone beside the project, empty build folder, 86 minutes; one layout (GDS sha256 a00de045) signed off twice: SIGNOFF PASS with 28 checks under signoff/oeiras_svd_1g2.toml (0.833 ns: setup +75.9 ps, hold +6.9 ps, 93.55 mW, drop 1.50%/1.13%) and under signoff/oeiras_svd.toml (1.0 ns: setup +202.5 ps, hold +6.9 ps, 78.44 mW, drop 1.26%/0.94%); SLVT 17.92%, LVT 17.41%, leakage 181.3 uW at TT; hold buffers 0.653%; insertion 232.7 ps; abstract 3610045f"
+drc-seeds-1.4,9471ce8,7,gds,,,,,0,,,,"drc alone on the release GDS (built as 1g2-att2, byte-identical) with seeds 3, 4, 5, 7, 9, 10, 13, 14 and 15, and the default draw of release-1.4: 217 of 315 windows, no violation; 98 windows with 1,298 logic cells undrawn"
+mutants-1.4,9471ce8,7,rtl,,,,,,,,,"mutant draws on the release 1.4 RTL: default 28/30 and 18/20, seed 1 27 and 20, seed 2 24 and 18 (under the all-modules bar of 26), seed 3 29 and 20, seed 4 29 and 19; ten survivors in the restructured stages, each shown to change an output"
