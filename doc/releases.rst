@@ -265,4 +265,4 @@ We rebuild a release from its tag in a fresh clone of its own, placed beside the
 
 Main rebuilds none of releases 1.0 to 1.3, since the gap-event change is now part of its sources.
 
-Note that a rebuild at an older tag is judged against the locked files of today, not those of its release. They now hold the release 1.3 testbench, tb/pending and the limits of the 1.2 GHz grade, which the older tags lack or hold in another form, so the lock item fails in such a rebuild. The other checks of each release are recorded in runs/ as its release run gave them.
+Note that a rebuild at an older tag is judged against the locked files of today, not those of its release. They now hold the limits files alone, those of the 1.2 GHz grade among them, which tags before v1.4 lack, so the lock item fails in a rebuild at such a tag. The other checks of each release are recorded in runs/ as its release run gave them.
