@@ -83,32 +83,47 @@ At v1.3 the RTL, model, case and testbench changes are patches in eco/gap_events
 - Closed: both sign-offs (release 1.2 with 28 checks and the ECO with 29, frozen among them), every target of the change (no cell added, removed, resized or moved, 0.03 ps of setup and no hold given up, no overflow in a full global route), the project's checks on the ECO's layout, the bench on the patched RTL and both netlists, the mutant bars at the default draw and seeds 1 to 4 with the set-aside mutant of seed 4 proved harmless, the views against flat timing at every port, and the abstract, byte-identical to release 1.2's.
 - Open: DRC window 15,8, which the rerouted net ``_07741_`` crosses, and 106 other windows (1,483 logic cells) unchecked after the budget of ten draws; the clk_ch reference register of the written constraints renamed for an equal one on the same leaf; old wire of 10 nets removed from M4 to M6; a change in the gap-event count that no test sees, resting on reasoning and a bounded check; and release 1.2's open items (doc/integration.rst at v1.3, What is left open).
 
-Results of releases 1.0 to 1.2
+Release 1.4
+-----------
+
+Release 1.4 is commit 9471ce8, tagged v1.4. It lays the block out afresh on the frozen outline with clk_ch at 0.833 ns and signs the one layout off at 1.2 GHz and at 1.0 GHz (doc/plan.rst, 1.2 GHz grade). Run release-1.4 built it from a fresh clone with an empty build folder in 86 minutes and gave SIGNOFF PASS with 28 checks under each configuration (runs/2026-12-22-release-1.4.rst). The GDS has sha256 a00de045.
+
+The listing of release 1.3's database at 0.833 ns had 1,814 endpoints under the 40 ps hand-off margin, the worst at -127.2 ps, all in the symbol NCO and timing loops, the combiner and the capture and interpolators (runs/2026-12-21-paths-1g2.rst). Those stages were restructured without adding a cycle to any loop. The flow gained SLVT in synthesis and repair, setup repair to 40 ps at global route, sizing alone after routing, and a root chain on clk_ch that keeps the insertion near release 1.3's. The gap-event change of release 1.3 became part of the sources.
+
+- Figures at 1.2 and 1.0 GHz: setup +75.9 and +202.5 ps (func), hold +21.0 ps at SS and +6.9 ps at FF, power on the workload 93.6 and 78.4 mW, static drop on VDD 1.50% and 1.26%. SLVT is 17.92% of the cells and the leakage 181.3 uW at TT.
+- Closed: both sign-offs, every target of the specification at both grades, the project's checks, the port register arrivals within 5.1 ps of release 1.3's, and the abstract, byte-identical to release 1.3's.
+- Open: mutant draw seed 2 caught 24 of 30 over all modules, under the bar of 26, with ten survivors of three draws in the restructured stages and the testbench held as release 1.3 had it. 98 of the 315 DRC windows were not drawn, and a full global route of a scratch copy of the final database ends 1 track over on M2.
+
+Results of releases 1.0 to 1.3
 ------------------------------
 
-The release 1.2 column is from run release-1.2d at commit b7b8cd9, and the release 1.0 and 1.1 columns are from runs release-1.0 (commit c39194c) and release-1.1 (commit 44a070b). A row that names another run takes its figure from that run. The figures of release 1.3 are in the README's table of targets and results.
+The release 1.2 column is from run release-1.2d at commit b7b8cd9, and the release 1.0 and 1.1 columns are from runs release-1.0 (commit c39194c) and release-1.1 (commit 44a070b). A row that names another run takes its figure from that run. The release 1.3 column is from run release-1.3 at commit 0ba0057, which signed off the gap-event ECO with 29 checks and release 1.2 again with 28 (runs/2026-12-21-release-1.3.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 17 21 21 21
+   :widths: 18 14 17 17 17 17
 
    * - target
      - limit
      - release 1.0
      - release 1.1
      - release 1.2
+     - release 1.3
    * - whole sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS, 28 checks passed
      - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed with frozen, and release 1.2 again with 28
    * - testbench, 12 runs on the RTL and on the synthesized and final netlists
      - all pass
      - all pass
      - all pass, with the gap-count tests
      - all pass, with the checks added for the mutant draws
+     - all pass, with the gap-event tests
    * - throughput, samples per reader per cycle
      - at least 1.0
+     - 1.0
      - 1.0
      - 1.0
      - 1.0
@@ -117,58 +132,70 @@ The release 1.2 column is from run release-1.2d at commit b7b8cd9, and the relea
      - 96.7% and 93.3%
      - 96.7% and 93.3%
      - 98.1% and 95.2%
+     - 98.1% and 95.3%
    * - mutants caught, all and control
      - 85% and 70%
      - 100% and 95% (one survivor, listed below)
      - 100% and 95% (the same survivor)
      - 100% and 95% at the default draw (the survivor, proved harmless); seeds 1 to 4 all pass both bars
+     - 100% and 95% at the default draw (the same survivor); seeds 1 to 4 all pass both bars
    * - setup at SS with 5% OCV, both modes
      - no negative slack
      - +46.0 ps (func), +4,371 ps (shift)
      - +46.0 ps (func), +4,372 ps (shift)
+     - +48.4 ps (func), +4,372 ps (shift)
      - +48.4 ps (func), +4,372 ps (shift)
    * - hold at SS and FF, both modes
      - no negative slack
      - +8.9 ps at FF
      - +8.9 ps at FF
      - +7.8 ps at FF
+     - +7.8 ps at FF
    * - clk_ch insertion at every flop and SRAM
      - 350 ps
      - 218.0 ps (SS)
      - 218.0 ps (SS)
      - 224.8 ps (SS)
+     - 224.9 ps (SS)
    * - skew within each clk_ch group
      - 80 ps, and the schedule's targets
      - ch_core 22.1, ch_io 7.8, ch_sram 23.4 ps (SS)
      - ch_core 22.1, ch_io 7.8, ch_sram 23.4 ps (SS)
+     - ch_core 22.1, ch_io 5.2, ch_sram 19.2 ps (SS)
      - ch_core 22.1, ch_io 5.2, ch_sram 19.2 ps (SS)
    * - group means against doc/skew_schedule.rst
      - within 15 ps
      - ch_io -0.5 ps, ch_sram -55.6 ps against -60 ps (SS)
      - ch_io -0.6 ps, ch_sram -55.7 ps against -60 ps (SS)
      - ch_io +1.5 ps, ch_sram -58.7 ps against -60 ps (SS)
+     - ch_io +1.5 ps, ch_sram -58.7 ps against -60 ps (SS)
    * - hold buffers
      - under 8% of cell area
      - 0.72% (605 buffers)
      - 0.72% (605 buffers, none added by the ECO)
      - 0.47% (408 buffers)
+     - 0.47% (408 buffers, none added)
    * - SLVT cells
      - at most 32%
      - 1.05%
      - 1.05%
      - 1.02%
+     - 1.02% (LVT 30.3%, leakage 49.9 uW at TT)
    * - utilization and outline at RTL freeze
      - 54%, 1.5:1, long side east-west
      - 54.3% on 204.12 x 136.08 um, 1.5:1 (signoff-4); 54.0% at release, die 29,265 um2
      - 54.0% on the frozen outline, die 29,265 um2
      - 54.79% with the spare cells, 54.11% without them, on the frozen outline
+     - 54.79% with the spare cells on the frozen outline
    * - routing layers
      - signals M1 to M7, M8 and M9 power
      - signals on M2 to M7, none above
      - signals on M2 to M7, none above
      - signals on M2 to M7, none above
+     - signals on M2 to M7, none above; the change on M2 and M3
    * - static IR drop per rail
      - 3%
+     - VDD 1.26%, VSS 0.94%
      - VDD 1.26%, VSS 0.94%
      - VDD 1.26%, VSS 0.94%
      - VDD 1.26%, VSS 0.94%
@@ -177,60 +204,72 @@ The release 1.2 column is from run release-1.2d at commit b7b8cd9, and the relea
      - 0 markers, LVS clean
      - 0 markers on the default draw and on 196 of 315 windows over seven draws; LVS clean
      - 0 violations on the default draw and on 207 of 315 windows over eleven draws; LVS clean
+     - 0 violations on the default draw and nine further seeds, 208 of 315 windows and 44 of the 45 that the rerouted nets cross; LVS clean
    * - global routing overflow
      - none
      - none on any layer
      - not measured: the ECO's incremental global route wrote no congestion report; release 1.0's route, which it started from, had none
      - none on any layer at global route (the tightest place at 115% of what detailed routing can fill); the post-route ECO's incremental route left 1 gcell edge 1 track over its derated capacity with tracks free, and detailed routing ended with 0 violations. The first candidate, commit 25bad15, overflowed by 2 on M4 (runs/2026-12-21-release-1.2.rst)
+     - none on any layer in a full global route of the final database (tightest place 116%)
    * - views against flat timing, every port at SS and FF
      - optimistic by at most 5 ps
      - inputs within 0.2 ps, outputs pessimistic by up to 28 ps
      - inputs within 0.2 ps, outputs pessimistic by up to 28 ps
      - inputs within 0.15 ps, outputs pessimistic by up to 29.5 ps
+     - inputs within 0.16 ps, outputs pessimistic by up to 29.5 ps
    * - placed cells
      - about 50,000 planned
      - 43,551 at LMS_TAPS 7, the largest allowed; plan corrected to about 45,000
      - 43,620
      - 45,423, of them 1,320 spare cells (44,103 without)
+     - 45,423, the same cells as release 1.2
    * - power on the workload (TT)
      - none
      - 75.7 mW, 66.4 mW of it in the SRAMs at full rate, 2.8 mW in the clock tree
      - 75.7 mW, 2.8 mW in the clock tree
+     - 76.1 mW, 66.4 mW of it in the SRAMs at full rate, 2.9 mW in the clock tree
      - 76.1 mW, 66.4 mW of it in the SRAMs at full rate, 2.9 mW in the clock tree
    * - ECO: release cells moved
      - 0
      - not an ECO
      - 0
      - not an ECO
+     - 0
    * - ECO: cells added, removed
      - at most 170 and 16
      - not an ECO
      - 85 and 16
      - not an ECO
+     - none added or removed: 8 registers and 33 gates on 41 spare cells
    * - ECO: setup at SS and hold at FF given up
      - at most 5 ps each
      - not an ECO
      - none: +46.0 ps and +8.9 ps
      - not an ECO
+     - 0.03 ps of setup, no hold
    * - setup at SS and hold at FF against release 1.0
      - at most 5 ps below +46.0 and +8.9 ps
      - +46.0 and +8.9 ps
      - +46.0 and +8.9 ps
+     - +48.4 ps (2.4 above) and +7.8 ps (1.1 below)
      - +48.4 ps (2.4 above) and +7.8 ps (1.1 below)
    * - pins and abstract
      - those of release 1.1
      - frozen with the outline
      - abstract identical to release 1.0's
      - abstract LEF byte-identical to release 1.1's (sha256 3610045f)
+     - abstract LEF byte-identical to release 1.2's (sha256 3610045f)
    * - spare cells for metal-only ECOs
      - groups within reach of every point (doc/plan.rst)
      - none
      - none
      - 60 groups, 1,320 cells (240 scan flops, 1,020 gates), 189 um2; 4 flops and 17 gates within 30 um of every point along the rows
+     - 41 used, 1,219 left; 52 whole groups
    * - clock trunk rule, double spacing on M5 to M7
      - 0.048, 0.064 and 0.064 um
      - 0.024, 0.032 and 0.032 um: the router wrote the trunk at the default width and spacing (measured since on its final DEF, runs/2026-12-21-spare-cells.rst)
      - the same trunk as release 1.0
+     - 0.049, 0.066 and 0.074 um
      - 0.049, 0.066 and 0.074 um
 
 The nine SRAMs are abstracts in the GDS of every release, since the kit ships no layout for them, and their timing views are typical only, so every figure that touches them is an estimate. The surviving mutant of the default draw, bit 2 of the result commit timer read inverted, is proved by a formal miter to change no output of svd_results (``make prove-mutants``).
