@@ -408,6 +408,97 @@ def case_backpressure(indices):
     return session
 
 
+def distinct_stream(rng, count, spread=6):
+    # Each sample differs from the six before it, so a lag-2 slope between
+    # symbols is never 0 however the phase or the bubbles shift the window.
+    stream = []
+    while len(stream) < count:
+        value = int(rng.next() % 121) - 60
+        if value not in stream[-spread:]:
+            stream.append(value)
+    return stream
+
+
+def loop_limit_lines(rng, rising, falling):
+    # Reader 0 alone sees samples in the rising wedge and all three readers see
+    # the same samples in the falling one, with 20 gate-low cycles between.
+    # Reader 0's last symbols of the rising wedge see zeros, so that every tap
+    # line holds zeros at the falling wedge's start and the three loops then
+    # step together.
+    lead_in = 80
+    gap = 20
+    rising_start = lead_in
+    rising_end = rising_start + rising["length"]
+    falling_start = rising_end + gap
+    end = falling_start + falling["length"]
+    stream = distinct_stream(rng, end + 250)
+    lines = []
+    for cycle in range(end + 250):
+        if cycle < rising_end - 50:
+            samples = (stream[cycle], 0, 0)
+        elif rising_end - 15 <= cycle < end:
+            samples = (stream[cycle],) * 3
+        else:
+            samples = (0, 0, 0)
+        if rising_start <= cycle < rising_start + rising["length"]:
+            lines.append((1, int(cycle == rising_start), rising["zone"], 1, samples))
+        elif falling_start <= cycle < end:
+            lines.append((1, int(cycle == falling_start), falling["zone"], 1, samples))
+        else:
+            lines.append((0, 0, 0, 1, samples))
+    return lines
+
+
+def loop_limit_zones():
+    # Side taps of 7.0 around the main tap make the equalizer output follow
+    # the sign of the main tap's slope, so every adapting symbol steps the
+    # loops by the sign of the main tap. Reader 1's main tap sits at the
+    # bottom of its range in the rising wedge and takes only zero steps.
+    side = 0x700
+    rising_rows = [[0, 0, -side, 1, side, 0, 0], [0, 0, 0, -2048, 0, 0, 0], [0] * TAPS]
+    falling_rows = [[0, 0, -side, -1, side, 0, 0] for _ in range(3)]
+    return (Zone(20, (16, 16, 16), (0x400, 0x400, 0x400), rising_rows, 0x5A5A_0000 + 20),
+            Zone(21, (16, 16, 16), (0x400, 0x400, 0x400), falling_rows, 0x5A5A_0000 + 21))
+
+
+def loop_limit_run(indices, sam_pattern):
+    session = Session("loop_limits")
+    rng = Random(0x5EED_0008)
+    rising, falling = loop_limit_zones()
+    fields = fields_word(preamble_len=255, sam_window=255, burst_len=8, sam_pattern=sam_pattern,
+                         slicer_level=0xFFF)
+    control = control_word(adapt=1, loops=1, mu_shift=15, kp_shift=15, ki_shift=6)
+    setup(session, indices, {20: rising, 21: falling}, fields, control)
+    session.cycles(loop_limit_lines(rng, {"length": 80, "zone": 20}, {"length": 880, "zone": 21}))
+    return session
+
+
+def case_loop_limits(indices):
+    # The address mark is taken from the falling wedge's own decisions at the
+    # last symbol of its search window, so that the track ID adapts as well
+    # and the frequency terms reach their limit and stay there.
+    trial = loop_limit_run(None, 0)
+    falling = trial.block.wedges[1]
+    history = 0
+    histories = []
+    for index, state, z, decision in falling.trace:
+        history = ((history << 1) | decision) & 0xFFFF
+        if state == "sam":
+            histories.append(history)
+    if len(histories) != 255 or histories[-1] in histories[:-1]:
+        raise RuntimeError("loop_limits: no address mark at the end of the search window")
+    session = loop_limit_run(indices, histories[-1])
+    rising, falling = session.block.wedges
+    if ("loop_saturated" not in rising.flags or "tap_saturated" in rising.flags
+            or "nco_saturated" in falling.flags or session.block.freq != [-0x8000] * 3):
+        raise RuntimeError("loop_limits: the wedges no longer reach the limits")
+    for zone in (20, 21):
+        check_seeds(session, zone)
+    session.wait()
+    session.finish()
+    return session
+
+
 CASES = {
     "base": (case_base, "fixed"),
     "workload": (case_workload, "all"),
@@ -417,6 +508,7 @@ CASES = {
     "bursts": (case_bursts, "used"),
     "negative_tap": (case_negative_tap, "used"),
     "backpressure": (case_backpressure, "used"),
+    "loop_limits": (case_loop_limits, "used"),
 }
 
 
