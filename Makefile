@@ -281,6 +281,74 @@ hold-trace: $(BUILD)/10_eco.odb $(CHECK_CHAINS) scripts/trace_hold_buffers.tcl
 	    $(PNR) scripts/trace_hold_buffers.tcl > $(BUILD)/logs/hold_trace.log 2>&1 || { tail -20 $(BUILD)/logs/hold_trace.log; exit 1; }
 	grep -E '^(FIGURE|PASS|FAIL)' $(BUILD)/logs/hold_trace.log
 
+# READINGS OF A ROUTED LAYOUT
+# Figures read from a finished layout and its sign-off outputs, with no change to the design.
+# LAYOUT names the layout folder and SIGNOFF_OUTPUTS the folder of the sign-off's outputs, one
+# folder a grade, beside it. overflow-gcells re-routes a scratch copy of the final database as
+# check-overflow does and lists each gcell over capacity with its nets, cells, SRAMs and supply
+# wires, and the same gcells in the layout's own global route. slack-by-vt gives the worst setup
+# slack of every cell at SS with the grade's constraints. power-by-unit traces the power of each
+# grade with the sign-off's activity and parasitics and breaks the sign-off's figures down.
+LAYOUT ?= $(BUILD)
+SIGNOFF_OUTPUTS ?= $(dir $(LAYOUT))signoff
+READINGS_DIR ?= build/readings
+
+.PHONY: readings overflow-gcells overflow-picture slack-by-vt power-by-unit
+
+readings: overflow-gcells slack-by-vt power-by-unit
+
+overflow-gcells: $(LAYOUT)/final.odb scripts/overflow_gcells.tcl scripts/gcell_guides.tcl flow/overflow_check.tcl
+	rm -rf $(READINGS_DIR)/overflow && mkdir -p $(READINGS_DIR)/overflow
+	cp $(LAYOUT)/final.odb $(READINGS_DIR)/overflow/scratch.odb
+	IN=$(READINGS_DIR)/overflow/scratch OUT=$(READINGS_DIR)/overflow $(PNR) scripts/overflow_gcells.tcl \
+	    > $(READINGS_DIR)/overflow/gcells.log 2>&1 || { tail -20 $(READINGS_DIR)/overflow/gcells.log; exit 1; }
+	IN=$(LAYOUT)/8_global_route GCELLS=$(READINGS_DIR)/overflow/gcells.log $(PNR) scripts/gcell_guides.tcl \
+	    > $(READINGS_DIR)/overflow/own_route.log 2>&1 || { tail -20 $(READINGS_DIR)/overflow/own_route.log; exit 1; }
+	grep -E '^(FIGURE|GCELL|LAYER|NET|CELLS|MASTER|UNIT|MACRO|SUPPLY|CORE) ' $(READINGS_DIR)/overflow/gcells.log
+	grep '^GUIDES ' $(READINGS_DIR)/overflow/own_route.log
+
+# The area around the first gcell over capacity, M2 only, with the gcell framed in yellow
+overflow-picture: overflow-gcells scripts/overflow_picture.tcl
+	IN=$(LAYOUT)/final GCELLS=$(READINGS_DIR)/overflow/gcells.log OUT=$(READINGS_DIR)/overflow/area_full.png \
+	    $(VIEW) scripts/overflow_picture.tcl > $(READINGS_DIR)/overflow/picture.log 2>&1 \
+	    || { tail -20 $(READINGS_DIR)/overflow/picture.log; exit 1; }
+	convert $(READINGS_DIR)/overflow/area_full.png -fill none -stroke yellow -strokewidth 3 \
+	    -draw "rectangle $$(sed -n 's/^FIGURE gcell_pixels //p' $(READINGS_DIR)/overflow/picture.log)" -colors 32 \
+	    -define png:exclude-chunks=date,time -set comment "Drawn by make overflow-picture from the final DEF" \
+	    PNG8:$(READINGS_DIR)/overflow/area.png
+
+# The layout's own extraction, as the project's other timing scripts read it
+SLACK_SPEF ?= $(LAYOUT)/10_eco.spef
+
+slack-by-vt: $(LAYOUT)/final.odb scripts/slack_by_vt.tcl
+	@mkdir -p $(READINGS_DIR)/slack
+	$(GRADE_ENV) IN=$(LAYOUT)/final SPEF=$(SLACK_SPEF) OUT=$(READINGS_DIR)/slack/ss_$(GRADE).tsv \
+	    $(PNR) scripts/slack_by_vt.tcl > $(READINGS_DIR)/slack/ss_$(GRADE).log 2>&1 \
+	    || { tail -20 $(READINGS_DIR)/slack/ss_$(GRADE).log; exit 1; }
+	grep '^FIGURE' $(READINGS_DIR)/slack/ss_$(GRADE).log
+
+# The trace is taken by OpenROAD's own timer, which the sign-off's power check also runs.
+$(READINGS_DIR)/power/%/trace.txt: scripts/power_trace.tcl
+	@mkdir -p $(@D)
+	DEF=$(LAYOUT)/final.def SPEF=$(SIGNOFF_OUTPUTS)/$(call grade_name,$*)/parasitics/TT.spef \
+	    POWER=$(SIGNOFF_OUTPUTS)/$(call grade_name,$*)/power ACTIVITY=$(SIGNOFF_OUTPUTS)/$(call grade_name,$*)/activity/activity.tcl \
+	    OUT=$@.new $(VIEW) scripts/power_trace.tcl > $(@D)/trace.log 2>&1 || { tail -20 $(@D)/trace.log; exit 1; }
+	mv $@.new $@
+
+# Arguments: grade, its sign-off name
+define power_readings
+	python3 scripts/power_by_unit.py --signoff $(SIGNOFF_OUTPUTS)/$(2) --limits signoff/$(2).limits.toml \
+	    --def $(LAYOUT)/final.def --lef $(CHECK_LEFS) --trace $(READINGS_DIR)/power/$(1)/trace.txt \
+	    $(if $(filter 1g2,$(1)),--slack $(READINGS_DIR)/slack/ss_1g2.tsv) --out $(READINGS_DIR)/power/$(1) \
+	    > $(READINGS_DIR)/power/$(1)/summary.txt || { cat $(READINGS_DIR)/power/$(1)/summary.txt; exit 1; }
+	cat $(READINGS_DIR)/power/$(1)/summary.txt
+
+endef
+
+power-by-unit: $(LAYOUT)/final.def scripts/power_by_unit.py $(foreach grade,$(GRADES),$(READINGS_DIR)/power/$(grade)/trace.txt)
+	$(MAKE) GRADE=1g2 slack-by-vt
+	$(foreach grade,$(GRADES),$(call power_readings,$(grade),$(call grade_name,$(grade))))
+
 # REPORTS AND PICTURE
 reports: $(BUILD)/reports/5_global_place.txt $(BUILD)/reports/6_detail_place.txt
 
