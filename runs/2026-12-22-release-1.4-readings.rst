@@ -1,7 +1,7 @@
 Readings of release 1.4
 =======================
 
-Release 1.4 (commit 9471ce8, GDS sha256 a00de045) was read from the build of run release-1.4 with no change to the design: its final database and DEF, its extraction, and the outputs of its two sign-off runs (signoff/oeiras_svd_1g2.toml at 0.833 ns and signoff/oeiras_svd.toml at 1.0 ns). We ran ``make readings overflow-picture LAYOUT=<release build>/flow THREADS=4`` at commit 45df694, on four cores, and then ``make slack-by-vt`` once more with ``SLACK_SPEF`` set to the sign-off's SS extraction, 7.4 minutes in all. The outputs are written to build/readings.
+Release 1.4 (commit 9471ce8, GDS sha256 a00de045) was read from the build of run release-1.4 with no change to the design: its final database and DEF, its extraction, and the outputs of its two sign-off runs (signoff/oeiras_svd_1g2.toml at 0.833 ns and signoff/oeiras_svd.toml at 1.0 ns). We ran ``make readings overflow-picture LAYOUT=<release build>/flow THREADS=4`` at commit d27e83c, on four cores, and then ``make slack-by-vt`` once more with ``SLACK_SPEF`` set to the sign-off's SS extraction, 7.4 minutes in all. The outputs are written to build/readings.
 
 Global routing overflow
 -----------------------

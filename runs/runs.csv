@@ -57,4 +57,4 @@ release-1.4c,2a9ff6c,7,gds,,,,1,,,49276,57.42,"fresh clone; the layout of 1g2-at
 release-1.4,9471ce8,7,signoff,75.9,0,6.9,0,0,7728.2,49276,57.42,"RELEASE 1.4; fresh clone beside the project, empty build folder, 86 minutes; one layout (GDS sha256 a00de045) signed off twice: SIGNOFF PASS with 28 checks under signoff/oeiras_svd_1g2.toml (0.833 ns: setup +75.9 ps, hold +6.9 ps, 93.55 mW, drop 1.50%/1.13%) and under signoff/oeiras_svd.toml (1.0 ns: setup +202.5 ps, hold +6.9 ps, 78.44 mW, drop 1.26%/0.94%); SLVT 17.92%, LVT 17.41%, leakage 181.3 uW at TT; hold buffers 0.653%; insertion 232.7 ps; abstract 3610045f"
 drc-seeds-1.4,9471ce8,7,gds,,,,,0,,,,"drc alone on the release GDS (built as 1g2-att2, byte-identical) with seeds 3, 4, 5, 7, 9, 10, 13, 14 and 15, and the default draw of release-1.4: 217 of 315 windows, no violation; 98 windows with 1,298 logic cells undrawn"
 mutants-1.4,9471ce8,7,rtl,,,,,,,,,"mutant draws on the release 1.4 RTL: default 28/30 and 18/20, seed 1 27 and 20, seed 2 24 and 18 (under the all-modules bar of 26), seed 3 29 and 20, seed 4 29 and 19; ten survivors in the restructured stages, each shown to change an output"
-readings-1.4,45df694,7,gds,67.5,0,,1,,,49276,,"release 1.4's layout (9471ce8, GDS a00de045) read with no change (runs/2026-12-22-release-1.4-readings.rst); flow timer at SS 0.833 ns with its own extraction; full re-route of a scratch copy 1 track over on M2 in one gcell above the seed SRAM row, among the write-data selects shared by both seed banks (15.6 pins per um2 against 10.6); every LVT and SLVT cell above the 40 ps margin (8,319 SLVT with 120.6 uW, 8,037 LVT with 10.6 uW at TT); workload power 93.55 and 78.44 mW broken down, 79.39 and 66.37 mW of it SRAM estimates"
+readings-1.4,d27e83c,7,gds,67.5,0,,1,,,49276,,"release 1.4's layout (9471ce8, GDS a00de045) read with no change (runs/2026-12-22-release-1.4-readings.rst); flow timer at SS 0.833 ns with its own extraction; full re-route of a scratch copy 1 track over on M2 in one gcell above the seed SRAM row, among the write-data selects shared by both seed banks (15.6 pins per um2 against 10.6); every LVT and SLVT cell above the 40 ps margin (8,319 SLVT with 120.6 uW, 8,037 LVT with 10.6 uW at TT); workload power 93.55 and 78.44 mW broken down, 79.39 and 66.37 mW of it SRAM estimates"
