@@ -468,3 +468,5 @@ Resets
      - power-up; FIFO pointers and handshake toggles are cleared; hold for at least four clk_ring cycles
 
 After a reset ends, a port takes a transfer in its first cycle: a ring request byte at the first clk_ring edge after ``rst_ring_n`` rises, a word on ``svc_data`` as soon as a group is waiting, and a wedge start once ``enable`` has been written again after a clk_ch reset.
+
+A reset reaches the logic of its domain through the domain's reset synchronizer (Oeiras-SVD specification, Clocks and resets). The logic takes its reset values at the third rising edge of its clock after the pin falls, and for the last time at the third rising edge after the pin rises. Its ports go on as before until the reset reaches them. The shortest reset of one domain alone has its pin low between two rising edges of that clock, and the logic then takes its reset values at one edge only. The servo controller can still take words, and the ring can still send response bytes, in the two cycles after such a reset. They belong to the group or frame that the reset drops, and the host discards them with it.
