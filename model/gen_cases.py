@@ -499,6 +499,32 @@ def case_loop_limits(indices):
     return session
 
 
+def case_after_reset(indices):
+    session = Session("after_reset")
+    rng = Random(0x5EED_0008)
+    zones = standard_zones([45])
+    head = Head(AMPLITUDES, DELAYS, POSITIONS, noise=1.0)
+
+    # The reset_ch run plays this case right after a one-cycle clk_ch reset,
+    # so the block starts from its reset state. The first wedge starts in the
+    # first port cycle after enable is written and lasts three cycles, so its
+    # seeds are late. Its windows still hold the idle zeros, so the three
+    # decisions come from an empty tap line, all +1, and find the mark 0x0007
+    # at symbol 2.
+    mark_fields = fields_word(preamble_len=0, sam_window=16, sam_pattern=0x0007)
+    setup(session, indices, zones, mark_fields, control_word(loops=0))
+    wedge_run(session, rng, head, fields_dict(mark_fields), [(3, 45, None)], lead_in=0)
+
+    # A whole wedge on the same zone, then its written-back seeds
+    fields = fields_word()
+    session.write(FIELDS, fields)
+    wedge_run(session, rng, head, fields_dict(fields), [(700, 45, 900)])
+    check_seeds(session, 45)
+    session.wait()
+    session.finish()
+    return session
+
+
 CASES = {
     "base": (case_base, "fixed"),
     "workload": (case_workload, "all"),
@@ -509,6 +535,7 @@ CASES = {
     "negative_tap": (case_negative_tap, "used"),
     "backpressure": (case_backpressure, "used"),
     "loop_limits": (case_loop_limits, "used"),
+    "after_reset": (case_after_reset, "used"),
 }
 
 
