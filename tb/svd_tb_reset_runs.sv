@@ -83,6 +83,34 @@ module svd_tb_reset_runs;
     oeiras_svd_tb.ring.restore_directed_registers(control);
   endtask
 
+  // ONE-CYCLE RESETS
+  // The pin is low from a tenth to nine tenths of a period after a rising edge
+  // of its own clock. The synchronizer's first stage then releases at the next
+  // edge, and the domain sees exactly one cycle of reset.
+  task automatic one_cycle_ch_reset();
+    @(posedge oeiras_svd_tb.clk_ch);
+    #(0.1 * oeiras_svd_tb.period_ns);
+    oeiras_svd_tb.set_ch_reset(1'b0);
+    #(0.8 * oeiras_svd_tb.period_ns);
+    oeiras_svd_tb.set_ch_reset(1'b1);
+  endtask
+
+  task automatic one_cycle_svc_reset();
+    @(posedge oeiras_svd_tb.clk_svc);
+    #0.25;
+    oeiras_svd_tb.set_svc_reset(1'b0);
+    #2.0;
+    oeiras_svd_tb.set_svc_reset(1'b1);
+  endtask
+
+  task automatic one_cycle_ring_reset();
+    @(posedge oeiras_svd_tb.clk_ring);
+    #1.0;
+    oeiras_svd_tb.set_ring_reset(1'b0);
+    #8.0;
+    oeiras_svd_tb.set_ring_reset(1'b1);
+  endtask
+
   // RESET OF CLK_CH
   task automatic reset_ch();
     logic [255:0] seed;
@@ -287,6 +315,44 @@ module svd_tb_reset_runs;
       oeiras_svd_tb.fail($sformatf("%s: word 7 is %016h, expected 300 symbols and 300 gate-high cycles",
                                    what, oeiras_svd_tb.servo.word(groups, 7)));
     oeiras_svd_tb.servo.expect_quiet(groups + 1, 300.0, what);
+
+    // One cycle of reset in an adapting three-reader wedge, and a ring request
+    // at the first clk_ring edge after it. The cut wedge gives no group and no
+    // write-back. Its samples of -20 leave every tap line holding u = -160, and
+    // a tap line stage that kept its sample through the reset would show in
+    // the first decision of the next wedge.
+    what = "reset_ch one-cycle reset";
+    oeiras_svd_tb.ring.write_register(CONTROL, ADAPTING_CONTROL);
+    groups = oeiras_svd_tb.servo.group_count;
+    fork
+      oeiras_svd_tb.channel.plain_wedge(ZONE_A, 300, -20);
+      begin
+        wait_ch_cycles(150);
+        one_cycle_ch_reset();
+        oeiras_svd_tb.ring.send_request(1'b0, ID, 64'd0, 1'b1);
+        oeiras_svd_tb.ring.wait_response(status, data);
+        $display("%s: first response %02h", what, status);
+        if (status == OK) begin
+          if (data[63:8] != 56'h5356_0001_0000_00)
+            oeiras_svd_tb.fail($sformatf("%s: ID reads %016h", what, data));
+        end else if (status != NOT_READY) begin
+          oeiras_svd_tb.fail($sformatf("%s: response status %02h, expected OK or NOT_READY", what, status));
+        end
+      end
+    join
+    oeiras_svd_tb.channel.idle(100);
+    expect_reset_registers(what);
+    oeiras_svd_tb.ring.expect_register(STATUS, 64'd0, what);
+    oeiras_svd_tb.ring.read_seed(ZONE_A, seed);
+    if (seed !== oeiras_svd_tb.ring.unit_seed())
+      oeiras_svd_tb.fail($sformatf("%s: seed of zone %0d is %064h after the reset, expected the loaded seed", what, ZONE_A, seed));
+    oeiras_svd_tb.servo.expect_quiet(groups, 100.0, what);
+
+    // The model's case starts from the clk_ch reset state and writes every
+    // register and memory word that it uses. Its first wedge starts in the
+    // first port cycle after enable is written, lasts three cycles, so its
+    // seeds load late, and has zone 45's seed of 85 on reader 2 tap 3.
+    oeiras_svd_tb.player.play("after_reset", 1'b0);
   endtask
 
   // RESET OF CLK_SVC
@@ -361,6 +427,41 @@ module svd_tb_reset_runs;
     join
     oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
     oeiras_svd_tb.servo.check_frame_group(groups, first + 7, ZONE_A, GRAY, 1'b0, 30, 30, FRAME_CYCLES, 0, 0, what);
+    latency_ns = oeiras_svd_tb.servo.group_start_ns[groups] - oeiras_svd_tb.channel.gate_fall_ns;
+    $display("%s: reset ended %0.1f ns after G, first word %0.1f ns after G", what,
+             release_ns - oeiras_svd_tb.channel.gate_fall_ns, latency_ns);
+    if (latency_ns < 72.0 * oeiras_svd_tb.period_ns || latency_ns > 72.0 * oeiras_svd_tb.period_ns + 40.0)
+      oeiras_svd_tb.fail($sformatf("%s: first word %0.1f ns after the gate fell, expected within 40 ns of the commit at G+72",
+                                   what, latency_ns));
+    oeiras_svd_tb.servo.expect_quiet(groups + 1, 300.0, what);
+
+    // One cycle of reset after three words of a group, with a second group
+    // waiting behind it. Both are flushed. The next group is committed about
+    // 45 clk_ch cycles after the reset and is taken at once.
+    what = "reset_svc one-cycle reset";
+    next_wedge_number(first);
+    groups = oeiras_svd_tb.servo.group_count;
+    words = oeiras_svd_tb.servo.words_taken;
+    partial = oeiras_svd_tb.servo.partial_groups;
+    oeiras_svd_tb.servo.set_take(1'b0);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, 250, 1, 8, 2);
+    oeiras_svd_tb.channel.idle(200);
+    oeiras_svd_tb.channel.frame_wedge(ZONE_C, GRAY, FRAME_CYCLES, -1);
+    oeiras_svd_tb.channel.idle(200);
+    fork
+      oeiras_svd_tb.channel.frame_wedge(ZONE_A, GRAY, FRAME_CYCLES, 245, 3, 2, 6);
+      begin
+        wait_ch_cycles(80 + FRAME_CYCLES + 10);
+        oeiras_svd_tb.servo.set_take(1'b1);
+        wait_words(words + 3, what);
+        one_cycle_svc_reset();
+        release_ns = $realtime;
+      end
+    join
+    oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
+    if (oeiras_svd_tb.servo.partial_groups != partial + 1)
+      oeiras_svd_tb.fail($sformatf("%s: the reset cut %0d groups, expected 1", what, oeiras_svd_tb.servo.partial_groups - partial));
+    oeiras_svd_tb.servo.check_frame_group(groups, first + 2, ZONE_A, GRAY, 1'b0, 6, 2, FRAME_CYCLES, 0, 0, what);
     latency_ns = oeiras_svd_tb.servo.group_start_ns[groups] - oeiras_svd_tb.channel.gate_fall_ns;
     $display("%s: reset ended %0.1f ns after G, first word %0.1f ns after G", what,
              release_ns - oeiras_svd_tb.channel.gate_fall_ns, latency_ns);
@@ -513,6 +614,41 @@ module svd_tb_reset_runs;
     oeiras_svd_tb.servo.wait_groups(groups + 2, 1000.0, what);
     oeiras_svd_tb.servo.check_frame_group(groups + 1, first + 1, ZONE_C, GRAY, 1'b0, 15, 15, FRAME_CYCLES, 0, 0, what);
     oeiras_svd_tb.servo.expect_quiet(groups + 2, 300.0, what);
+
+    // One cycle of reset in a request frame and in a response frame, each
+    // followed by a request at the first clk_ring edge after the reset.
+    what = "reset_ring one-cycle reset in a request frame";
+    oeiras_svd_tb.ring.send_frame({1'b1, 1'b0, NCO_STEP}, 64'h0_FF00, 5, 1'b0);
+    one_cycle_ring_reset();
+    oeiras_svd_tb.ring.send_request(1'b0, NCO_STEP, 64'd0, 1'b1);
+    oeiras_svd_tb.ring.wait_response(status, data);
+    if (status != OK || data !== 64'h1_0000)
+      oeiras_svd_tb.fail($sformatf("%s: first request after the reset gave %02h and %016h, expected 00 and 0000000000010000",
+                                   what, status, data));
+
+    what = "reset_ring one-cycle reset in a response frame";
+    dropped = oeiras_svd_tb.ring.dropped_frames;
+    oeiras_svd_tb.ring.send_request(1'b0, ID, 64'd0, 1'b0);
+    waited = 0;
+    while (!(oeiras_svd_tb.ring.receiving && oeiras_svd_tb.ring.received_bytes >= 3) && waited < 100) begin
+      @(posedge oeiras_svd_tb.clk_ring);
+      #3.0;
+      waited++;
+    end
+    if (waited == 100)
+      oeiras_svd_tb.fail($sformatf("%s: no response frame to cut", what));
+    one_cycle_ring_reset();
+    oeiras_svd_tb.ring.forget_requests();
+    oeiras_svd_tb.ring.send_request(1'b0, CONTROL, 64'd0, 1'b1);
+    if (oeiras_svd_tb.ring.dropped_frames != dropped + 1)
+      oeiras_svd_tb.fail($sformatf("%s: the reset did not cut the frame", what));
+    oeiras_svd_tb.ring.wait_response(status, data);
+    if (status != OK || data !== DIRECTED_CONTROL)
+      oeiras_svd_tb.fail($sformatf("%s: first request after the reset gave %02h and %016h, expected 00 and %016h",
+                                   what, status, data, DIRECTED_CONTROL));
+    #300;
+    if (oeiras_svd_tb.ring.pending_responses() != 0)
+      oeiras_svd_tb.fail($sformatf("%s: a response arrived with no request", what));
   endtask
 
 endmodule

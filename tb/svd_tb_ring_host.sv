@@ -46,6 +46,7 @@ module svd_tb_ring_host (
   logic [7:0]  received_status;
   logic [63:0] received_data;
   int          reset_cycles = 0;
+  int          reset_tail = 0;
   int          dropped_frames = 0;
   bit          byte_seen = 1'b0;
   logic [7:0]  held_byte;
@@ -67,13 +68,16 @@ module svd_tb_ring_host (
   // appear in the first cycles of the reset. They are dropped with the frame.
   // Between frames ring_out_data keeps the last byte sent. The reset reaches
   // the transmitter through the synchronizer too, so the byte held is taken
-  // again in the first cycles after the reset.
+  // again in the first cycles after the reset. The transmitter goes on for two
+  // cycles after the pin falls, so a reset of one cycle can let two more bytes
+  // of the dropped frame out after it ends. They are dropped as well.
   always begin
     @(posedge clk_ring);
     #2.5;
     if (!rst_ring_n) begin
       held_byte = ring_out_data;
       settle_cycles = 4;
+      reset_tail = 2;
       reset_cycles++;
       if (receiving)
         dropped_frames++;
@@ -94,7 +98,9 @@ module svd_tb_ring_host (
                                      held_byte, ring_out_data));
         held_byte = ring_out_data;
       end
-      if (receiving) begin
+      if (reset_tail > 0) begin
+        reset_tail--;
+      end else if (receiving) begin
         if (ring_out_valid !== 1'b1) begin
           oeiras_svd_tb.fail($sformatf("ring: response frame broken after %0d data bytes", received_bytes));
           receiving = 1'b0;

@@ -21,6 +21,8 @@ module svd_tb_servo (
   int          partial_groups = 0;
   int          words_taken = 0;
   int          reset_cycles = 0;
+  int          reset_tail = 0;
+  bit          tail_cut = 1'b0;
 
   bit          valid_before = 1'b0;
   bit          waiting = 1'b0;
@@ -33,13 +35,19 @@ module svd_tb_servo (
   // so a word seen with both high is taken at the next edge. The reset reaches
   // the FIFO's read side through its synchronizer, so valid is judged from the
   // fourth cycle of the reset on, and words of a cut group are set aside. A
-  // word not taken before the reset is flushed with its group.
+  // word not taken before the reset is flushed with its group. The read side
+  // goes on for two cycles after the pin falls, so after a reset of one cycle
+  // words can still be taken in the two cycles after it ends. They belong to
+  // the group that the reset cuts.
   always begin
     @(posedge clk_svc);
     #0.625;
     svc_ready = armed && take;
     if (!rst_svc_n) begin
       reset_cycles++;
+      reset_tail = 2;
+      if (reset_cycles == 1)
+        tail_cut = (word_in_group != 0);
       if (word_in_group != 0)
         partial_groups++;
       word_in_group = 0;
@@ -63,7 +71,15 @@ module svd_tb_servo (
         waiting_word = svc_data;
       end
 
-      if (svc_valid === 1'b1 && svc_ready) begin
+      if (reset_tail > 0) begin
+        reset_tail--;
+        if (svc_valid === 1'b1 && svc_ready) begin
+          words_taken++;
+          if (!tail_cut)
+            partial_groups++;
+          tail_cut = 1'b1;
+        end
+      end else if (svc_valid === 1'b1 && svc_ready) begin
         if (word_in_group == 0 && group_count < GROUP_LIMIT)
           group_start_ns[group_count] = $realtime;
         partial_word[word_in_group] = svc_data;
