@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements three times, each reading after one class of failure: ordinary operation, limits and mode changes, and budgets. A second reading later added four cases (R2 rows), a reading of the metal-only change plan of release 1.3 added DR-12 to DR-15, and a reading of the 1.2 GHz grade's plan added DR-16 to DR-20. Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that shows it. A row whose run does not exist yet says so.
+The plan was read against the requirements three times, each reading after one class of failure: ordinary operation, limits and mode changes, and budgets. A second reading later added four cases (R2 rows), a reading of the metal-only change plan of release 1.3 added DR-12 to DR-15, a reading of the 1.2 GHz grade's plan added DR-16 to DR-20, and the tests of release 1.4.1 added DR-21. Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that shows it. A row whose run does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -132,5 +132,10 @@ The plan was read against the requirements three times, each reading after one c
      - medium
      - The mean arrival at the port registers of each clock stays within 15 ps of release 1.3's, which ``make check-clock-schedule`` judges (doc/port_arrivals_release13.csv). ch_sram moves only by clocking the SRAMs earlier or later.
      - the port register arrivals against release 1.3's in doc/integration.rst, Release 1.4
+   * - DR-21
+     - The reset table says that ``svc_valid`` is low during a clk_svc reset. A reset reaches its domain's logic through the reset synchronizer at the third clock edge, so the ports go on for two cycles after the pin falls. With the shortest reset of release 1.4.1's tests, the servo controller took two words of the group that the reset then dropped, and the ring sent two bytes of a dropped response.
+     - low
+     - No change to the RTL. doc/interface.rst, Resets, states when a reset reaches each domain's logic, and that words and bytes passed in the two cycles after the pin falls belong to the group or frame that the reset drops.
+     - the one-cycle reset phases of the ``reset_ch``, ``reset_svc`` and ``reset_ring`` runs (runs/2026-12-22-release-1.4.1.rst)
 
 The readings found these sound: macro area and outline, word widths for LMS_TAPS 4 to 7, the 56-sample delay line, the loop cycle counts, the derated SRAM access of 240 ps, port budgets, pin counts per edge, and static drop with M9 pins. The reading of the release 1.3 plan found sound the spare flops' clock leaves and chain places against the frozen clock tree, the result word's staging registers and FIFO bits, the spare count within 30 um of the result unit, and setup at SS with x1 spares over 40 um hops.
