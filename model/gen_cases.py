@@ -7,8 +7,9 @@ if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import block
-from model.block import TAPS, CONTROL, NCO_STEP, FIELDS, STATUS, ID
-from model.channel import Random, Head, WedgePattern, Segment, coefficient_table
+from model.block import TAPS, CONTROL, NCO_STEP, FIELDS, STATUS, ID, MEM_ADDR, MEM_DATA_HI, MEM_WRITE
+from model.arith import signed
+from model.channel import Random, Head, WedgePattern, Segment, coefficient_table, pack_coefficients
 from model.session import Session
 
 MAIN_TAP = (TAPS - 1) // 2
@@ -525,6 +526,154 @@ def case_after_reset(indices):
     return session
 
 
+# WINDOW SWEEP
+# The preamble drives each reader's timing loop to a fixed k, and the bursts
+# then carry every sample value through the window that k and the offset give.
+
+WINDOW_PREAMBLE = 40
+WINDOW_BURST = 32
+WINDOW_GATE = WINDOW_PREAMBLE + 4 * WINDOW_BURST + 32
+WINDOW_PERIOD = WINDOW_GATE + 40
+WINDOW_SUM = 96
+WINDOW_MODES = ("rise", "flat", "fall")
+WINDOW_K = {"rise": -8, "flat": 0, "fall": 8}
+WINDOW_FIRST = {"rise": 4, "flat": 0, "fall": 63}
+
+
+def shuffled(rng, values):
+    values = list(values)
+    for position in range(len(values) - 1, 0, -1):
+        other = rng.next() % (position + 1)
+        values[position], values[other] = values[other], values[position]
+    return values
+
+
+def window_coefficients(rng):
+    # Every tap of 32 or more moves y for a step of one in its sample. A
+    # magnitude sum under 256 keeps y out of saturation, and the common tap
+    # sum gives constant samples the same u under every word.
+    while True:
+        taps = shuffled(rng, range(32, 48))[:6]
+        first = rng.next() % 6
+        second = (first + 1 + rng.next() % 5) % 6
+        taps[first] = -taps[first]
+        taps[second] = -taps[second]
+        if sum(taps) == WINDOW_SUM and sum(abs(tap) for tap in taps) < 256:
+            return taps
+
+
+def window_plan(rng):
+    # Each reader takes l = 0, two l from 1 to 6 and l = 7 in every line group
+    # h, which reaches every line position and every l from 1 to 6 twice.
+    # Rising ramps take h = 0 and 1, constant samples h = 2 and 3 and falling
+    # ramps h = 4 and 5. Wedge w gives reader r the mode (w + r) mod 3, so that
+    # the frequency terms of its two driven loops cancel.
+    plan = [[None] * 3 for _ in range(24)]
+    for reader in range(3):
+        starts = {mode: [] for mode in WINDOW_MODES}
+        for high in range(6):
+            middle = high + 2 * reader
+            for low in (0, 1 + middle % 6, 1 + (middle + 3) % 6, 7):
+                starts[WINDOW_MODES[high // 2]].append(8 * high + low)
+        starts = {mode: shuffled(rng, values) for mode, values in starts.items()}
+        for wedge in range(24):
+            mode = WINDOW_MODES[(wedge + reader) % 3]
+            start = starts[mode].pop()
+            plan[wedge][reader] = (mode, start, start - 8 - WINDOW_K[mode])
+    return plan
+
+
+def window_samples(rng, plan, first_pin):
+    length = first_pin + len(plan) * WINDOW_PERIOD
+    streams = []
+    for reader in range(3):
+        stream = [WINDOW_FIRST[plan[0][reader][0]]] * length
+        for wedge, settings in enumerate(plan):
+            mode, start, offset = settings[reader]
+            pin = first_pin + wedge * WINDOW_PERIOD
+
+            # Ramp from the first symbol's window
+            ramp = pin - offset - 8
+            content = pin + WINDOW_PREAMBLE + 6 - start
+            for cycle in range(ramp, content):
+                step = cycle - ramp
+                stream[cycle] = {"rise": min(4 + step, 63), "flat": 0, "fall": max(63 - step, 4)}[mode]
+
+            # The first burst symbol sees content as its newest sample, two
+            # cycles late so that a bubble leaves the preamble's slopes alone.
+            # The last symbols before the gate falls see the next wedge's
+            # first value, so that its tap lines start flat.
+            values = shuffled(rng, range(-64, 64)) + [rng.next() % 128 - 64 for _ in range(8)]
+            following = WINDOW_FIRST[plan[wedge + 1][reader][0]] if wedge + 1 < len(plan) else 0
+            for cycle in range(content, length):
+                position = cycle - content
+                stream[cycle] = values[position] if position < len(values) else following
+        streams.append(stream)
+    return streams
+
+
+def case_windows(indices):
+    session = Session("windows")
+    rng = Random(0x5EED_0008)
+    table_rng = Random(0x5EED_0009)
+    table = [[pack_coefficients(window_coefficients(table_rng)) for _ in range(128)] for _ in range(3)]
+    plan = window_plan(rng)
+    fields = fields_word(preamble_len=WINDOW_PREAMBLE, sam_window=8, tid_bits=1, burst_len=WINDOW_BURST,
+                         sam_pattern=0xFFFF, slicer_level=2048)
+    session.ready(1)
+    session.write(FIELDS, fields)
+    session.write(NCO_STEP, 0x10000)
+    for reader in range(3):
+        runs = []
+        for index in sorted(indices[reader]) if indices is not None else range(128):
+            if runs and runs[-1][-1] == index - 1:
+                runs[-1].append(index)
+            else:
+                runs.append([index])
+        for run in runs:
+            session.load_memory(reader, run[0], [table[reader][index] for index in run])
+
+    # Zones 400 to 423, one a wedge, with unit gains and the main taps at 1.0.
+    # The seed words are alike, so MEM_DATA_HI is written once for each half.
+    first_zone = 400
+    og_words = [og_word([settings[reader][2] for reader in range(3)], (0x400, 0x400, 0x400))
+                for settings in plan]
+    session.load_memory(5, first_zone & 0xFF, og_words)
+    rows = [[0x100 if tap == MAIN_TAP else 0 for tap in range(TAPS)] for _ in range(3)]
+    seeds = seed_word(rows, 0x5A5A_0000 + first_zone)
+    for select, half in ((10, seeds & ((1 << 128) - 1)), (11, seeds >> 128)):
+        session.write(MEM_ADDR, select << 8 | (first_zone & 0xFF))
+        session.write(MEM_DATA_HI, half >> 64)
+        for _ in plan:
+            session.write(MEM_WRITE, half & ((1 << 64) - 1))
+    session.write(CONTROL, control_word(adapt=0, loops=1, kp_shift=15, ki_shift=0))
+
+    first_pin = 100
+    streams = window_samples(rng, plan, first_pin)
+    lines = []
+    for cycle in range(len(streams[0])):
+        wedge, phase = divmod(cycle - first_pin, WINDOW_PERIOD)
+        gate = int(cycle >= first_pin and phase < WINDOW_GATE)
+        start = int(cycle >= first_pin and phase == 0)
+        zone = first_zone + wedge if start else 0
+        lines.append((gate, start, zone, 1, tuple(stream[cycle] for stream in streams)))
+    lines += [(0, 0, 0, 1, (0, 0, 0))] * 250
+    session.cycles(lines)
+    session.wait()
+    session.finish()
+
+    # The phase offsets hold through the bursts. Beyond 9 samples either way
+    # the phase is clamped and k is -8 or +8, and at 0 k is 0.
+    for (wedge, words), settings in zip(session.block.groups, plan):
+        for reader in range(3):
+            tau = signed(words[6] >> (16 * reader), 16)
+            mode = settings[reader][0]
+            if not {"rise": tau < -(9 << 11), "flat": tau == 0, "fall": tau >= 9 << 11}[mode]:
+                raise RuntimeError("windows: wedge %d reader %d ends with tau[20:5] %d, outside its %s range"
+                                   % (wedge.number, reader, tau, mode))
+    return session
+
+
 CASES = {
     "base": (case_base, "fixed"),
     "workload": (case_workload, "all"),
@@ -536,6 +685,9 @@ CASES = {
     "backpressure": (case_backpressure, "used"),
     "loop_limits": (case_loop_limits, "used"),
     "after_reset": (case_after_reset, "used"),
+
+
+    "windows": (case_windows, "used"),
 }
 
 
