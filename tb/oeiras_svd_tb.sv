@@ -182,10 +182,14 @@ module oeiras_svd_tb;
     if ($value$plusargs("case=%s", case_name)) begin
       player.play(case_name, test == "workload");
 
-      // Loop limits, from a power-up as the model starts
+      // Follow-on cases, each from a power-up as the model starts
       if (test == "short_wedges") begin
         power_up();
         player.play("loop_limits", 1'b0);
+      end
+      if (test == "bursts") begin
+        power_up();
+        player.play("windows", 1'b0);
       end
     end else if (test == "reset_ch") begin
       reset_runs.reset_ch();
