@@ -674,6 +674,105 @@ def case_windows(indices):
     return session
 
 
+# FIRST WEDGE AFTER POWER-UP AND LIMIT VALUES
+# Three wedges after a power-up. The first starts with the tap lines, the
+# phase offsets and the delay lines as the reset leaves them. The second
+# steps the phase offsets by 8 with every adapting symbol and drives reader
+# 2's interpolated sample to -512 under a gain of 516. The third holds lane 2
+# tap 6 at the bottom of its range and ends on one rising update.
+
+POWER_UP_BOTTOM = -(1 << 19)
+POWER_UP_STEP = 254
+POWER_UP_LENGTH = 60
+
+
+def power_up_lines(rng, wedges):
+    # Each wedge is (zone, length, sample function of the cycle counted from
+    # its start pin), with 40 cycles before its pin and 250 after its end.
+    lines = []
+    for zone, length, sample in wedges:
+        for cycle in range(-40, length + 250):
+            gate = int(0 <= cycle < length)
+            lines.append((gate, int(cycle == 0), zone, 1, sample(cycle)))
+    return lines
+
+
+def power_up_zones():
+    # Reader 0's taps off the main one sit at 2047 in the first wedge. Its
+    # samples are zero there, so the first three decisions come from the
+    # cleared tap line and are +1, which finds the mark 0x0007 at symbol 2.
+    unit = (0x400, 0x400, 0x400)
+    first_rows = [[0] + [0x7FF] * (TAPS - 1), [0] * TAPS, [0] * TAPS]
+    bottom_rows = [[0x7FF] + [0] * (TAPS - 1), [0] * TAPS, [0] * (TAPS - 1) + [-0x800]]
+    return (Zone(50, (16, 16, 16), unit, first_rows, 0x5A5A_0000 + 50),
+            Zone(51, (16, 16, 16), (0x400, 0x400, 516), seed_rows(), 0x5A5A_0000 + 51),
+            Zone(52, (16, 16, 16), (0x400, 0x400, 516), bottom_rows, 0x5A5A_0000 + 52))
+
+
+def power_up_run(indices, turn):
+    session = Session("power_up")
+    rng = Random(0x5EED_000A)
+    first, limits, bottom = power_up_zones()
+    zones = {zone.number: zone for zone in (first, limits, bottom)}
+
+    # Reader 2's samples before the first pin are rough, so that a window
+    # moved by one sample gives another interpolated sample.
+    rough = [int(rng.next() % 128) - 64 for _ in range(400)]
+    mark_fields = fields_word(preamble_len=0, sam_window=16, tid_bits=1, burst_len=8, sam_pattern=0x0007)
+    setup(session, indices, zones, mark_fields, control_word(loops=0, mu_shift=2))
+    session.cycles(power_up_lines(rng, [(50, 60, lambda cycle: (0, 0, rough[cycle + 40]))]))
+    check_seeds(session, 50)
+
+    # Offsets stepped by 8, and reader 2 at -64 for 12 cycles
+    streams = [distinct_stream(rng, 600) for _ in range(3)]
+
+    def limit_sample(cycle):
+        if cycle < -40 or cycle >= 300:
+            return (0, 0, 0)
+        index = cycle + 40
+        low = -64 if 120 <= cycle < 132 else streams[2][index]
+        return (streams[0][index], streams[1][index], low)
+
+    session.write(FIELDS, fields_word())
+    session.write(CONTROL, control_word(loops=1, kp_shift=3, ki_shift=1))
+    session.cycles(power_up_lines(rng, [(51, 300, limit_sample)]))
+    check_seeds(session, 51)
+
+    # Reader 2 at 63 gives u = 254 in every tap, and reader 0's sign sets the
+    # sign of every error. Lane 2 tap 6 steps down from its bottom until
+    # reader 0 turns positive for the last adapting symbol.
+    def bottom_sample(cycle):
+        if cycle < 0 or cycle >= POWER_UP_LENGTH + 20:
+            return (0, 0, 63)
+        return (-64 if cycle < turn else 63, 0, 63)
+
+    session.write(FIELDS, fields_word(preamble_len=255, slicer_level=0xFFF))
+    session.write(CONTROL, control_word(loops=0, mu_shift=0))
+    session.cycles(power_up_lines(rng, [(52, POWER_UP_LENGTH, bottom_sample)]))
+    return session
+
+
+def case_power_up(indices):
+    # Reader 0 turns positive in the third wedge where its last adapting
+    # symbol alone steps lane 2 tap 6 up from the bottom.
+    for turn in range(POWER_UP_LENGTH - 40, POWER_UP_LENGTH):
+        trial = power_up_run(None, turn)
+        if trial.block.accumulators[2][6] == POWER_UP_BOTTOM + POWER_UP_STEP:
+            break
+    else:
+        raise RuntimeError("power_up: no turn of reader 0 ends one step above the bottom")
+    session = power_up_run(indices, turn)
+    first = session.block.wedges[0]
+    if first.sam_index != 2:
+        raise RuntimeError("power_up: the first wedge no longer finds its mark at symbol 2")
+    if session.block.accumulators[2][6] != POWER_UP_BOTTOM + POWER_UP_STEP:
+        raise RuntimeError("power_up: lane 2 tap 6 no longer ends one step above the bottom")
+    check_seeds(session, 52)
+    session.wait()
+    session.finish()
+    return session
+
+
 CASES = {
     "base": (case_base, "fixed"),
     "workload": (case_workload, "all"),
@@ -688,6 +787,7 @@ CASES = {
 
 
     "windows": (case_windows, "used"),
+    "power_up": (case_power_up, "used"),
 }
 
 
