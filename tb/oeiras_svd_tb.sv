@@ -191,6 +191,10 @@ module oeiras_svd_tb;
         power_up();
         player.play("windows", 1'b0);
       end
+      if (test == "two_reader") begin
+        power_up();
+        player.play("power_up", 1'b0);
+      end
     end else if (test == "reset_ch") begin
       reset_runs.reset_ch();
     end else if (test == "reset_svc") begin
