@@ -444,6 +444,29 @@ prove-mutant-gap_events_enable:
 	    || { tail -5 $(GAP_EVENTS_FORMAL)/enable_stuck_0.log; echo "FAIL: the control is not told apart"; exit 1; }
 	@echo "PASS: the register with its enable stuck at 0 is told apart"
 
+# Seed 6 survivor 16, bit 10 of the symbol NCO's first sum in the over-limit check inverted,
+# and bit 16 as its control. The copy is made by sed, so the target checks that it took.
+SYMBOL_NCO_FORMAL = build/mutants/formal/symbol_nco
+.PHONY: prove-mutant-symbol_nco_over_check
+prove-mutants: prove-mutant-symbol_nco_over_check
+
+prove-mutant-symbol_nco_over_check:
+	rm -rf $(SYMBOL_NCO_FORMAL) && mkdir -p $(SYMBOL_NCO_FORMAL)
+	sed -e 's/^module svd_symbol_nco (/module svd_symbol_nco_mutant #(parameter int FLIP = 10) (/' \
+	    -e "s/^  assign over_check = target_pair\[0\] + target_pair\[1\] + OVER_OFFSET;/  assign over_check = ((target_pair[0] + target_pair[1]) ^ (WIDTH'(1) << FLIP)) + OVER_OFFSET;/" \
+	    rtl/svd_symbol_nco.sv > $(SYMBOL_NCO_FORMAL)/svd_symbol_nco_mutant.sv
+	@grep -q 'FLIP)) + OVER_OFFSET;' $(SYMBOL_NCO_FORMAL)/svd_symbol_nco_mutant.sv || { echo "FAIL: the mutant was not written into the copy"; exit 1; }
+	sby -f -d $(SYMBOL_NCO_FORMAL)/flip_bit10 tests/cases/mutants/symbol_nco_miter.sby flip_bit10 \
+	    > $(SYMBOL_NCO_FORMAL)/flip_bit10.log 2>&1; \
+	    grep -q 'DONE (PASS, rc=0)' $(SYMBOL_NCO_FORMAL)/flip_bit10.log \
+	    || { tail -5 $(SYMBOL_NCO_FORMAL)/flip_bit10.log; echo "FAIL: bit 10 inverted is not proved harmless"; exit 1; }
+	@echo "PASS: bit 10 of the over-limit check's first sum inverted changes no output of the symbol NCO"
+	sby -f -d $(SYMBOL_NCO_FORMAL)/flip_bit16 tests/cases/mutants/symbol_nco_miter.sby flip_bit16 \
+	    > $(SYMBOL_NCO_FORMAL)/flip_bit16.log 2>&1; \
+	    grep -q 'failed assertion symbol_nco_miter.step_clamped_equal' $(SYMBOL_NCO_FORMAL)/flip_bit16.log \
+	    || { tail -5 $(SYMBOL_NCO_FORMAL)/flip_bit16.log; echo "FAIL: the control is not told apart"; exit 1; }
+	@echo "PASS: bit 16 inverted is told apart"
+
 # The equivalence checker on the same pair. It tells bit 0 apart but ends with no answer for
 # bit 2 (exit 2), so this target fails, as tests/cases/mutants/README.rst lists.
 MUTANT_DIR = $(realpath .)/build/mutants
