@@ -619,6 +619,7 @@ module svd_tb_contention_runs;
 
     meetings(first + 16, groups);
     short_wedge_after_cancel(groups);
+    aborted_counts(groups);
   endtask
 
   // A wedge whose gate falls right after its start is seeds_late, and it
@@ -650,6 +651,43 @@ module svd_tb_contention_runs;
                                    what, oeiras_svd_tb.servo.word(groups + 1, 0)));
     groups += 2;
     oeiras_svd_tb.servo.expect_quiet(groups, 300.0, what);
+  endtask
+
+  // ABORTED COUNT
+  // Start pulses in consecutive cycles each abort the wedge before. The count
+  // passes 16 in the first wedge and saturates at 255 in the second, so each
+  // header shows a count that no lower bit alone can give.
+  task automatic aborted_counts(inout int groups);
+    localparam int ABORT_RUNS [2] = '{20, 300};
+    logic [63:0] value;
+    int          number;
+    int          expected;
+    string       what;
+
+    oeiras_svd_tb.ring.write_register(CONTROL, DIRECTED_CONTROL);
+    foreach (ABORT_RUNS[run]) begin
+      what = $sformatf("contention %0d aborted wedges", ABORT_RUNS[run]);
+      expected = (ABORT_RUNS[run] > 255) ? 255 : ABORT_RUNS[run];
+      next_wedge_number(number);
+      for (int pulse = 0; pulse <= ABORT_RUNS[run]; pulse++)
+        oeiras_svd_tb.channel.start_pulse(ZONE_A, 20);
+      fork
+        oeiras_svd_tb.channel.gate_high(299, 20);
+        begin
+          wait_ch_cycles(20);
+          oeiras_svd_tb.ring.read_register(STATUS, value);
+          if (value[39:32] != 8'(expected))
+            oeiras_svd_tb.fail($sformatf("%s: STATUS %016h counts %0d aborted wedges, expected %0d",
+                                         what, value, value[39:32], expected));
+        end
+      join
+      oeiras_svd_tb.channel.idle(200);
+      oeiras_svd_tb.servo.wait_groups(groups + 1, 1000.0, what);
+      oeiras_svd_tb.servo.check_header(groups, number + ABORT_RUNS[run], ZONE_A, 0, expected, what);
+      groups++;
+      oeiras_svd_tb.ring.expect_register(STATUS, 64'(number + ABORT_RUNS[run] + 1), what);
+    end
+    oeiras_svd_tb.servo.expect_quiet(groups, 300.0, "contention aborted wedges");
   endtask
 
   // SMOKE
