@@ -353,6 +353,40 @@ module svd_tb_reset_runs;
     // first port cycle after enable is written, lasts three cycles, so its
     // seeds load late, and has zone 45's seed of 85 on reader 2 tap 3.
     oeiras_svd_tb.player.play("after_reset", 1'b0);
+
+    // A zone memory write is cut by a reset that starts one clk_ch period
+    // later in each trial, until the write is answered OK. One trial then has
+    // the reset begin in the cycle in which the write is taken, and every
+    // trial must be answered and leave the ring working.
+    what = "reset_ch reset stepped across a zone write";
+    begin
+      real delay_ns;
+      int  trial;
+      delay_ns = 0.5;
+      trial = 0;
+      do begin
+        written = UNITY_GAINS | 64'(32 + trial);
+        oeiras_svd_tb.ring.wait_ready();
+        oeiras_svd_tb.ring.write_register(MEM_ADDR, {52'd0, 3'b010, ZONE_B[8], ZONE_B[7:0]});
+        oeiras_svd_tb.ring.send_request(1'b1, MEM_WRITE, written, 1'b0);
+        #(delay_ns);
+        oeiras_svd_tb.pulse_ch_reset(3.0 * oeiras_svd_tb.period_ns);
+        oeiras_svd_tb.ring.wait_response(status, data);
+        if (status != OK && status != NOT_READY && status != ABORTED)
+          oeiras_svd_tb.fail($sformatf("%s: reset %0.1f ns after the frame, response status %02h, expected OK, NOT_READY or ABORTED",
+                                       what, delay_ns, status));
+        delay_ns += oeiras_svd_tb.period_ns;
+        trial++;
+      end while (status != OK && status != 8'hFF && trial < 100);
+      $display("%s: first OK after %0d trials, reset %0.1f ns after the frame", what, trial, delay_ns - oeiras_svd_tb.period_ns);
+      if (status != OK)
+        oeiras_svd_tb.fail($sformatf("%s: no trial answered OK", what));
+      expect_reset_registers(what);
+      oeiras_svd_tb.ring.read_offsets_gains(ZONE_B, value);
+      if (value !== written)
+        oeiras_svd_tb.fail($sformatf("%s: answered OK but zone %0d holds %016h, expected %016h", what, ZONE_B, value, written));
+      oeiras_svd_tb.ring.write_offsets_gains(ZONE_B, UNITY_GAINS);
+    end
   endtask
 
   // RESET OF CLK_SVC
@@ -469,6 +503,7 @@ module svd_tb_reset_runs;
       oeiras_svd_tb.fail($sformatf("%s: first word %0.1f ns after the gate fell, expected within 40 ns of the commit at G+72",
                                    what, latency_ns));
     oeiras_svd_tb.servo.expect_quiet(groups + 1, 300.0, what);
+
   endtask
 
   // RESET OF CLK_RING
@@ -646,6 +681,33 @@ module svd_tb_reset_runs;
     if (status != OK || data !== DIRECTED_CONTROL)
       oeiras_svd_tb.fail($sformatf("%s: first request after the reset gave %02h and %016h, expected 00 and %016h",
                                    what, status, data, DIRECTED_CONTROL));
+    #300;
+    if (oeiras_svd_tb.ring.pending_responses() != 0)
+      oeiras_svd_tb.fail($sformatf("%s: a response arrived with no request", what));
+
+    // A ring reset inside a held clk_ch reset returns both handshake toggles
+    // to their start. Requests sent after the ring reset, while clk_ch is
+    // still held, see the reset flag and must be answered NOT_READY.
+    what = "reset_ring inside a clk_ch reset";
+    oeiras_svd_tb.set_ch_reset(1'b0);
+    repeat (3) @(posedge oeiras_svd_tb.clk_ring);
+    #1.0;
+    oeiras_svd_tb.set_ring_reset(1'b0);
+    repeat (4) @(posedge oeiras_svd_tb.clk_ring);
+    #2.5;
+    oeiras_svd_tb.set_ring_reset(1'b1);
+    repeat (4) @(posedge oeiras_svd_tb.clk_ring);
+    #2.5;
+    for (int trial = 0; trial < 2; trial++) begin
+      oeiras_svd_tb.ring.send_request(1'b0, ID, 64'd0, 1'b1);
+      oeiras_svd_tb.ring.wait_response(status, data);
+      if (status != NOT_READY)
+        oeiras_svd_tb.fail($sformatf("%s: request %0d gave status %02h, expected NOT_READY", what, trial, status));
+      @(posedge oeiras_svd_tb.clk_ring);
+      #2.5;
+    end
+    oeiras_svd_tb.set_ch_reset(1'b1);
+    expect_reset_registers(what);
     #300;
     if (oeiras_svd_tb.ring.pending_responses() != 0)
       oeiras_svd_tb.fail($sformatf("%s: a response arrived with no request", what));
