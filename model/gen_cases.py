@@ -526,6 +526,29 @@ def case_after_reset(indices):
     return session
 
 
+def case_empty_search(indices):
+    session = Session("empty_search")
+    rng = Random(0x5EED_000B)
+    zones = standard_zones([62, 63])
+    head = Head(AMPLITUDES, DELAYS, POSITIONS, noise=1.0)
+
+    # With no preamble and no search window every symbol lies in the end
+    # field, so the wedge ends with sam_timeout and its taps write back as
+    # loaded. A preamble of 8 then adapts those eight symbols alone.
+    fields = fields_word(preamble_len=0, sam_window=0)
+    setup(session, indices, zones, fields, control_word(loops=1))
+    wedge_run(session, rng, head, fields_dict(fields), [(160, 62, 600)], lead_in=40, gap=0)
+    check_seeds(session, 62)
+
+    fields = fields_word(preamble_len=8, sam_window=0)
+    session.write(FIELDS, fields)
+    wedge_run(session, rng, head, fields_dict(fields), [(160, 63, 601)], lead_in=40, gap=0)
+    check_seeds(session, 63)
+    session.wait()
+    session.finish()
+    return session
+
+
 # WINDOW SWEEP
 # The preamble drives each reader's timing loop to a fixed k, and the bursts
 # then carry every sample value through the window that k and the offset give.
@@ -788,6 +811,7 @@ CASES = {
 
     "windows": (case_windows, "used"),
     "power_up": (case_power_up, "used"),
+    "empty_search": (case_empty_search, "used"),
 }
 
 
