@@ -103,6 +103,8 @@ module oeiras_svd_tb;
 
   svd_tb_contention_runs contention_runs ();
 
+  svd_tb_write_cut_runs write_cut_runs ();
+
   // VERDICT
   int failures = 0;
   bit finished = 1'b0;
@@ -194,6 +196,12 @@ module oeiras_svd_tb;
       if (test == "two_reader") begin
         power_up();
         player.play("power_up", 1'b0);
+      end
+      if (test == "backpressure") begin
+        power_up();
+        player.play("empty_search", 1'b0);
+        power_up();
+        write_cut_runs.write_cuts();
       end
     end else if (test == "reset_ch") begin
       reset_runs.reset_ch();
