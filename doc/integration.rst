@@ -3,7 +3,7 @@ Oeiras-SVD integration notes
 
 Oeiras-SVD goes into the SoC top as one flat hard block with nine SRAMs inside it. It has no partitions. Every input is registered at its pin and every output comes from a register through a buffer, so no path crosses the block without a register. One layout serves two products, a 1.2 GHz grade with clk_ch at 0.833 ns and a 1.0 GHz grade with clk_ch at 1.0 ns. ``make handoff`` writes the views below from the final layout once for each grade, into build/handoff/1g2 and build/handoff/1g0, and checks that each grade's written constraints read back on the final netlist at SS and at FF with no name that matches nothing.
 
-The figures in these notes come from run release-1.4 (commit 9471ce8), the layout of release 1.4, made afresh with clk_ch at 0.833 ns on the outline and pins frozen with release 1.0 and signed off at both grades. Its sign-off figures stand under Targets and results in the project's overview. What changes for the top against release 1.3 is given under Release 1.4 below.
+The figures in these notes come from run release-1.4 (commit 9471ce8), the layout of release 1.4, made afresh with clk_ch at 0.833 ns on the outline and pins frozen with release 1.0 and signed off at both grades. Its sign-off figures stand under Targets and results in the project's overview. What changes for the top against release 1.3 is given under Release 1.4 below. Release 1.4.1 signs the same layout off again with added tests, and its one change for the top is given under Release 1.4.1.
 
 Views
 -----
@@ -289,7 +289,7 @@ The kit's scan flop has only an inverted output, so a chain of odd length return
 Resets
 ------
 
-``rst_ch_n`` (north), ``rst_svc_n`` (east) and ``rst_ring_n`` (north) are active low, one for each clock domain. Each asserts asynchronously at its own synchronizer's first stage and is released on its own clock inside the block. From the pin each is bounded at one period of its clock with no hold check: 0.833 ns for ``rst_ch_n`` at 1.2 GHz and 1.0 ns at 1.0 GHz, 2.5 ns for ``rst_svc_n`` and 10 ns for ``rst_ring_n``. At power-up all three must be asserted together for at least four clk_ring cycles. What a reset of one domain alone does is given in the interface specification (Oeiras-SVD interface, Resets).
+``rst_ch_n`` (north), ``rst_svc_n`` (east) and ``rst_ring_n`` (north) are active low, one for each clock domain. Each asserts asynchronously at its own synchronizer's first stage and is released on its own clock inside the block. From the pin each is bounded at one period of its clock with no hold check: 0.833 ns for ``rst_ch_n`` at 1.2 GHz and 1.0 ns at 1.0 GHz, 2.5 ns for ``rst_svc_n`` and 10 ns for ``rst_ring_n``. At power-up all three must be asserted together for at least four clk_ring cycles. What a reset of one domain alone does is given in the interface specification (Oeiras-SVD interface, Resets). A reset reaches the logic of its domain at the third edge of its clock after the pin falls, so the ports go on for two cycles after the pin falls. The servo controller and the ring host must discard the words and bytes of those cycles with the group or frame that the reset drops. Resets of two domains that overlap only briefly lie outside the plan: a one-cycle clk_svc reset inside a clk_ch reset was seen to offer one stale result word after it.
 
 SRAM paths
 ----------
@@ -535,6 +535,11 @@ Release 1.4 (run release-1.4) is a new layout of the block from its RTL, laid ou
      - within 15 ps of release 1.3's at SS and at FF, at most 5.1 ps later, which the 1.0 GHz product's top relies on (Clocks)
    * - skew schedule
      - unchanged, with ``ch_sram`` at -60 ps (SRAM paths), and both grades measured against it
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 adds tests and changes no RTL, constraint or flow script. Its GDS is release 1.4's (sha256 a00de045), and the views, constraints, netlist, parasitics, chains and test patterns of release 1.4 stand unchanged. Its tests corrected one statement of the interface specification, which the SoC top must follow: in the two cycles after a reset pin falls, before the reset reaches the block's logic, the servo controller can still take result words and the ring can still send response bytes. They belong to the group or frame that the reset drops (Resets, and doc/design_review.rst, DR-21).
 
 What is left open
 -----------------
