@@ -37,8 +37,13 @@ Each release of Oeiras-SVD is a tagged commit whose ``make signoff``, run on a f
      - 9471ce8
      - release-1.4
      - new layout at clk_ch 0.833 ns, signed off at 1.2 GHz and at 1.0 GHz; the gap-event change in the sources
+   * - 1.4.1
+     - v1.4.1
+     - ab9bc7a
+     - release-1.4.1
+     - tests added for the mutant survivors and the shortest resets, release 1.4's layout signed off again
 
-Release 1.4 is the current release, and its figures stand in the README (runs/2026-12-22-release-1.4.rst).
+Release 1.4.1 is the current release. It shares release 1.4's layout, and the figures of both stand side by side in the README (runs/2026-12-22-release-1.4.rst, runs/2026-12-22-release-1.4.1.rst).
 
 Release 1.0
 -----------
@@ -93,6 +98,17 @@ The listing of release 1.3's database at 0.833 ns had 1,814 endpoints under the 
 - Figures at 1.2 and 1.0 GHz: setup +75.9 and +202.5 ps (func), hold +21.0 ps at SS and +6.9 ps at FF, power on the workload 93.6 and 78.4 mW, static drop on VDD 1.50% and 1.26%. SLVT is 17.92% of the cells and the leakage 181.3 uW at TT.
 - Closed: both sign-offs, every target of the specification at both grades, the project's checks, the port register arrivals within 5.1 ps of release 1.3's, and the abstract, byte-identical to release 1.3's.
 - Open: mutant draw seed 2 caught 24 of 30 over all modules, under the bar of 26, with ten survivors of three draws in the restructured stages and the testbench held as release 1.3 had it. 98 of the 315 DRC windows were not drawn, and a full global route of a scratch copy of the final database ends 1 track over on M2.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is commit ab9bc7a, tagged v1.4.1. It adds tests and changes no RTL, constraint or flow script, so ``make signoff`` rebuilds release 1.4's GDS byte for byte (sha256 a00de045). Run release-1.4.1 built it from a fresh clone with an empty build folder and gave SIGNOFF PASS with 28 checks at both grades (runs/2026-12-22-release-1.4.1.rst).
+
+- Tests: follow-on cases and directed phases in nine of the twelve runs, for the ten survivors of release 1.4's draws, the shortest reset of each domain, and the survivors of four held-out draws. Coverage rose to 98.94% of lines and 95.43% of branches.
+- Mutants: the default draw catches 30 of 30 and 18 of 20, and seeds 1 to 4 pass both bars. Seeds 5 to 8, drawn once as a held-out measure, caught 104 of 120 and 73 of 80, with seeds 5 and 6 under the bar, and 111 and 78 after their survivors were answered.
+- Specification: the one-cycle reset tests showed that the ports go on for two cycles after a reset pin falls, and doc/interface.rst now says that the words and bytes of those cycles belong to what the reset drops (DR-21).
+- Records: the readings of release 1.4's database, on the re-route's M2 overflow, the workload power by SRAM, clock gate and unit, and leakage by Vt (runs/2026-12-22-release-1.4-readings.rst).
+- Open: three held-out survivors without a test and seven resting on reasoning, two release 1.4 survivors argued not to reach the ports, a one-cycle clk_svc reset inside a clk_ch reset outside the plan's reset rule, and release 1.4's open items.
 
 Results of releases 1.0 to 1.3
 ------------------------------
@@ -301,6 +317,9 @@ We rebuild a release from its tag in a fresh clone of its own, placed beside the
    * - v1.4
      - 9471ce8
      - release 1.4, signed off under signoff/oeiras_svd_1g2.toml and signoff/oeiras_svd.toml
+   * - v1.4.1
+     - ab9bc7a
+     - release 1.4's layout, signed off under both configurations with the tests of release 1.4.1
 
 Main rebuilds none of releases 1.0 to 1.3, since the gap-event change is now part of its sources.
 
