@@ -104,7 +104,7 @@ Release 1.4.1
 
 Release 1.4.1 is commit ab9bc7a, tagged v1.4.1. It adds tests and changes no RTL, constraint or flow script, so ``make signoff`` rebuilds release 1.4's GDS byte for byte (sha256 a00de045). Run release-1.4.1 built it from a fresh clone with an empty build folder and gave SIGNOFF PASS with 28 checks at both grades (runs/2026-12-22-release-1.4.1.rst).
 
-- Tests: follow-on cases and directed phases in nine of the twelve runs, for the ten survivors of release 1.4's draws, the shortest reset of each domain, and the survivors of four held-out draws. Coverage rose to 98.94% of lines and 95.43% of branches.
+- Tests: five new cases and directed phases in eight of the twelve runs, for the ten survivors of release 1.4's draws, the shortest reset of each domain, and the survivors of four held-out draws. Coverage rose to 98.94% of lines and 95.43% of branches.
 - Mutants: the default draw catches 30 of 30 and 18 of 20, and seeds 1 to 4 pass both bars. Seeds 5 to 8, drawn once as a held-out measure, caught 104 of 120 and 73 of 80, with seeds 5 and 6 under the bar, and 111 and 78 after their survivors were answered.
 - Specification: the one-cycle reset tests showed that the ports go on for two cycles after a reset pin falls, and doc/interface.rst now says that the words and bytes of those cycles belong to what the reset drops (DR-21).
 - Records: the readings of release 1.4's database, on the re-route's M2 overflow, the workload power by SRAM, clock gate and unit, and leakage by Vt (runs/2026-12-22-release-1.4-readings.rst).
