@@ -59,4 +59,5 @@ drc-seeds-1.4,9471ce8,7,gds,,,,,0,,,,"drc alone on the release GDS (built as 1g2
 mutants-1.4,9471ce8,7,rtl,,,,,,,,,"mutant draws on the release 1.4 RTL: default 28/30 and 18/20, seed 1 27 and 20, seed 2 24 and 18 (under the all-modules bar of 26), seed 3 29 and 20, seed 4 29 and 19; ten survivors in the restructured stages, each shown to change an output"
 readings-1.4,d27e83c,7,gds,67.5,0,,1,,,49276,,"release 1.4's layout (9471ce8, GDS a00de045) read with no change (runs/2026-12-22-release-1.4-readings.rst); flow timer at SS 0.833 ns with its own extraction; full re-route of a scratch copy 1 track over on M2 in one gcell above the seed SRAM row, among the write-data selects shared by both seed banks (15.6 pins per um2 against 10.6); every LVT and SLVT cell above the 40 ps margin (8,319 SLVT with 120.6 uW, 8,037 LVT with 10.6 uW at TT); workload power 93.55 and 78.44 mW broken down, 79.39 and 66.37 mW of it SRAM estimates"
 release-1.4.1a,a3cca86,7,signoff,75.9,0,6.9,0,0,7728.2,49276,57.42,"fresh clone, empty build folder, 101 minutes beside mutant draws; the tests for release 1.4's survivors and the one-cycle resets; GDS a00de045 (release 1.4's); SIGNOFF PASS with 28 checks at both grades; coverage 98.94% and 95.22%; superseded as the release by the held-out answers"
-mutants-1.4.1,ab9bc7a,7,rtl,,,,,,,,,"draws on the release 1.4.1 tests: default 30/30 and 18/20; at a3cca86 seed 1 29 and 20, seed 2 27 and 19, seed 3 29 and 20, seed 4 29 and 20; held out, drawn once at a3cca86: seed 5 25 and 18, seed 6 25 and 18 (both under the bar of 26), seed 7 26 and 19, seed 8 28 and 18; after their answers at ab9bc7a: 28 and 20, 27 and 19, 27 and 20, 29 and 19"
+mutants-1.4.1,ab9bc7a,7,rtl,,,,,,,,,"draws on the release 1.4.1 tests: default 30/30 and 18/20; at a3cca86 seed 1 29 and 20, seed 2 27 and 19, seed 3 29 and 20, seed 4 29 and 20; held out, drawn once at a3cca86: seed 5 25 and 18, seed 6 25 and 18 (both under the bar of 26), seed 7 26 and 19, seed 8 28 and 18; after their answers at ab9bc7a: 28 and 20, 27 and 19, 27 and 20, 29 and 19; seeds 1 to 4 drawn again at ab9bc7a beside run release-1.4.1: 29 and 20, 27 and 19, 29 and 20, 29 and 20"
+release-1.4.1,ab9bc7a,7,signoff,75.9,0,6.9,0,0,7728.2,49276,57.42,"fresh clone, empty build folder, 27 minutes on the present machine (a first run at ab9bc7a on the earlier machine passed at both grades, its listing lost with that machine); GDS a00de045 (release 1.4's); SIGNOFF PASS with 28 checks at both grades; coverage 98.94% and 95.43%; default draw 30/30 and 18/20"
