@@ -29,25 +29,29 @@ module oeiras_svd #(
 
   // RESETS
   logic rst_ch;
+  logic rst_ch_next;
   logic rst_svc;
   logic rst_ring;
 
   svd_reset_sync u_reset_sync_ch (
-    .clk         (clk_ch),
-    .rst_n_async (rst_ch_n),
-    .rst_sync    (rst_ch)
+    .clk           (clk_ch),
+    .rst_n_async   (rst_ch_n),
+    .rst_sync      (rst_ch),
+    .rst_sync_next (rst_ch_next)
   );
 
   svd_reset_sync u_reset_sync_svc (
-    .clk         (clk_svc),
-    .rst_n_async (rst_svc_n),
-    .rst_sync    (rst_svc)
+    .clk           (clk_svc),
+    .rst_n_async   (rst_svc_n),
+    .rst_sync      (rst_svc),
+    .rst_sync_next ()
   );
 
   svd_reset_sync u_reset_sync_ring (
-    .clk         (clk_ring),
-    .rst_n_async (rst_ring_n),
-    .rst_sync    (rst_ring)
+    .clk           (clk_ring),
+    .rst_n_async   (rst_ring_n),
+    .rst_sync      (rst_ring),
+    .rst_sync_next ()
   );
 
   // CONFIGURATION
@@ -70,6 +74,8 @@ module oeiras_svd #(
   // DATAPATH
   logic                     wedge_active;
   logic                     wedge_start;
+  logic                     wedge_start_next;
+  logic                     wedge_bank_next;
   logic                     wedge_abort;
   logic [8:0]               wedge_zone;
   logic [1:0]               wedge_tag;
@@ -119,8 +125,10 @@ module oeiras_svd #(
     .cfg_slicer_level     (cfg_slicer_level),
     .wedge_active         (wedge_active),
     .wedge_start          (wedge_start),
+    .wedge_start_next     (wedge_start_next),
     .wedge_abort          (wedge_abort),
     .wedge_zone           (wedge_zone),
+    .wedge_bank_next      (wedge_bank_next),
     .wedge_tag            (wedge_tag),
     .wedge_end            (wedge_end),
     .load_valid           (load_valid),
@@ -157,8 +165,11 @@ module oeiras_svd #(
   ) u_zone_tables (
     .clk                     (clk_ch),
     .rst                     (rst_ch),
+    .rst_next                (rst_ch_next),
     .scan_en                 (scan_en),
     .wedge_start             (wedge_start),
+    .wedge_start_next        (wedge_start_next),
+    .wedge_bank_next         (wedge_bank_next),
     .wedge_zone              (wedge_zone),
     .wedge_tag               (wedge_tag),
     .wedge_end               (wedge_end),

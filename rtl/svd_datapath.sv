@@ -27,8 +27,10 @@ module svd_datapath #(
   input  logic [11:0]                 cfg_slicer_level,
   output logic                        wedge_active,
   output logic                        wedge_start,
+  output logic                        wedge_start_next,
   output logic                        wedge_abort,
   output logic [8:0]                  wedge_zone,
+  output logic                        wedge_bank_next,
   output logic [1:0]                  wedge_tag,
   output logic                        wedge_end,
   input  logic                        load_valid,
@@ -52,6 +54,7 @@ module svd_datapath #(
   // WEDGE CONTROL
   logic        wedge_starting;
   logic        nco_advance;
+  logic        wedge_active_next;
   logic        symbol_carry;
   logic        step_clamped;
   logic [2:0]  theta_clamped;
@@ -128,6 +131,7 @@ module svd_datapath #(
     .wedge_start        (wedge_start),
     .wedge_abort        (wedge_abort),
     .wedge_zone         (wedge_zone),
+    .wedge_bank_next    (wedge_bank_next),
     .wedge_tag          (wedge_tag),
     .wedge_end          (wedge_end),
     .assemble           (assemble),
@@ -137,6 +141,10 @@ module svd_datapath #(
     .result_word7       (result_word7),
     .result_gap_count   (result_gap_count)
   );
+
+  // The SRAM clock gates load their enables a cycle ahead
+  assign wedge_active_next = nco_advance & ~rst;
+  assign wedge_start_next = wedge_starting & ~rst;
 
   // SYMBOL NCO
   logic [15:0] phase_base;
@@ -263,6 +271,7 @@ module svd_datapath #(
     .rst                  (rst),
     .scan_en              (scan_en),
     .wedge_active         (wedge_active),
+    .wedge_active_next    (wedge_active_next),
     .phase_index          (phase[0][15:9]),
     .window               (window[0]),
     .load_valid           (load_valid),
@@ -340,6 +349,7 @@ module svd_datapath #(
     .rst                  (rst),
     .scan_en              (scan_en),
     .wedge_active         (wedge_active),
+    .wedge_active_next    (wedge_active_next),
     .phase_index          (phase[1][15:9]),
     .window               (window[1]),
     .load_valid           (load_valid),
@@ -417,6 +427,7 @@ module svd_datapath #(
     .rst                  (rst),
     .scan_en              (scan_en),
     .wedge_active         (wedge_active),
+    .wedge_active_next    (wedge_active_next),
     .phase_index          (phase[2][15:9]),
     .window               (window[2]),
     .load_valid           (load_valid),

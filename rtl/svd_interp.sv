@@ -6,6 +6,7 @@ module svd_interp #(
   input  logic         rst,
   input  logic         scan_en,
   input  logic         wedge_active,
+  input  logic         wedge_active_next,
   input  logic [6:0]   phase_index,          // phase register bits 15..9, edge 0
   input  logic [77:0]  window,               // edge 2, Booth selects of x_j
   input  logic         load_valid,
@@ -38,13 +39,15 @@ module svd_interp #(
   assign ram_address = host_selected ? coef_host_address : phase_index;
 
   svd_sram_128x64 u_coef_ram (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (ram_enable),
-    .we      (ram_write),
-    .addr    (ram_address),
-    .wdata   (coef_host_write_data),
-    .rdata   (ram_data)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .ce           (ram_enable),
+    .ce_next      (wedge_active_next),
+    .ce_unplanned (host_selected),
+    .we           (ram_write),
+    .addr         (ram_address),
+    .wdata        (coef_host_write_data),
+    .rdata        (ram_data)
   );
 
   always_ff @(posedge clk) begin

@@ -2,11 +2,14 @@
 module svd_reset_sync (
   input  logic clk,
   input  logic rst_n_async,
-  output logic rst_sync
+  output logic rst_sync,
+  output logic rst_sync_next    // rst_sync of the next cycle
 );
 
   logic meta;
   logic sync;
+
+  assign rst_sync_next = sync;
 
   // FIRST STAGE
 

@@ -43,6 +43,7 @@ module svd_wedge_ctrl (
   output logic         wedge_start,
   output logic         wedge_abort,
   output logic [8:0]   wedge_zone,
+  output logic         wedge_bank_next,    // wedge_zone[8] of the next cycle
   output logic [1:0]   wedge_tag,
   output logic         wedge_end,
   output logic         assemble,           // cycle G+11
@@ -99,6 +100,8 @@ module svd_wedge_ctrl (
       end
     end
   end
+
+  assign wedge_bank_next = wedge_starting ? zone_port[8] : wedge_zone[8];
 
   always_ff @(posedge clk) begin
     if (wedge_starting) begin

@@ -4,8 +4,11 @@ module svd_zone_tables #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     rst_next,                 // rst of the next cycle
   input  logic                     scan_en,
   input  logic                     wedge_start,
+  input  logic                     wedge_start_next,
+  input  logic                     wedge_bank_next,          // wedge_zone[8] of the next cycle
   input  logic [8:0]               wedge_zone,
   input  logic [1:0]               wedge_tag,
   input  logic                     wedge_end,
@@ -194,6 +197,36 @@ module svd_zone_tables #(
     host_read_select <= host_select;
   end
 
+  // ACCESSES OF THE NEXT CYCLE
+  // The SRAM clock gates load their enables a cycle ahead, from the next state of the
+  // read, write-back and host terms below.
+  logic [END_STAGES-1:0] end_valid_next;
+  logic [END_STAGES-1:0] end_late_next;
+  logic [END_STAGES-1:0] end_cancelled_next;
+  logic                  host_execute_next;
+  logic                  read_pending_now_next;
+  logic                  writeback_pending_next;
+  logic                  read_issue_next;
+  logic                  writeback_issue_next;
+
+  assign end_valid_next = rst ? '0 : {end_valid[END_STAGES-2:0], wedge_end};
+  assign end_late_next = {end_late[END_STAGES-2:0], wedge_start | ~seeds_loaded};
+  assign host_execute_next = host_grant & ~rst;
+  assign read_pending_now_next = wedge_start_next | (read_pending_now & ~read_issue & ~rst);
+
+  always_comb begin
+    end_cancelled_next[0] = (wedge_cancelled & ~wedge_start) | (host_execute & host_hits_wedge);
+    for (int stage = 1; stage < END_STAGES; stage++) begin
+      end_cancelled_next[stage] = end_cancelled[stage - 1] | (host_execute & host_hits_end[stage - 1]);
+    end
+  end
+
+  assign writeback_pending_next = |(end_valid_next & ~end_late_next & ~end_cancelled_next);
+  assign read_issue_next = read_pending_now_next & ~writeback_pending_next & ~host_execute_next;
+  assign writeback_issue_next = end_valid_next[END_STAGES - 1] & ~end_late_next[END_STAGES - 1]
+                              & ~end_cancelled_next[END_STAGES - 1]
+                              & ~(host_grant & host_hits_end[END_STAGES - 2] & ~rst);
+
   // SRAMS
   // The synchronous reset blocks every access at the SRAM pins, so a reset
   // cycle never executes a write whose answer it would lose.
@@ -223,6 +256,11 @@ module svd_zone_tables #(
     logic        hi_host;
     logic        bank_read;
     logic        bank_writeback;
+    logic        bank_read_next;
+    logic        bank_writeback_next;
+    logic        og_host_next;
+    logic        lo_host_next;
+    logic        hi_host_next;
     logic [7:0]  seed_address;
     logic [127:0] lo_write_data;
     logic [127:0] hi_write_data;
@@ -232,6 +270,13 @@ module svd_zone_tables #(
     assign hi_host = host_execute & (host_select == 4'(9 + 2 * bank));
     assign bank_read = read_issue & (wedge_zone[8] == 1'(bank));
     assign bank_writeback = writeback_issue & (end_zone[END_STAGES - 1][8] == 1'(bank));
+
+    // The host fields are held from the grant to the execution
+    assign og_host_next = host_execute_next & (host_select == 4'(4 + bank));
+    assign lo_host_next = host_execute_next & (host_select == 4'(8 + 2 * bank));
+    assign hi_host_next = host_execute_next & (host_select == 4'(9 + 2 * bank));
+    assign bank_read_next = read_issue_next & (wedge_bank_next == 1'(bank));
+    assign bank_writeback_next = writeback_issue_next & (end_zone[END_STAGES - 2][8] == 1'(bank));
 
     always_comb begin
       if (read_issue) begin
@@ -243,13 +288,15 @@ module svd_zone_tables #(
       end
     end
 
-    assign lo_write_data = writeback_issue ? writeback_word[127:0] : host_write_data;
-    assign hi_write_data = writeback_issue ? writeback_word[255:128] : host_write_data;
+    // Each bank selects its own write data, beside its own SRAMs
+    assign lo_write_data = bank_writeback ? writeback_word[127:0] : host_write_data;
+    assign hi_write_data = bank_writeback ? writeback_word[255:128] : host_write_data;
 
     svd_sram_256x64 u_og_ram (
       .clk     (clk),
       .scan_en (scan_en),
       .ce      ((bank_read | og_host) & access_enable),
+      .ce_next ((bank_read_next | og_host_next) & ~rst_next),
       .we      (og_host & host_write),
       .addr    (read_issue ? wedge_zone[7:0] : host_address),
       .wdata   (host_write_data[63:0]),
@@ -260,6 +307,7 @@ module svd_zone_tables #(
       .clk     (clk),
       .scan_en (scan_en),
       .ce      ((bank_read | bank_writeback | lo_host) & access_enable),
+      .ce_next ((bank_read_next | bank_writeback_next | lo_host_next) & ~rst_next),
       .we      (bank_writeback | (lo_host & host_write)),
       .addr    (seed_address),
       .wdata   (lo_write_data),
@@ -270,6 +318,7 @@ module svd_zone_tables #(
       .clk     (clk),
       .scan_en (scan_en),
       .ce      ((bank_read | bank_writeback | hi_host) & access_enable),
+      .ce_next ((bank_read_next | bank_writeback_next | hi_host_next) & ~rst_next),
       .we      (bank_writeback | (hi_host & host_write)),
       .addr    (seed_address),
       .wdata   (hi_write_data),
