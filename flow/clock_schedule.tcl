@@ -89,7 +89,7 @@ proc place_clock_buffer {master name x y} {
 # A chain of buffers on a straight line from the given net's place to one clock pin, replacing
 # the chain of the same name that the pin had. Buffers and nets take different names, since a
 # Verilog netlist can't give one name to a cell and a wire.
-proc build_clock_chain {buffer_prefix net_prefix source_net from_x from_y clock_pin count master} {
+proc build_clock_chain {buffer_prefix net_prefix source_net from_x from_y clock_pin count master {first_at_source 0}} {
     set block [ord::get_db_block]
     set old_insts {}
     foreach inst [$block getInsts] {
@@ -113,7 +113,11 @@ proc build_clock_chain {buffer_prefix net_prefix source_net from_x from_y clock_
     lassign [iterm_center $clock_pin] to_x to_y
     set net $source_net
     for {set stage 1} {$stage <= $count} {incr stage} {
-        set share [expr {double($stage) / $count}]
+        if {$first_at_source} {
+            set share [expr {$count > 1 ? double($stage - 1) / ($count - 1) : 0.0}]
+        } else {
+            set share [expr {double($stage) / $count}]
+        }
         set x [expr {$from_x + $share * ($to_x - $from_x)}]
         set y [expr {$from_y + $share * ($to_y - $from_y)}]
         set buffer [place_clock_buffer $master "${buffer_prefix}_$stage" $x $y]
@@ -125,9 +129,10 @@ proc build_clock_chain {buffer_prefix net_prefix source_net from_x from_y clock_
     $clock_pin connect $net
 }
 
+# An SRAM's chain starts beside its clock gate, so that the gate drives one short wire.
 proc build_sram_chain {index source_net from_x from_y sram count master} {
     build_clock_chain "sram_clock_buffer_$index" "sram_clock_$index" $source_net $from_x $from_y \
-        [$sram findITerm clk] $count $master
+        [$sram findITerm clk] $count $master 1
 }
 
 # GROUP REPORT

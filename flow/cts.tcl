@@ -12,11 +12,16 @@ set schedule [read_clock_schedule doc/skew_schedule.csv]
 
 # SRAM CLOCK PINS
 # The tree builder would put the nine SRAMs on a macro tree of their own, clocked far from
-# the registers. They leave the clock net here and join the register tree after it is built.
+# the registers. Each SRAM's clock gate, fixed beside the clk_ch pin by the placement stage,
+# leaves the clock net here with its SRAM, and joins the register tree after it is built.
 set srams {}
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
+        set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
         lappend srams $inst
+        dict set sram_gates $inst $gate
+        [$gate findITerm CLK] disconnect
         [$inst findITerm clk] disconnect
     }
 }
@@ -102,23 +107,28 @@ if {[mean_arrival [clock_pins [dict get [clock_groups] ch_core]]] < $core_estima
 
 # SRAMS ON THE REGISTER TREE
 # The tree reaches its second level near 135 ps, so no tree net near an SRAM is early enough
-# for the ch_sram offset, and loading the trunk would delay every register. Each SRAM gets a
-# chain of its own instead, from one buffer beside the root.
+# for the ch_sram offset, and loading the trunk would delay every register. A buffer of their
+# own at the clk_ch pin drives the nine SRAM clock gates beside it, and each gate drives a
+# chain of its own to its SRAM, so that a closed gate also stops the chain.
 estimate_parasitics -placement
-set root_buffer [tree_root clk_ch]
-lassign [iterm_center [$root_buffer findITerm Y]] root_x root_y
-set sram_root [place_clock_buffer BUFx12f_ASAP7_75t_SL sram_clock_buffer_root [expr {$root_x + 2.0}] $root_y]
-[$sram_root findITerm A] connect [[$root_buffer findITerm Y] getNet]
+lassign [iterm_center [[tree_root clk_ch] findITerm A]] root_x root_y
+set sram_root [place_clock_buffer BUFx4f_ASAP7_75t_SL sram_clock_buffer_root [expr {$root_x + 2.0}] $root_y]
+[$sram_root findITerm A] connect [[$block findBTerm clk_ch] getNet]
 set sram_root_net [odb::dbNet_create $block sram_clock_root]
 $sram_root_net setSigType CLOCK
 [$sram_root findITerm Y] connect $sram_root_net
+dict for {sram gate} $sram_gates {
+    [$gate findITerm CLK] connect $sram_root_net
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+}
 
 set chain_masters {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set stages [dict create]
 set sizes [dict create]
 foreach sram $srams {
     lassign [iterm_center [$sram findITerm clk]] pin_x pin_y
-    set distance [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+    lassign [iterm_center [[dict get $sram_gates $sram] findITerm GCLK]] gate_x gate_y
+    set distance [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]
     dict set stages $sram [expr {max(1, round($distance / 40.0))}]
     dict set sizes $sram 1
 }
@@ -127,9 +137,11 @@ foreach sram $srams {
 # measure sets its buffers' drive, which moves the arrival in steps of a few picoseconds. A
 # chain whose drive is already at the end of the list gets a stage more or less instead.
 proc build_sram_chains {} {
-    global srams sram_root_net root_x root_y stages sizes chain_masters
+    global srams sram_gates stages sizes chain_masters
     foreach sram $srams {
-        build_sram_chain [lsearch $srams $sram] $sram_root_net $root_x $root_y $sram \
+        set gclk [[dict get $sram_gates $sram] findITerm GCLK]
+        lassign [iterm_center $gclk] gate_x gate_y
+        build_sram_chain [lsearch $srams $sram] [$gclk getNet] $gate_x $gate_y $sram \
             [dict get $stages $sram] [lindex $chain_masters [dict get $sizes $sram]]
     }
     detailed_placement
@@ -141,13 +153,13 @@ foreach pass {1 2 3 4 5} {
     build_sram_chains
     set core_mean [mean_arrival [clock_pins [dict get [clock_groups] ch_core]]]
     set target [expr {$core_mean + [dict get $schedule ch_sram offset_ps]}]
-    set start [pin_arrival sram_clock_buffer_root/A]
     foreach sram $srams {
         set count [dict get $stages $sram]
         set size [dict get $sizes $sram]
+        set start [pin_arrival "[[dict get $sram_gates $sram] getName]/GCLK"]
         set arrival [pin_arrival "[$sram getName]/clk"]
-        puts [format "pass %d %s %d stages of %s at %.1f ps, target %.1f ps" $pass [$sram getName] $count \
-            [lindex $chain_masters $size] $arrival $target]
+        puts [format "pass %d %s %d stages of %s at %.1f ps, gate output at %.1f ps, target %.1f ps" $pass \
+            [$sram getName] $count [lindex $chain_masters $size] $arrival $start $target]
         set error [expr {abs($arrival - $target)}]
         if {![dict exists $best $sram] || $error < [lindex [dict get $best $sram] 0]} {
             dict set best $sram [list $error $count $size]
@@ -182,6 +194,9 @@ foreach sram $srams {
         [lindex $chain_masters [dict get $sizes $sram]] [pin_arrival "[$sram getName]/clk"] $target]
 }
 set_dont_touch [get_cells sram_clock_buffer_*]
+foreach gate [dict values $sram_gates] {
+    $gate setDoNotTouch 1
+}
 
 # SHIFT BALANCE
 # In shift mode scan_clk drives all three trees, and the port budgets count from the mean
