@@ -18,7 +18,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 define_scene $corner -liberty [concat $libs $sram_libs]
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+# A placed layout without routes, such as a trial tree, takes the placement estimate.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    source flow/settings.tcl
+    estimate_parasitics -placement
+}
 
 # WORST PATHS
 # Into each SRAM (address, data and enables) and out of it (read data), setup and hold. The
