@@ -29,3 +29,14 @@ name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]
 modes = ["func"]
 output_ns = [0.0, 0.5]
 load_ff = 10
+
+# POWER RECOVERY
+# Release 1.5 goals on the workload at TT: the SRAM, pipeline and leakage recovery of
+# doc/plan.rst, Power. The leakage includes 1.16 mW of the SRAM views.
+[[goal]]
+figure = "power_mw"
+max = 54.0
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.28

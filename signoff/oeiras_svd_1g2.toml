@@ -34,3 +34,14 @@ load_ff = 10
 # The workload run with clk_ch at the grade's period
 [power]
 workload = "test=workload,case=workload +period_ns=0.833"
+
+# POWER RECOVERY
+# Release 1.5 goals on the workload at TT: the SRAM, pipeline and leakage recovery of
+# doc/plan.rst, Power. The leakage includes 1.16 mW of the SRAM views.
+[[goal]]
+figure = "power_mw"
+max = 64.0
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.28
