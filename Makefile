@@ -68,7 +68,7 @@ export SHIFT_SDC := constraints/oeiras_svd_shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC)
 
 .PHONY: all ci model-check bench bench-ecos eco-sources functional-ecos handoff-views synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
-        pictures check-clock-schedule sram-paths hold-trace reports picture \
+        pictures check-clock-schedule sram-paths trial-tree hold-trace reports picture \
         ci-flow equivalence early check-floorplan versions clean-flow FORCE \
         checks check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-overflow check-route-overflow check-clock-wire four-state scan-shift signoff grade-signoff \
         prove-mutants prove-mutant-commit_timer_bit2 prove-mutant-commit_timer_bit0 prove-mutant-gap_events_enable prove-mutants-$(EQUIV_TOOL)
@@ -270,6 +270,30 @@ sram-paths: $(BUILD)/final.def scripts/sram_paths.tcl
 	    grep -q '^end.36$$' $(BUILD)/sram_paths/$(GRADE)/$$corner.tsv || { echo "FAIL: $$corner SRAM paths cut short"; exit 1; }; \
 	    echo "$(GRADE) $$corner"; cut -f1-4 $(BUILD)/sram_paths/$(GRADE)/$$corner.tsv | column -t; \
 	done
+
+# TRIAL TREE
+# The SRAM clock pins, SRAM paths and clock power of the tree stage's database, with wires
+# estimated from the placement, before any route. The clock power takes each SRAM gate's share
+# of open cycles from the workload's SRAM accesses at 0.833 ns (runs/2026-12-22-release-1.4-readings.rst).
+TRIAL_DIR = $(BUILD)/trial
+TRIAL_ACCESS = u_coef_ram 10328 {g_bank.0..u_og_ram} 8 {g_bank.1..u_og_ram} 5 {g_bank.0..u_seed} 14 {g_bank.1..u_seed} 9
+
+trial-tree: $(BUILD)/7_cts.odb scripts/sram_clock_pins.tcl scripts/sram_paths.tcl scripts/trial_power.tcl
+	@mkdir -p $(TRIAL_DIR)
+	grep -E '^(best|CLOCK)' $(BUILD)/logs/7_cts.log
+	for corner in ss ff; do \
+	    IN=$(BUILD)/7_cts CORNER=$$corner OUT=$(TRIAL_DIR)/sram_clock_$$corner.tsv \
+	        $(PNR) scripts/sram_clock_pins.tcl > $(TRIAL_DIR)/sram_clock_$$corner.log 2>&1 || exit 1; \
+	    grep -q '^end.9$$' $(TRIAL_DIR)/sram_clock_$$corner.tsv || { echo "FAIL: $$corner clock pins cut short"; exit 1; }; \
+	    IN=$(BUILD)/7_cts CORNER=$$corner OUT=$(TRIAL_DIR)/sram_paths_$$corner.tsv \
+	        $(PNR) scripts/sram_paths.tcl > $(TRIAL_DIR)/sram_paths_$$corner.log 2>&1 || exit 1; \
+	    grep -q '^end.36$$' $(TRIAL_DIR)/sram_paths_$$corner.tsv || { echo "FAIL: $$corner SRAM paths cut short"; exit 1; }; \
+	    echo "$$corner"; column -t $(TRIAL_DIR)/sram_clock_$$corner.tsv; cut -f1-4 $(TRIAL_DIR)/sram_paths_$$corner.tsv | grep into | column -t; \
+	done
+	IN=$(BUILD)/7_cts WORKLOAD_CYCLES=99996 SRAM_ACCESS_CYCLES='$(TRIAL_ACCESS)' \
+	    $(PNR) scripts/trial_power.tcl > $(TRIAL_DIR)/power.log 2>&1 || { tail -20 $(TRIAL_DIR)/power.log; exit 1; }
+	grep -c '^gate ' $(TRIAL_DIR)/power.log
+	grep -A10 '^Group' $(TRIAL_DIR)/power.log
 
 # HOLD BUFFER TRACE
 # Where the hold buffers of the final layout sit: each scan link and input port path with its
