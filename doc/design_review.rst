@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements three times, each reading after one class of failure: ordinary operation, limits and mode changes, and budgets. A second reading later added four cases (R2 rows), a reading of the metal-only change plan of release 1.3 added DR-12 to DR-15, a reading of the 1.2 GHz grade's plan added DR-16 to DR-20, and the tests of release 1.4.1 added DR-21. Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that shows it. A row whose run does not exist yet says so.
+The plan was read against the requirements three times, each reading after one class of failure: ordinary operation, limits and mode changes, and budgets. A second reading later added four cases (R2 rows), a reading of the metal-only change plan of release 1.3 added DR-12 to DR-15, a reading of the 1.2 GHz grade's plan added DR-16 to DR-20, the tests of release 1.4.1 added DR-21, and a reading of the power recovery plan of release 1.5 added DR-22 to DR-25, with DR-26 and DR-27 from its own RTL and trial tree. Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that shows it. A row whose run does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -137,5 +137,35 @@ The plan was read against the requirements three times, each reading after one c
      - low
      - No change to the RTL. doc/interface.rst, Resets, states when a reset reaches each domain's logic, and that words and bytes passed in the two cycles after the pin falls belong to the group or frame that the reset drops.
      - the one-cycle reset phases of the ``reset_ch``, ``reset_svc`` and ``reset_ring`` runs (runs/2026-12-22-release-1.4.1.rst)
+   * - DR-22
+     - The first plan put each SRAM's clock gate beside its SRAM. An ICGx1 driving the 25 fF clock pin takes about 125 ps at SS with a 260 ps slew, over the SRAM view's 227 ps limit. The nearest SRAM branch had only 10 to 20 ps to give, so its pin would land about 35 ps after ch_core, ch_sram would miss its -60 ps mean and 30 ps skew, and the zone SRAM input hold at FF would fall from +46 to about -15 ps.
+     - high
+     - The gate heads its SRAM's clock branch beside the clk_ch pin and drives only the branch's first buffer, which sits beside it. Its enable is registered a cycle ahead beside it. A trial tree shows the ch_sram mean, skew, clock pin slew and SRAM input hold at FF before the route.
+     - the trial tree and the SRAM paths and clock pins of the release run (runs/2026-12-22-release-1.5.rst), ``make check-clock-schedule``, ``make sram-paths``
+   * - DR-23
+     - Power-up with the block idle. The resets are synchronous, and a gate whose enable is only "unit active" is closed while rst is high, so a register behind it keeps its power-up value. The four-state run can't show it, since an X enable makes the gate's output step from 0 to X, which the simulator takes as an edge.
+     - medium
+     - Every enable of a group with a synchronous reset also takes the reset. ``make check-gate-resets`` proves on the RTL that each synchronous reset behind a gate forces the gate's enable high, and fails on tests/cases/gate_resets.
+     - ``make check-gate-resets`` in CI; the power-up runs of the testbench
+   * - DR-24
+     - fmt_wedge_start is captured at edge S, and at edge S+1 the loop phases load theta_start, the NCO accumulator loads its step, and the wedge tag and slots update. An enable registered from these opens no earlier than S+1, so edge S+1 is lost and every wedge after an idle gap differs from the model.
+     - medium
+     - Registers that load at S+1 either take the start term decoded from the port registers in their enable or stay free-running. The gate list in doc/plan.rst, Power, gives each enable's source.
+     - the testbench; doc/plan.rst, Power
+   * - DR-25
+     - The plan's 181 uW of leakage is the project's Vt check on its own basis (SLVT 163 uW), while the sign-off's power run gives 158 uW for the standard cells (SLVT 142 uW), so a 120 uW target meant -61 or -38 uW depending on the measure.
+     - low
+     - The target is on the sign-off's leakage figure: at most 1.28 mW with the SRAM views' 1.16 mW, so 120 uW of cells, as a goal in both sign-off configurations.
+     - the sign-off's leakage figure at both grades; the leakage stage's record of swaps by slack band
+   * - DR-26
+     - A ring request to a coefficient SRAM is decoded in the first cycle that the request toggle's synchronizer shows it, so its chip-enable term is not known a cycle ahead. Taking it from the synchronizer's first stage would let the gate's enable and the request resolve a metastable sample differently, and the SRAM would miss an access.
+     - medium
+     - The coefficient SRAM's gate takes the registered next-cycle wedge term and the ring term of its own cycle through one OR beside the gate. The ring term's path starts at clk_ch registers and is timed as a full cycle to the gate's clock pin.
+     - the assertion in each SRAM wrapper that the gate's enable equals ce, in every run of the testbench; the gate enable paths in the release run's path listing
+   * - DR-27
+     - On the trial tree, hanging the nine SRAM clock gates on the net between the clk_ch root's first buffer and the tree delayed ch_core by 29 ps, and a BUFx12f on the clk_ch pin net by 12 ps, since the constraints drive the pin with a BUFx2. Either would move the port register arrivals that the 1.0 GHz product is timed to.
+     - medium
+     - A BUFx4f on the clk_ch pin net drives the nine gates. ch_core then moved by 1.9 ps against release 1.4.1's tree.
+     - the trial tree (runs/2026-12-22-release-1.5.rst); ``make check-clock-schedule``
 
 The readings found these sound: macro area and outline, word widths for LMS_TAPS 4 to 7, the 56-sample delay line, the loop cycle counts, the derated SRAM access of 240 ps, port budgets, pin counts per edge, and static drop with M9 pins. The reading of the release 1.3 plan found sound the spare flops' clock leaves and chain places against the frozen clock tree, the result word's staging registers and FIFO bits, the spare count within 30 um of the result unit, and setup at SS with x1 spares over 40 um hops.
