@@ -69,7 +69,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC)
 
 .PHONY: all ci model-check bench bench-ecos eco-sources functional-ecos handoff-views synth floorplan scan pdn global-place detail-place cts global-route route eco finish \
         pictures check-clock-schedule sram-paths trial-tree hold-trace reports picture \
-        ci-flow equivalence early check-floorplan versions clean-flow FORCE \
+        ci-flow equivalence early check-floorplan check-gate-resets check-gate-resets-bad versions clean-flow FORCE \
         checks check-hold-buffers check-vt-mix check-size check-spares check-spare-refusal check-overflow check-route-overflow check-clock-wire four-state scan-shift signoff grade-signoff \
         prove-mutants prove-mutant-commit_timer_bit2 prove-mutant-commit_timer_bit0 prove-mutant-gap_events_enable prove-mutants-$(EQUIV_TOOL)
 
@@ -388,12 +388,13 @@ $(BUILD)/6_detail_place.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 	convert $(BUILD)/6_detail_place_full.png -colors 16 PNG8:$@
 
 # CI
-# The README's test command: the model's self-checks, the bench with its coverage and
-# mutants, each ECO's bench on its patched copy, the flow through global placement with its
-# checks, equivalence, the early sign-off and the floorplan check.
+# The README's test command: the model's self-checks, the clock gate reset check on the RTL,
+# the bench with its coverage and mutants, each ECO's bench on its patched copy, the flow
+# through global placement with its checks, equivalence, the early sign-off and the floorplan
+# check.
 SIGNOFF_JOBS ?= 8
 
-ci: model-check bench ci-flow equivalence check-floorplan early
+ci: model-check check-gate-resets bench ci-flow equivalence check-floorplan early
 
 model-check:
 	python3 -m model.selfcheck
@@ -422,6 +423,30 @@ early: $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(BUILD)/5_global_place.chains
+
+# CLOCK GATES UNDER RESET
+# Every gate in front of registers with a synchronous reset must be open while that reset is
+# asserted, with scan_en low. The check must fail on the bad case of tests/cases/gate_resets
+# and pass on its good twin.
+GATE_RESET_CASES = tests/cases/gate_resets
+GATE_RESET_CHECK = python3 scripts/check_gate_resets.py --models $(wildcard $(SOURCE)rtl/models/*.sv)
+
+check-gate-resets: scripts/check_gate_resets.py $(RTL_FILES)
+	$(GATE_RESET_CHECK) --files $(RTL_SOURCES) --parameter LMS_TAPS=$(LMS_TAPS) --out $(CHECK_DIR)/gate_resets
+
+check-gate-resets-bad: scripts/check_gate_resets.py $(wildcard $(GATE_RESET_CASES)/*.sv)
+	@mkdir -p $(CHECK_DIR)/gate_resets_cases
+	for case in bad good; do \
+	    $(GATE_RESET_CHECK) --files rtl/svd_reset_sync.sv rtl/svd_clock_gate.sv $(GATE_RESET_CASES)/gate_resets_$$case.sv \
+	        --top gate_resets_$$case --out $(CHECK_DIR)/gate_resets_cases/$$case > $(CHECK_DIR)/gate_resets_cases/$$case.log; \
+	    echo $$? > $(CHECK_DIR)/gate_resets_cases/$$case.exit_code; cat $(CHECK_DIR)/gate_resets_cases/$$case.log; \
+	done
+	@test "$$(cat $(CHECK_DIR)/gate_resets_cases/bad.exit_code)" = 1 \
+	    && grep -q '^FAIL u_timer_gate.u_cell: 6 registers, 6 with a synchronous reset$$' $(CHECK_DIR)/gate_resets_cases/bad.log \
+	    || { echo "FAIL: the check took the timer gate of gate_resets_bad, whose enable lacks the reset"; exit 1; }
+	@test "$$(cat $(CHECK_DIR)/gate_resets_cases/good.exit_code)" = 0 \
+	    || { echo "FAIL: the check refused gate_resets_good"; exit 1; }
+	@echo "PASS: the check fails on gate_resets_bad and passes on gate_resets_good"
 
 # EQUIVALENCE
 # The global-placement netlist against the RTL, with scan held off and the scan outputs left out.
