@@ -269,6 +269,8 @@ Clocks and resets
 
 The clocks are asynchronous to each other. Each domain has its own reset. A reset asserts asynchronously at the first stage of its ``svd_reset_sync`` and leaves it on its own clock. That output passes through two further plain flops on the same clock, and only their output is distributed, as a synchronous reset. Assertion and release are then both timed paths. An asynchronous assertion spread through a buffer tree would reach flops at different times, and could leave a seed write with half its enables or a cleared address.
 
+A clock gate in front of registers with a synchronous reset must also be enabled by that reset, or a register keeps its power-up value while its unit is idle. ``make check-gate-resets``, which CI runs, proves this on the RTL with Yosys. It follows every ``svd_clock_gate`` to the registers and SRAMs that it clocks, and takes as resets the flops of each ``svd_reset_sync`` and their plain copies. For each register whose synchronous reset one of them forces, a SAT call proves that the gate's enable is high whenever that reset is asserted with ``scan_en`` low. Register outputs are free in that proof, so the reset must reach the enable through logic, not through a register. A load of a constant from other logic (a state or configuration bit), which Yosys extracts as a reset too, is counted but not held to the rule. A clock from anything but a port or a gate, or a proof left undecided, fails the check. ``make check-gate-resets-bad`` shows it failing on the case in tests/cases/gate_resets.
+
 Crossings
 ~~~~~~~~~
 
