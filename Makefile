@@ -394,7 +394,7 @@ $(BUILD)/6_detail_place.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 # check.
 SIGNOFF_JOBS ?= 8
 
-ci: model-check check-gate-resets bench ci-flow equivalence check-floorplan early
+ci: model-check check-gate-resets check-gate-resets-bad bench ci-flow equivalence check-floorplan early
 
 model-check:
 	python3 -m model.selfcheck
