@@ -6,7 +6,9 @@ module svd_combiner #(
   input  logic                       rst,
   input  logic                       scan_en,
   input  logic [29:0]                samples,            // u of readers 0..2, edge 5
+  input  logic                       symbol_valid4,
   input  logic                       symbol_valid5,
+  input  logic                       symbol_valid7,
   input  logic                       symbol_valid8,
   input  logic [1:0]                 symbol_tag9,
   input  logic                       adapt_field8,
@@ -131,29 +133,66 @@ module svd_combiner #(
 
     assign reader_active = !(OPTIONAL && cfg_two_reader);
 
+    // Tap line clocks
+    // Each line runs only on its own symbols and on reset. The enables are
+    // copies of symbol_valid5 and symbol_valid8, loaded a stage earlier
+    // beside their gates.
+    logic line_open;
+    logic delayed_line_open;
+    logic line_clk;
+    logic delayed_line_clk;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        line_open <= 1'b0;
+        delayed_line_open <= 1'b0;
+      end else begin
+        line_open <= symbol_valid4;
+        delayed_line_open <= symbol_valid7;
+      end
+    end
+
+    svd_clock_gate u_line_gate (
+      .clk       (clk),
+      .enable    (line_open | rst),
+      .scan_en   (scan_en),
+      .gated_clk (line_clk)
+    );
+
+    svd_clock_gate u_delayed_line_gate (
+      .clk       (clk),
+      .enable    (delayed_line_open | rst),
+      .scan_en   (scan_en),
+      .gated_clk (delayed_line_clk)
+    );
+
     // Tap lines
     // The Booth digits of every sample in the line shift beside it.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge line_clk) begin
       if (rst) begin
         for (int tap = 1; tap < LMS_TAPS; tap++) begin
           tap_line[tap] <= 10'sd0;
           digit_line[tap] <= 20'd0;
+        end
+      end else if (symbol_valid5) begin
+        tap_line[1] <= samples[10 * reader +: 10];
+        digit_line[1] <= digits[0];
+        for (int tap = 2; tap < LMS_TAPS; tap++) begin
+          tap_line[tap] <= tap_line[tap - 1];
+          digit_line[tap] <= digit_line[tap - 1];
+        end
+      end
+    end
+
+    always_ff @(posedge delayed_line_clk) begin
+      if (rst) begin
+        for (int tap = 1; tap < LMS_TAPS; tap++) begin
           delayed_tap_line[tap] <= 10'sd0;
         end
-      end else begin
-        if (symbol_valid5) begin
-          tap_line[1] <= samples[10 * reader +: 10];
-          digit_line[1] <= digits[0];
-          for (int tap = 2; tap < LMS_TAPS; tap++) begin
-            tap_line[tap] <= tap_line[tap - 1];
-            digit_line[tap] <= digit_line[tap - 1];
-          end
-        end
-        if (symbol_valid8) begin
-          delayed_tap_line[1] <= delayed_samples8[10 * reader +: 10];
-          for (int tap = 2; tap < LMS_TAPS; tap++) begin
-            delayed_tap_line[tap] <= delayed_tap_line[tap - 1];
-          end
+      end else if (symbol_valid8) begin
+        delayed_tap_line[1] <= delayed_samples8[10 * reader +: 10];
+        for (int tap = 2; tap < LMS_TAPS; tap++) begin
+          delayed_tap_line[tap] <= delayed_tap_line[tap - 1];
         end
       end
     end

@@ -61,6 +61,8 @@ module svd_datapath #(
   logic [2:0]  afe_valid_port;
   logic        symbol_valid5;
   logic        symbol_valid8;
+  logic [9:0]  slot_present;
+  logic [9:0]  symbol_valid;
   logic        symbol_first8;
   logic        symbol_first10;
   logic [1:0]  symbol_tag9;
@@ -112,6 +114,8 @@ module svd_datapath #(
     .symbol_first8      (symbol_first8),
     .symbol_first10     (symbol_first10),
     .symbol_tag9        (symbol_tag9),
+    .slot_present       (slot_present),
+    .symbol_valid       (symbol_valid),
     .taps_tag           (taps_tag),
     .decision8          (decision8),
     .adapt_field8       (adapt_field8),
@@ -184,7 +188,9 @@ module svd_datapath #(
     .rst               (rst),
     .scan_en           (scan_en),
     .samples           (samples),
+    .symbol_valid4     (symbol_valid[4]),
     .symbol_valid5     (symbol_valid5),
+    .symbol_valid7     (symbol_valid[7]),
     .symbol_valid8     (symbol_valid8),
     .symbol_tag9       (symbol_tag9),
     .adapt_field8      (adapt_field8),

@@ -24,6 +24,8 @@ module svd_wedge_ctrl (
   output logic         symbol_first8,      // the slot at edge 8 is the first of a wedge
   output logic         symbol_first10,
   output logic [1:0]   symbol_tag9,
+  output logic [9:0]   slot_present,       // slot at edges 0 to 9, for the pipeline clock gates
+  output logic [9:0]   symbol_valid,
   input  logic [1:0]   taps_tag,
   input  logic         decision8,
   output logic         adapt_field8,       // a symbol whose field adapts
@@ -111,8 +113,6 @@ module svd_wedge_ctrl (
   end
 
   // SLOT PIPELINE
-  logic [9:0]  slot_present;
-  logic [9:0]  symbol_valid;
   logic [10:0] symbol_first;
   logic [9:0]  slot_step_clamped;
   logic [9:0]  slot_theta_clamped;
