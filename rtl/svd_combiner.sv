@@ -11,6 +11,7 @@ module svd_combiner #(
   input  logic                       symbol_valid7,
   input  logic                       symbol_valid8,
   input  logic [1:0]                 symbol_tag9,
+  input  logic [7:4]                 slot_present,       // a slot at edges 4 to 7
   input  logic                       adapt_field8,
   input  logic                       cfg_two_reader,
   input  logic                       cfg_adapt_enable,
@@ -44,11 +45,39 @@ module svd_combiner #(
     end
   end
 
+  // PIPELINE CLOCKS
+  // The registers of edges 6 to 8 and the update terms of edge 9 are read
+  // only for the slots of a wedge, so their clocks run from the first slot's
+  // edge 6 through the last slot's edge 9. Each gate loads its enable a cycle
+  // ahead from the slot line.
+  logic pipeline_ahead;
+  logic update_ahead;
+  logic output_open;
+  logic output_clk;
+
+  assign pipeline_ahead = |slot_present[6:4];
+  assign update_ahead = |slot_present[7:6];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_open <= 1'b0;
+    end else begin
+      output_open <= pipeline_ahead;
+    end
+  end
+
+  svd_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_open),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
   // SAMPLE COPIES AT EDGES 6 TO 8
   logic [29:0] samples6;
   logic [29:0] delayed_samples8;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     samples6 <= samples;
     samples7 <= samples6;
     delayed_samples8 <= samples7;
@@ -130,6 +159,10 @@ module svd_combiner #(
     logic                   update9;
     logic                   apply;
     logic                   accumulator_clk;
+    logic                   rows_open;
+    logic                   update_open;
+    logic                   rows_clk;
+    logic                   update_clk;
 
     assign reader_active = !(OPTIONAL && cfg_two_reader);
 
@@ -218,6 +251,31 @@ module svd_combiner #(
 
     assign apply = update9 & (symbol_tag9 == taps_tag);
 
+    // Product rows and update terms
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rows_open <= 1'b0;
+        update_open <= 1'b0;
+      end else begin
+        rows_open <= pipeline_ahead;
+        update_open <= update_ahead;
+      end
+    end
+
+    svd_clock_gate u_rows_gate (
+      .clk       (clk),
+      .enable    (rows_open),
+      .scan_en   (scan_en),
+      .gated_clk (rows_clk)
+    );
+
+    svd_clock_gate u_update_gate (
+      .clk       (clk),
+      .enable    (update_open),
+      .scan_en   (scan_en),
+      .gated_clk (update_clk)
+    );
+
     // The accumulators' clock runs only for a reset, a load or an update that
     // applies, so they need no hold path behind their adders.
     svd_clock_gate u_accumulator_gate (
@@ -232,7 +290,7 @@ module svd_combiner #(
       svd_lms_tap #(
         .WIDTH (WIDTH)
       ) u_tap (
-        .clk             (clk),
+        .update_clk      (update_clk),
         .accumulator_clk (accumulator_clk),
         .rst             (rst),
         .digits          (digits[tap]),
@@ -317,7 +375,7 @@ module svd_combiner #(
       .reduced (tree_rows)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rows_clk) begin
       reader_rows[reader] <= tree_rows;
       rows_active[reader] <= {PARTS{reader_active}};
     end
@@ -337,7 +395,7 @@ module svd_combiner #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rows_clk) begin
       slope6 <= {slope_up, slope_down};
       slope7 <= slope6;
       slope_positive8[reader] <= slope7[1];
@@ -381,7 +439,7 @@ module svd_combiner #(
     .reduced (output_pair)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     sum_rows <= output_pair;
   end
 
@@ -455,7 +513,7 @@ module svd_combiner #(
 
   // The error sign fans out to every tap and to the three timing loops, so
   // it is registered in one copy per reader for each.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     decision8 <= !total[WIDTH-1];
     equalized8 <= equalized;
     error_negative8 <= {3{error_negative}};

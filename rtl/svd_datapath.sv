@@ -193,6 +193,7 @@ module svd_datapath #(
     .symbol_valid7     (symbol_valid[7]),
     .symbol_valid8     (symbol_valid8),
     .symbol_tag9       (symbol_tag9),
+    .slot_present      (slot_present[7:4]),
     .adapt_field8      (adapt_field8),
     .cfg_two_reader    (cfg_two_reader),
     .cfg_adapt_enable  (cfg_adapt_enable),

@@ -2,7 +2,7 @@
 module svd_lms_tap #(
   parameter int WIDTH = 26
 ) (
-  input  logic              clk,
+  input  logic              update_clk,        // gated, runs for the slots at edges 8 and 9
   input  logic              accumulator_clk,   // gated, runs on a load, an applied update or reset
   input  logic              rst,
   input  logic [19:0]       digits,            // Booth digits of v_r[t], {-2, +2, -1, +1} selects for each
@@ -73,13 +73,13 @@ module svd_lms_tap #(
   logic signed [9:0] delta;
   logic              delta_negative;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     mu_shift <= cfg_mu_shift;
   end
 
   assign shifted = $signed(delayed_sample) >>> mu_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     delta <= error_negative8 ? ~shifted : shifted;
     delta_negative <= error_negative8;
   end
