@@ -81,6 +81,7 @@ module oeiras_svd #(
   logic [1:0]               wedge_tag;
   logic                     wedge_end;
   logic                     load_valid;
+  logic                     load_valid_next;
   logic [1:0]               load_tag;
   logic [14:0]              load_offsets;
   logic [35:0]              load_gains;
@@ -132,6 +133,7 @@ module oeiras_svd #(
     .wedge_tag            (wedge_tag),
     .wedge_end            (wedge_end),
     .load_valid           (load_valid),
+    .load_valid_next      (load_valid_next),
     .load_tag             (load_tag),
     .load_offsets         (load_offsets),
     .load_gains           (load_gains),
@@ -177,6 +179,7 @@ module oeiras_svd #(
     .result_valid            (result_valid),
     .result_two_reader       (result_words[58]),
     .load_valid              (load_valid),
+    .load_valid_next         (load_valid_next),
     .load_tag                (load_tag),
     .load_offsets            (load_offsets),
     .load_gains              (load_gains),

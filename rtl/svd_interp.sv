@@ -9,7 +9,9 @@ module svd_interp #(
   input  logic         wedge_active_next,
   input  logic [6:0]   phase_index,          // phase register bits 15..9, edge 0
   input  logic [77:0]  window,               // edge 2, Booth selects of x_j
+  input  logic [3:0]   slot_present,         // a slot at edges 0 to 3
   input  logic         load_valid,
+  input  logic         load_valid_next,
   input  logic [11:0]  load_gain,
   input  logic         coef_host_request,
   input  logic         coef_host_write,
@@ -60,10 +62,31 @@ module svd_interp #(
 
   assign host_read_data = host_read_pending ? ram_data : 64'd0;
 
+  // PIPELINE CLOCK
+  // The registers of edges 2 to 5 run from the first slot's edge 2 through
+  // the last slot's edge 5, since only the slots of a wedge read them.
+  logic pipeline_open;
+  logic pipeline_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pipeline_open <= 1'b0;
+    end else begin
+      pipeline_open <= |slot_present;
+    end
+  end
+
+  svd_clock_gate u_pipeline_gate (
+    .clk       (clk),
+    .enable    (pipeline_open),
+    .scan_en   (scan_en),
+    .gated_clk (pipeline_clk)
+  );
+
   // COEFFICIENTS AT EDGE 2
   logic [59:0] coefficient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     coefficient <= ram_data[59:0];
   end
 
@@ -135,7 +158,7 @@ module svd_interp #(
     .reduced (tree_rows)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     product_rows <= tree_rows;
   end
 
@@ -181,7 +204,7 @@ module svd_interp #(
   logic y_overflow;
   logic y_negative;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     y_overflow <= lower_carry ? overflow_carried : overflow_plain;
     y_negative <= lower_carry ? upper_carried[4] : upper_plain[4];
   end
@@ -215,7 +238,7 @@ module svd_interp #(
   assign top_selects[0] = ~unsaturated[9] & unsaturated[8];
   assign top_selects[1] = unsaturated[9] & ~unsaturated[8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     interpolated <= gain_selects;
     interpolated_top <= top_selects;
   end
@@ -227,8 +250,26 @@ module svd_interp #(
   logic [12:0] gain_negated;
   logic [13:0] gain_triple;
   logic [14:0] gain_triple_negated;
+  logic        gain_load;
+  logic        gain_clk;
 
+  // The gain's clock runs for a load and for the reset, from a copy of load_valid.
   always_ff @(posedge clk) begin
+    if (rst) begin
+      gain_load <= 1'b0;
+    end else begin
+      gain_load <= load_valid_next;
+    end
+  end
+
+  svd_clock_gate u_gain_gate (
+    .clk       (clk),
+    .enable    (gain_load | rst),
+    .scan_en   (scan_en),
+    .gated_clk (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
     if (rst) begin
       gain <= 12'd0;
       gain_negated <= 13'd0;
@@ -335,7 +376,7 @@ module svd_interp #(
   assign sample_plain = y_overflow ? (y_negative ? clamp_low : clamp_high) : gained(gained_plain, gained_lower[18:10]);
   assign sample_carried = y_overflow ? (y_negative ? clamp_low : clamp_high) : gained(gained_carried, gained_lower[18:10]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     sample <= gained_carry ? sample_carried : sample_plain;
   end
 

@@ -16,6 +16,7 @@ module svd_zone_tables #(
   input  logic                     result_valid,
   input  logic                     result_two_reader,
   output logic                     load_valid,
+  output logic                     load_valid_next,          // load_valid of the next cycle, before the reset
   output logic [1:0]               load_tag,
   output logic [14:0]              load_offsets,
   output logic [35:0]              load_gains,
@@ -189,6 +190,8 @@ module svd_zone_tables #(
       host_read_stage <= host_execute & ~host_write;
     end
   end
+
+  assign load_valid_next = read_stage;
 
   always_ff @(posedge clk) begin
     read_bank <= wedge_zone[8];
