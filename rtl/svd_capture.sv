@@ -2,10 +2,12 @@
 module svd_capture (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [6:0]   afe_sample,
   input  logic         afe_valid,
   output logic         afe_valid_port,
   input  logic [4:0]   phase_integer,     // k from the phase register, edge 0
+  input  logic [1:0]   slot_ahead,        // slot_present[1:0] of the next cycle, before the reset
   input  logic         load_valid,
   input  logic [4:0]   load_offset,
   output logic [77:0]  window             // edge 2, Booth selects of x_j in bits 13j+12..13j
@@ -45,6 +47,28 @@ module svd_capture (
     end
   end
 
+  // WINDOW CLOCK
+  // The selects of edge 1 and the window of edge 2 run only for the slots of
+  // a wedge. The enable loads from the NCO's advance term, so the gate is
+  // open for the first slot's edge 1.
+  logic window_open;
+  logic window_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_open <= 1'b0;
+    end else begin
+      window_open <= |slot_ahead;
+    end
+  end
+
+  svd_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (window_open),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
   // WINDOW START AT EDGE 1
   // p0 = offset + k + 8 is decoded a cycle early into one-hot selects of
   // h = p0[5:3] and l = p0[2:0], with the offset of the select cycle. Both
@@ -79,7 +103,7 @@ module svd_capture (
   logic [5:0] high_select [HIGH_COPIES];
   logic [7:0] low_select [LOW_COPIES];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     for (int copy = 0; copy < HIGH_COPIES; copy++) begin
       high_select[copy] <= load_valid ? high_loaded : high_kept;
     end
@@ -146,7 +170,7 @@ module svd_capture (
   end
 
   // WINDOW AT EDGE 2
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     for (int tap = 0; tap < 6; tap++) begin
       window[13 * tap +: 13] <= digits[tap];
     end

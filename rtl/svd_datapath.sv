@@ -263,10 +263,12 @@ module svd_datapath #(
   svd_capture u_capture0 (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .afe_sample     (afe_sample[6:0]),
     .afe_valid      (afe_valid),
     .afe_valid_port (afe_valid_port[0]),
     .phase_integer  (phase[0][20:16]),
+    .slot_ahead     ({slot_present[0], nco_advance}),
     .load_valid     (load_valid),
     .load_offset    (load_offsets[4:0]),
     .window         (window[0])
@@ -343,10 +345,12 @@ module svd_datapath #(
   svd_capture u_capture1 (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .afe_sample     (afe_sample[13:7]),
     .afe_valid      (afe_valid),
     .afe_valid_port (afe_valid_port[1]),
     .phase_integer  (phase[1][20:16]),
+    .slot_ahead     ({slot_present[0], nco_advance}),
     .load_valid     (load_valid),
     .load_offset    (load_offsets[9:5]),
     .window         (window[1])
@@ -423,10 +427,12 @@ module svd_datapath #(
   svd_capture u_capture2 (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .afe_sample     (afe_sample[20:14]),
     .afe_valid      (afe_valid),
     .afe_valid_port (afe_valid_port[2]),
     .phase_integer  (phase[2][20:16]),
+    .slot_ahead     ({slot_present[0], nco_advance}),
     .load_valid     (load_valid),
     .load_offset    (load_offsets[14:10]),
     .window         (window[2])
