@@ -397,7 +397,27 @@ module svd_wedge_ctrl (
   // A gap is counted in its last cycle, which is the wedge's last or is followed by a valid one.
   assign gap_run_ends = slot_afe_gap[9] & ~(slot_present[8] & ~symbol_first[8] & slot_afe_gap[8]);
 
+  // The flags and counts load only for a slot at edge 9, so their clock
+  // runs for exactly those cycles, from a copy of slot_present[9].
+  logic flags_open;
+  logic flags_clk;
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      flags_open <= 1'b0;
+    end else begin
+      flags_open <= slot_present[8];
+    end
+  end
+
+  svd_clock_gate u_flags_gate (
+    .clk       (clk),
+    .enable    (flags_open),
+    .scan_en   (scan_en),
+    .gated_clk (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk) begin
     if (slot_present[9]) begin
       found_flag <= flags_base[0] | field_events9[0];
       timeout_flag <= flags_base[1] | field_events9[1];
