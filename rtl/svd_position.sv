@@ -2,7 +2,9 @@
 module svd_position (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         start,           // one cycle, with the staged group stable from here
+  input  logic         start_next,      // start of the next cycle, before the reset
   input  logic [191:0] bursts,          // words 2 to 4 of the group, with A, B, C and D of each reader
   input  logic [1:0]   track_low,       // track number bits 1 and 0
   input  logic         tid_complete,
@@ -73,8 +75,30 @@ module svd_position (
     end
   end
 
-  // READER OPERANDS
+  // DIVIDER CLOCK
+  // The operands, the divider and the results load only at a start or while
+  // busy. The enable is registered from start_next, start and busy, so the
+  // gate is open in every such cycle.
+  logic divider_open;
+  logic divider_clk;
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      divider_open <= 1'b0;
+    end else begin
+      divider_open <= start_next | start | busy;
+    end
+  end
+
+  svd_clock_gate u_divider_gate (
+    .clk       (clk),
+    .enable    (divider_open),
+    .scan_en   (scan_en),
+    .gated_clk (divider_clk)
+  );
+
+  // READER OPERANDS
+  always_ff @(posedge divider_clk) begin
     if (busy & (phase == PHASE_LOAD)) begin
       case (reader)
         2'd0:    reader_bursts <= bursts[63:0];
@@ -101,7 +125,7 @@ module svd_position (
   assign difference = trial - {1'b0, divisor};
   assign quotient_bit = ~difference[17];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divider_clk) begin
     if (busy & (phase == PHASE_SETUP)) begin
       negative <= a_minus_b[16];
       divisor <= {1'b0, burst_a} + {1'b0, burst_b};
@@ -117,7 +141,7 @@ module svd_position (
   assign quadrant = {burst_c >= burst_d, burst_a >= burst_b};
   assign track_gray = track_low ^ {1'b0, track_low[1]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divider_clk) begin
     if (start) begin
       pes <= '0;
       cross_check <= '0;

@@ -97,7 +97,9 @@ module svd_results (
   svd_position u_position (
     .clk          (clk_ch),
     .rst          (rst_ch),
+    .scan_en      (scan_en),
     .start        (position_start),
+    .start_next   (staging_load),
     .bursts       (staging[319:128]),
     .track_low    (staging[65:64]),
     .tid_complete (staging[50]),
