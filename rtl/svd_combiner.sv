@@ -375,16 +375,24 @@ module svd_combiner #(
       .reduced (tree_rows)
     );
 
+    // Each reader's rows are held in the lane, beside its own gate.
+    logic [WIDTH-1:0] lane_rows [PARTS];
+    logic [PARTS-1:0] lane_active;
+
     always_ff @(posedge rows_clk) begin
-      reader_rows[reader] <= tree_rows;
-      rows_active[reader] <= {PARTS{reader_active}};
+      lane_rows <= tree_rows;
+      lane_active <= {PARTS{reader_active}};
     end
+
+    assign reader_rows[reader] = lane_rows;
+    assign rows_active[reader] = lane_active;
 
     // Slope at the main tap, the older neighbour less the newer, delayed from edge 6 to edge 8
     logic       slope_up;
     logic       slope_down;
     logic [1:0] slope6;
     logic [1:0] slope7;
+    logic [1:0] slope8;
 
     always_comb begin
       slope_up = 1'b0;
@@ -398,9 +406,11 @@ module svd_combiner #(
     always_ff @(posedge rows_clk) begin
       slope6 <= {slope_up, slope_down};
       slope7 <= slope6;
-      slope_positive8[reader] <= slope7[1];
-      slope_negative8[reader] <= slope7[0];
+      slope8 <= slope7;
     end
+
+    assign slope_positive8[reader] = slope8[1];
+    assign slope_negative8[reader] = slope8[0];
 
     // Sign of the main tap's coefficient
     always_comb begin
