@@ -495,3 +495,125 @@ A functional change (``make ECO=NAME``) starts from the release's post-route dat
 A change in metal alone (``make ECO=NAME`` for an ECO listed in ``METAL_ECOS``) starts from the release's final, filled layout, since the fill cells are base layers too, and stops unless the release GDS that make rebuilt has the hash on record in eco/NAME/start.sha256. Its cones are found as for a functional change, with the unused spares left out of the start netlist. The new gates are written as one module of their Liberty functions and mapped by synthesis onto the eight spare gate types alone, in RVT, and the new registers become spare flops one for one, since both have only an inverted output. Each new cell then goes to a free spare of its type within 40 um of the box of the cells that the change joins. Cells with most fixed ends are placed first, each on the spare that adds least half-perimeter wire, and moves and swaps within a type are kept while they shorten the wire. A timing pass with wires estimated from placement follows, and every cell whose path has less than 150 ps of setup slack takes an LVT spare. Any other cell is charged 20 um of wire for an LVT spare, so that those stay free for later timing fixes. The OAI21 spares are LVT only. A type that the spares in reach can't give, or a net longer than 120 um, stops the stage with a message that names it. Timing is repaired with spares alone. The stage does it by that choice of LVT spares, and a new path that still misses setup or hold after extraction stops it, to be mended by a spare buffer on the hold path or a shorter assignment.
 
 A used spare keeps its instance name and place. Its inputs leave the tie net for the logic, its output drives the new net, and a start cell's input that the change feeds leaves its old net. A spare flop keeps its clock leaf, which the stage follows back to the clock port through tree buffers alone, and its place in its ch_core chain, so the chains keep their order and lengths. Logic of the release that then drives nothing stays in place and connected. The touched nets are routed in a scratch layout read from the connected DEF, in which every other net is special with its wire as special boxes, so that the router neither moves nor rips any wire of the release. The change takes M2 and M3 only, and its wires are written into the connected database, which is extracted and timed. The stage prints every net whose wire differs from the start and every cell whose master or placement does, and fails on the latter. Overflow is measured by a full global route of a scratch copy of the final database (``make check-overflow``), since the scratch layout's own route sees the held nets as free space.
+
+Power
+-----
+
+Release 1.4.1 takes 93.55 mW at 1.2 GHz and 78.44 mW at 1.0 GHz on the workload at TT (runs/2026-12-22-release-1.4-readings.rst). Most of what a design change can move is clock: the SRAM views charge 1.345 pJ on every clock edge whatever ``ce_in`` does, although the coefficient SRAMs are enabled in 10.3% of the workload's cycles and the zone SRAMs in at most 14 of 99,996, and 5,700 free-running clk_ch registers are clocked while ``fmt_servo_gate`` is low in 90% of the cycles. From release 1.5 every SRAM and most of the symbol pipeline are clocked only when they work, and a leakage stage after the post-route ECO moves cells with setup slack to higher Vt.
+
+The budget below is derived from the readings. The SRAM clock pins are charged per edge in their access cycles only (3 x 3.225 mW x 10,328 / 99,996 at 1.2 GHz, and 3 x 2.690 mW x 10,328 / 85,800 at 1.0 GHz, with the zone SRAMs below 3 uW). The register clock pins lose the 2,990 registers that the pipeline gates stop in about 90% of the cycles, at 1.45 uW each at 1.2 GHz. The full-rate SRAM figures stay in the limits for static drop, so no gating eases the drop check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, at TT on the workload
+     - release 1.4.1, 1.2 / 1.0 GHz (mW)
+     - release 1.5, planned (mW)
+   * - SRAMs, full-rate figures of the limits
+     - 49.20 / 41.00
+     - 49.20 / 41.00
+   * - SRAMs, clock pins
+     - 29.03 / 24.21
+     - 1.00 / 0.97
+   * - SRAMs, leakage
+     - 1.16 / 1.16
+     - 1.16 / 1.16
+   * - register clock pins
+     - 8.26 / 6.89
+     - 4.4 / 3.7
+   * - clock buffers, inverters and gates
+     - 4.20 / 3.52
+     - 4.0 / 3.4
+   * - logic, register data and standard-cell leakage
+     - 1.70 / 1.65
+     - 1.66 / 1.61, with 40 uW less leakage
+   * - total
+     - 93.55 / 78.44
+     - 61.4 / 51.8
+
+The goals are at most 64 mW at 1.2 GHz and 54 mW at 1.0 GHz, and a leakage figure of at most 1.28 mW (120 uW of cells beside the SRAM views' 1.16 mW), each in both sign-off configurations. The plan leaves 2.6 and 2.2 mW of margin, about what the clock buffers behind the new gates and the enable registers could add if the estimate is wrong.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper gates its macro's clock with ``svd_clock_gate``, SE at ``scan_en`` as for every gate, and ``ce_in`` stays low in shift. The gate is open in exactly the cycles with the wrapper's ``ce`` high, which an assertion in the wrapper checks in every simulation. The model of each SRAM keeps ``rd_out`` between accesses, as the view does with no clock edge.
+
+The gate sits at the head of its SRAM's clock branch, beside the clk_ch pin, and drives only the first buffer of its chain, which lies beside it. An ICGx1 beside the SRAM would drive the 25 fF clock pin in about 125 ps with a 260 ps slew, over the view's 227 ps limit (DR-22). Its enable is therefore loaded a cycle ahead into a register beside the gate, from the next state of the chip-enable terms:
+
+- zone SRAMs: the read, write-back and host terms of the next cycle, from the zone tables' registers, the next wedge bank from wedge control and ``rst_sync_next`` from the clk_ch reset synchronizer
+- coefficient SRAMs: ``nco_advance & ~rst``, which is the next cycle's ``wedge_active``, and the ring term of the present cycle, joined after the register, because a ring request is decoded in the first cycle that its synchronizer shows it (DR-26)
+
+The flow fixes the nine gates in the rows under the clk_ch pin before placement, so that the enable registers are placed beside them, and the tree stage joins them to a BUFx4f of their own on the clk_ch pin net (DR-27).
+
+Pipeline clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+A register group that no port or later wedge reads while the block is idle is clocked only while its unit works. Each gate has at most 256 registers behind it, and its enable comes from a register of its own beside it, loaded a cycle ahead from the slot or symbol lines of wedge control (``slot_present`` and ``symbol_valid``, a stage earlier). Every enable of a group with a synchronous reset also takes the reset (DR-23), which ``make check-gate-resets`` proves on the RTL. Registers that load at the edge after ``fmt_wedge_start`` is captured (the NCO accumulator, the loop phases, the wedge tag and slots, ``wedge_zone`` and ``wedge_number``) stay free-running (DR-24), as do the capture delay lines, the port registers, the timing loops, the field machine and the registers that the ring reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - registers behind each
+     - enable, and the register it is loaded from
+     - reset in the enable
+     - open on the workload
+   * - ``u_combiner.lane[r].u_line_gate``, three
+     - 180: tap line and Booth digit line
+     - ``symbol_valid5``, loaded from ``symbol_valid[4]``; the group loads only then
+     - yes
+     - 10.26%
+   * - ``u_combiner.lane[r].u_delayed_line_gate``, three
+     - 60: delayed tap line
+     - ``symbol_valid8``, loaded from ``symbol_valid[7]``; the group loads only then
+     - yes
+     - 10.26%
+   * - ``u_combiner.lane[r].u_rows_gate``, three
+     - 168: product rows, row enables, slopes of edges 6 to 8
+     - a slot at edges 4 to 6
+     - no reset in the group
+     - 10.22%
+   * - ``u_combiner.u_output_gate``
+     - 161: sample copies of edges 6 to 8, sum rows, edge-8 decision, level and error
+     - a slot at edges 4 to 6
+     - no reset in the group
+     - 10.22%
+   * - ``u_combiner.lane[r].u_update_gate``, three
+     - 105: step size and update terms of the reader's seven taps
+     - a slot at edges 6 and 7
+     - no reset in the group
+     - 10.21%
+   * - ``u_interp{0,1,2}.u_pipeline_gate``
+     - 174: coefficients, product rows, y and gained sample of edges 2 to 5
+     - a slot at edges 0 to 3
+     - no reset in the group
+     - 10.22%
+   * - ``u_interp{0,1,2}.u_gain_gate``
+     - 54: gain and its multiples
+     - ``load_valid``, loaded from the zone tables' ``load_valid_next``; the group loads only then
+     - yes
+     - 0.08%
+   * - ``u_capture{0,1,2}.u_window_gate``
+     - 118: window selects of edge 1 and Booth window of edge 2
+     - ``nco_advance`` and a slot at edge 0
+     - no reset in the group
+     - 10.21%
+   * - ``u_wedge_ctrl.u_flags_gate``
+     - 84: the wedge's flags and counts
+     - ``slot_present[9]``, loaded from ``slot_present[8]``; the group loads only then
+     - no reset in the group
+     - 10.20%
+   * - ``u_results.u_position.u_divider_gate``
+     - 168: divider operands, PES and cross-check
+     - a staging load, a start or a busy divider
+     - no reset in the group
+     - 0.42%
+
+Open shares are counted over the 99,996 cycles of the workload at 0.833 ns in the RTL simulation. Each register of edge n is clocked in every cycle with a slot at edge n-1, so in every slot of a wedge it holds what a free-running clock would give it, and every reader of these registers masks them with the slot's own valid bit (the field machine, the Viterbi detector, the DFT sums, the timing loops through ``adapt8`` and the tap accumulators through ``apply``). Every enable path starts at a register beside its gate, so the gate's early clock pin costs the path nothing.
+
+With the 36 gates of release 1.4.1 the block has 69 gates: 9 in front of SRAMs and 60 in front of 7,027 of its 9,500 registers (``make check-gate-resets``).
+
+Leakage
+~~~~~~~
+
+Standard-cell leakage in the sign-off's power run is 158 uW at TT, 142 uW of it in 8,829 SLVT cells, and every SLVT cell lies on paths with more than the 40 ps hand-off margin at SS (runs/2026-12-22-release-1.4-readings.rst). A stage after the post-route ECO (flow/leakage.tcl) moves cells from SLVT to LVT and from LVT to RVT wherever the worst setup slack through the cell stays at or above 40 ps at SS at 0.833 ns and hold at SS and FF stays met. The kit's three flavours of a cell share the footprint and pins, so the routing stands. Clock-tree cells, clock gates, port registers and buffers, spare cells and cells kept from repair are left as built. The stage's report gives the swaps and the leakage by slack band.
