@@ -67,9 +67,11 @@ proc tree_buffer_outputs {port} {
     return $found
 }
 
+# The buffer that feeds the SRAM clock gates from the clk_ch pin is not the tree's root.
 proc tree_root {port} {
     foreach iterm [input_iterms [[[ord::get_db_block] findBTerm $port] getNet]] {
-        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
+            && ![string match sram_clock_buffer_* [[$iterm getInst] getName]]} {
             return [$iterm getInst]
         }
     }

@@ -93,23 +93,12 @@ proc balance_root {port sink_pins target_command} {
         [lindex $balance_masters $size] [mean_arrival $sink_pins] [uplevel #0 $target_command]]
 }
 
-# PORT REGISTER ARRIVALS
-# The 1.0 GHz product takes this layout, and its AFE, formatter, servo controller and ring were
-# timed to the port register arrivals of release 1.3 (doc/port_arrivals_release13.csv). The
-# SLVT repair leaves a tree some 10 ps shorter, so a chain ahead of the clk_ch root brings the
-# ch_core mean, as this stage estimates it, to 203.7 ps: this stage's estimate on release 1.3's
-# tree, whose extracted arrivals are that reference. clk_svc and clk_ring follow below.
-set core_estimate_target 203.7
-estimate_parasitics -placement
-if {[mean_arrival [clock_pins [dict get [clock_groups] ch_core]]] < $core_estimate_target - 2.0} {
-    balance_root clk_ch [clock_pins [dict get [clock_groups] ch_core]] [list expr $core_estimate_target]
-}
-
 # SRAMS ON THE REGISTER TREE
 # The tree reaches its second level near 135 ps, so no tree net near an SRAM is early enough
 # for the ch_sram offset, and loading the trunk would delay every register. A buffer of their
 # own at the clk_ch pin drives the nine SRAM clock gates beside it, and each gate drives a
-# chain of its own to its SRAM, so that a closed gate also stops the chain.
+# chain of its own to its SRAM, so that a closed gate also stops the chain. The buffer loads
+# the pin, which the constraints drive with a BUFx2, so it goes in before the root balance below.
 estimate_parasitics -placement
 lassign [iterm_center [[tree_root clk_ch] findITerm A]] root_x root_y
 set sram_root [place_clock_buffer BUFx4f_ASAP7_75t_SL sram_clock_buffer_root [expr {$root_x + 2.0}] $root_y]
@@ -122,20 +111,22 @@ dict for {sram gate} $sram_gates {
     [[$gate findITerm GCLK] getNet] setSigType CLOCK
 }
 
-set chain_masters {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set stages [dict create]
-set sizes [dict create]
-foreach sram $srams {
-    lassign [iterm_center [$sram findITerm clk]] pin_x pin_y
-    lassign [iterm_center [[dict get $sram_gates $sram] findITerm GCLK]] gate_x gate_y
-    set distance [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]
-    dict set stages $sram [expr {max(1, round($distance / 40.0))}]
-    dict set sizes $sram 1
+# PORT REGISTER ARRIVALS
+# The 1.0 GHz product takes this layout, and its AFE, formatter, servo controller and ring were
+# timed to the port register arrivals of release 1.3 (doc/port_arrivals_release13.csv). The
+# SLVT repair leaves a tree some 10 ps shorter, so a chain ahead of the clk_ch root brings the
+# ch_core mean, as this stage estimates it, to 203.7 ps: this stage's estimate on release 1.3's
+# tree, whose extracted arrivals are that reference. clk_svc and clk_ring follow below.
+set core_estimate_target 203.7
+estimate_parasitics -placement
+if {[mean_arrival [clock_pins [dict get [clock_groups] ch_core]]] < $core_estimate_target - 2.0} {
+    balance_root clk_ch [clock_pins [dict get [clock_groups] ch_core]] [list expr $core_estimate_target]
 }
 
-# Five passes. What the first two measure sets each chain's length, and what the next two
-# measure sets its buffers' drive, which moves the arrival in steps of a few picoseconds. A
-# chain whose drive is already at the end of the list gets a stage more or less instead.
+# SRAM CHAINS
+set chain_masters {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set chain_lengths {1 2 3 4}
+
 proc build_sram_chains {} {
     global srams sram_gates stages sizes chain_masters
     foreach sram $srams {
@@ -148,41 +139,32 @@ proc build_sram_chains {} {
     estimate_parasitics -placement
 }
 
+# Every chain is tried at every length and drive, all nine at once. The gates keep each chain's
+# load off the others, and the chain that starts beside its gate comes earlier with more stages
+# on a long wire, so no step rule finds the nearest arrival. Each SRAM keeps the length and drive
+# that came closest to the target.
 set best [dict create]
-foreach pass {1 2 3 4 5} {
-    build_sram_chains
-    set core_mean [mean_arrival [clock_pins [dict get [clock_groups] ch_core]]]
-    set target [expr {$core_mean + [dict get $schedule ch_sram offset_ps]}]
-    foreach sram $srams {
-        set count [dict get $stages $sram]
-        set size [dict get $sizes $sram]
-        set start [pin_arrival "[[dict get $sram_gates $sram] getName]/GCLK"]
-        set arrival [pin_arrival "[$sram getName]/clk"]
-        puts [format "pass %d %s %d stages of %s at %.1f ps, gate output at %.1f ps, target %.1f ps" $pass \
-            [$sram getName] $count [lindex $chain_masters $size] $arrival $start $target]
-        set error [expr {abs($arrival - $target)}]
-        if {![dict exists $best $sram] || $error < [lindex [dict get $best $sram] 0]} {
-            dict set best $sram [list $error $count $size]
+foreach count $chain_lengths {
+    for {set size 0} {$size < [llength $chain_masters]} {incr size} {
+        foreach sram $srams {
+            dict set stages $sram $count
+            dict set sizes $sram $size
         }
-        if {$pass < 3} {
-            set stage_delay [expr {($arrival - $start) / $count}]
-            dict set stages $sram [expr {max(1, $count + round(($target - $arrival) / $stage_delay))}]
-        } elseif {$arrival > $target + 4 && $size < [llength $chain_masters] - 1} {
-            dict set sizes $sram [expr {$size + 1}]
-        } elseif {$arrival > $target + 4 && $count > 1} {
-            dict set stages $sram [expr {$count - 1}]
-        } elseif {$arrival < $target - 4 && $size > 0} {
-            dict set sizes $sram [expr {$size - 1}]
-        } elseif {$arrival < $target - 4} {
-            dict set stages $sram [expr {$count + 1}]
-            dict set sizes $sram 1
+        build_sram_chains
+        set core_mean [mean_arrival [clock_pins [dict get [clock_groups] ch_core]]]
+        set target [expr {$core_mean + [dict get $schedule ch_sram offset_ps]}]
+        foreach sram $srams {
+            set arrival [pin_arrival "[$sram getName]/clk"]
+            puts [format "try %s %d stages of %s at %.1f ps, target %.1f ps" [$sram getName] $count \
+                [lindex $chain_masters $size] $arrival $target]
+            set error [expr {abs($arrival - $target)}]
+            if {![dict exists $best $sram] || $error < [lindex [dict get $best $sram] 0]} {
+                dict set best $sram [list $error $count $size]
+            }
         }
     }
 }
 
-# The chains share the root buffer, so a change to one moves the others, and a larger buffer
-# does not always come earlier. Each chain is built once more as it stood in the pass that
-# brought it closest to the target.
 dict for {sram entry} $best {
     lassign $entry error count size
     dict set stages $sram $count
