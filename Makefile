@@ -177,8 +177,10 @@ $(BUILD)/9_route.odb: $(BUILD)/stamps/route
 	    $(PNR) flow/route.tcl > $(BUILD)/logs/9_route.log 2>&1 || { tail -20 $(BUILD)/logs/9_route.log; exit 1; }
 
 # POST-ROUTE ECO
-# Repairs what extraction shows on the routed layout and routes the changed nets again. In an ECO
-# build the functional ECO stage below writes 10_eco in its place.
+# Repairs what extraction shows on the routed layout and routes the changed nets again, into
+# 10_repair. The leakage recovery stage then writes 10_eco, the routed database that every later
+# stage and check reads. In an ECO build the functional ECO stage below writes 10_eco in their
+# place.
 eco: $(BUILD)/10_eco.odb
 
 ifeq ($(ECO),)
@@ -186,10 +188,23 @@ ifeq ($(ECO),)
 $(BUILD)/stamps/eco: $(BUILD)/9_route.odb flow/eco.tcl flow/corners.tcl flow/reporting.tcl $(SETTINGS) $(SDC_FILES) FORCE
 	$(call stamp)
 
-$(BUILD)/10_eco.odb: $(BUILD)/stamps/eco
-	IN=$(BUILD)/9_route OUT=$(BUILD)/10_eco \
+$(BUILD)/10_repair.odb: $(BUILD)/stamps/eco
+	IN=$(BUILD)/9_route OUT=$(BUILD)/10_repair \
 	    $(PNR) flow/eco.tcl > $(BUILD)/logs/10_eco.log 2>&1 || { tail -20 $(BUILD)/logs/10_eco.log; exit 1; }
 	@grep -E '^(FIGURE eco_|ECO nothing)' $(BUILD)/logs/10_eco.log
+
+# LEAKAGE RECOVERY
+# Cells move from SLVT to LVT and from LVT to RVT where the paths through them keep the
+# hand-off margins. Placement, wires and extraction stay as the ECO left them.
+$(BUILD)/stamps/leakage: $(BUILD)/10_repair.odb flow/leakage.tcl flow/clock_groups.tcl flow/corners.tcl flow/reporting.tcl \
+        $(SETTINGS) $(SDC_FILES) FORCE
+	$(call stamp)
+
+$(BUILD)/10_eco.odb: $(BUILD)/stamps/leakage
+	IN=$(BUILD)/10_repair OUT=$(BUILD)/10_eco \
+	    $(PNR) flow/leakage.tcl > $(BUILD)/logs/10_leakage.log 2>&1 || { tail -20 $(BUILD)/logs/10_leakage.log; exit 1; }
+	@grep -E '^FIGURE leakage_' $(BUILD)/logs/10_leakage.log
+	@cat $(BUILD)/reports/leakage.txt
 endif
 
 # FILL, FINAL DEF AND NETLIST, GDS
