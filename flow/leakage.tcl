@@ -19,9 +19,12 @@ foreach scene {ss_func ff_func ss_shift ff_shift} {
 report_worst_slacks
 
 # MARGINS
-# The hand-off margins of the post-route ECO: 40 ps of setup at SS and 5 ps of hold at SS and
-# FF. An end that is already below a margin keeps its slack and must lose none of it.
-set setup_margin 40
+# 5 ps of hold at SS and FF, as the post-route ECO keeps, and 50 ps of setup at SS for the 40 ps
+# hand-off margin. Once thousands of paths sit at the margin, sign-off's own extraction reads
+# some of them up to 12 ps worse than this timer: on release 1.4.1's database a 40 ps margin here
+# gave +33.0 ps in sign-off and a 48 ps margin +41.5 ps. An end that is already below a margin
+# keeps its slack and must lose none of it.
+set setup_margin 50
 set hold_margin 5
 set setup_scenes {ss_func ss_shift}
 set hold_scenes {ss_func ff_func ss_shift ff_shift}
