@@ -141,7 +141,7 @@ The plan was read against the requirements three times, each reading after one c
      - The first plan put each SRAM's clock gate beside its SRAM. An ICGx1 driving the 25 fF clock pin takes about 125 ps at SS with a 260 ps slew, over the SRAM view's 227 ps limit. The nearest SRAM branch had only 10 to 20 ps to give, so its pin would land about 35 ps after ch_core, ch_sram would miss its -60 ps mean and 30 ps skew, and the zone SRAM input hold at FF would fall from +46 to about -15 ps.
      - high
      - The gate heads its SRAM's clock branch beside the clk_ch pin and drives only the branch's first buffer, which sits beside it. Its enable is registered a cycle ahead beside it. A trial tree shows the ch_sram mean, skew, clock pin slew and SRAM input hold at FF before the route.
-     - the trial tree and the SRAM paths and clock pins of the release run (runs/2026-12-22-release-1.5.rst), ``make check-clock-schedule``, ``make sram-paths``
+     - runs/2026-12-22-release-1.5-trial-tree.rst; ``make check-clock-schedule``, ``make sram-paths`` and the SRAM clock pins of the release run (runs/2026-12-22-release-1.5.rst)
    * - DR-23
      - Power-up with the block idle. The resets are synchronous, and a gate whose enable is only "unit active" is closed while rst is high, so a register behind it keeps its power-up value. The four-state run can't show it, since an X enable makes the gate's output step from 0 to X, which the simulator takes as an edge.
      - medium
@@ -165,7 +165,7 @@ The plan was read against the requirements three times, each reading after one c
    * - DR-27
      - On the trial tree, hanging the nine SRAM clock gates on the net between the clk_ch root's first buffer and the tree delayed ch_core by 29 ps, and a BUFx12f on the clk_ch pin net by 12 ps, since the constraints drive the pin with a BUFx2. Either would move the port register arrivals that the 1.0 GHz product is timed to.
      - medium
-     - A BUFx4f on the clk_ch pin net drives the nine gates. ch_core then moved by 1.9 ps against release 1.4.1's tree.
-     - the trial tree (runs/2026-12-22-release-1.5.rst); ``make check-clock-schedule``
+     - A BUFx4f on the clk_ch pin net, put in before the root balance, drives the nine gates. With the SRAM gates alone the tree stage's ch_core mean was 1.9 ps later than release 1.4.1's (212.3 against 210.4 ps).
+     - runs/2026-12-22-release-1.5-trial-tree.rst; ``make check-clock-schedule``
 
 The readings found these sound: macro area and outline, word widths for LMS_TAPS 4 to 7, the 56-sample delay line, the loop cycle counts, the derated SRAM access of 240 ps, port budgets, pin counts per edge, and static drop with M9 pins. The reading of the release 1.3 plan found sound the spare flops' clock leaves and chain places against the frozen clock tree, the result word's staging registers and FIFO bits, the spare count within 30 um of the result unit, and setup at SS with x1 spares over 40 um hops.
