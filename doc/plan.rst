@@ -391,6 +391,8 @@ Vt plan
 
 Synthesis and every repair may use RVT, LVT and SLVT. LVT is not restricted. SLVT goes where LVT misses: synthesis maps the cones that it can't close at 0.833 ns onto SLVT, and repair swaps further cells on paths under the margin. SLVT is counted against its cap of 32% of cells by ``make check-vt-mix``, which also gives the LVT share and the leakage at TT. Scan flops keep the Vt that synthesis gave their plain flops, and the clk_ch tree and its clock gates stay SLVT.
 
+From release 1.5 a leakage stage after the post-route ECO takes back to LVT and RVT every cell whose paths keep the margin (Power, Leakage).
+
 Setup is repaired to the 40 ps hand-off margin at global route, the last stage that adds cells ahead of detailed routing. The post-route repair only sizes cells for setup and buffers for hold, so that a routed layout never takes a bulk buffering pass for a few picoseconds (runs/2026-12-21-post-route-eco-1.2.rst).
 
 Restructured stages
@@ -486,7 +488,7 @@ Each spare is named ``spare_gNN_KIND_FLAVOURn`` (for example ``spare_g07_nand2_r
 Post-route ECO
 --------------
 
-A last stage works on the routed and extracted layout. It reads the extraction at SS and at FF and repairs whatever is left: slew and capacitance to 95% of their limits, since sign-off's extraction read slews up to 1.5% higher, fanout, setup to 40 ps at SS and hold to 5 ps at FF. The scan enable tree is repaired with ``scan_en`` free, because its case analysis would hide the tree from the timer's electrical checks. The setup margin is what sign-off reads about 6 ps better than the flow's timer, so the block is handed over with some 45 ps on clk_ch. Cells are only resized or buffered where they stand. Every unchanged cell is locked while the changed ones are legalized, the touched nets are routed again incrementally and the layout is extracted once more. The stage prints every cell that it adds or resizes, and where nothing is left to repair it passes the routed layout on unchanged. Fill, the GDS and the hand-off views come from its database.
+A last stage works on the routed and extracted layout. It reads the extraction at SS and at FF and repairs whatever is left: slew and capacitance to 95% of their limits, since sign-off's extraction read slews up to 1.5% higher, fanout, setup to 40 ps at SS and hold to 5 ps at FF. The scan enable tree is repaired with ``scan_en`` free, because its case analysis would hide the tree from the timer's electrical checks. The setup margin is what sign-off reads about 6 ps better than the flow's timer, so the block is handed over with some 45 ps on clk_ch. Cells are only resized or buffered where they stand. Every unchanged cell is locked while the changed ones are legalized, the touched nets are routed again incrementally and the layout is extracted once more. The stage prints every cell that it adds or resizes, and where nothing is left to repair it passes the routed layout on unchanged. From release 1.5 it writes 10_repair, the leakage stage reads that and writes 10_eco, and fill, the GDS and the hand-off views come from 10_eco.
 
 A change asked for after the freeze goes the same way. The frozen RTL and scripts stay as they are, so that ``make`` rebuilds the database, and the change is a script on that database, with any RTL or test change as a patch in eco/ and a sign-off configuration of its own with the same limits.
 
