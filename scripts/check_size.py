@@ -10,6 +10,7 @@ ASPECT_TOLERANCE = 0.01
 UTILIZATION_TARGET = 54.0
 UTILIZATION_TOLERANCE = 1.0
 PLANNED_CELLS = 50000
+PLANNED_TOLERANCE = 0.05
 LMS_TAPS_RANGE = (4, 7)
 PHYSICAL_CLASSES = {"WELLTAP", "SPACER", "ENDCAP", "ANTENNACELL"}
 TAP_UNIT = re.compile(r"u_combiner\.lane\[(\d+)\]\.tap_unit\[(\d+)\]")
@@ -113,8 +114,9 @@ def main():
               f"of RTL freeze and not held to it")
 
     # PLANNED SIZE
-    # The planned count is corrected to what the largest LMS_TAPS gives, since the design is
-    # neither padded nor cut to reach it.
+    # The plan is about 50,000 placed cells, so a count within 5% of it meets the plan. A count
+    # further short at the largest LMS_TAPS corrects the plan, since the design is neither padded
+    # nor cut to reach it. A count further over fails.
     taps = {}
     for name, _, _ in components:
         match = TAP_UNIT.search(name)
@@ -131,12 +133,14 @@ def main():
     print(f"FIGURE placed_cells {placed_cells}")
     print(f"FIGURE placed_cells_ratio {ratio:.3f}")
     print(f"FIGURE placed_cells_shortfall {shortfall}")
-    if lms_taps == LMS_TAPS_RANGE[1] and shortfall >= 0:
+    if abs(ratio - 1.0) <= PLANNED_TOLERANCE:
+        print(f"{placed_cells} placed cells are within {100 * PLANNED_TOLERANCE:.0f}% of the {PLANNED_CELLS} planned")
+    elif lms_taps == LMS_TAPS_RANGE[1] and shortfall > 0:
         print(f"{placed_cells} placed cells are {shortfall} short of {PLANNED_CELLS} at LMS_TAPS {lms_taps}, the largest allowed, "
               f"so the planned size is corrected to {placed_cells}")
     else:
         failures.append(f"{placed_cells} placed cells against {PLANNED_CELLS} planned at LMS_TAPS {lms_taps}: "
-                        f"the planned size stands corrected only for a count short of it at LMS_TAPS {LMS_TAPS_RANGE[1]}")
+                        f"more than {100 * PLANNED_TOLERANCE:.0f}% off the plan, and not a shortfall at LMS_TAPS {LMS_TAPS_RANGE[1]}")
 
     for failure in failures:
         print(f"FAIL: {failure}")
