@@ -332,9 +332,9 @@ LAYOUT ?= $(BUILD)
 SIGNOFF_OUTPUTS ?= $(dir $(LAYOUT))signoff
 READINGS_DIR ?= build/readings
 
-.PHONY: readings overflow-gcells overflow-picture slack-by-vt power-by-unit
+.PHONY: readings overflow-gcells overflow-picture slack-by-vt power-by-unit gate-enables
 
-readings: overflow-gcells slack-by-vt power-by-unit
+readings: overflow-gcells slack-by-vt power-by-unit gate-enables
 
 overflow-gcells: $(LAYOUT)/final.odb scripts/overflow_gcells.tcl scripts/gcell_guides.tcl flow/overflow_check.tcl
 	rm -rf $(READINGS_DIR)/overflow && mkdir -p $(READINGS_DIR)/overflow
@@ -365,6 +365,15 @@ slack-by-vt: $(LAYOUT)/final.odb scripts/slack_by_vt.tcl
 	    $(PNR) scripts/slack_by_vt.tcl > $(READINGS_DIR)/slack/ss_$(GRADE).log 2>&1 \
 	    || { tail -20 $(READINGS_DIR)/slack/ss_$(GRADE).log; exit 1; }
 	grep '^FIGURE' $(READINGS_DIR)/slack/ss_$(GRADE).log
+
+# The worst setup and hold path into every clock gate's enable at SS, and the gate's clock pin
+gate-enables: $(LAYOUT)/final.odb scripts/gate_enable_paths.tcl
+	@mkdir -p $(READINGS_DIR)
+	$(GRADE_ENV) IN=$(LAYOUT)/final SPEF=$(SLACK_SPEF) OUT=$(READINGS_DIR)/gate_enables_$(GRADE).tsv \
+	    $(PNR) scripts/gate_enable_paths.tcl > $(READINGS_DIR)/gate_enables_$(GRADE).log 2>&1 \
+	    || { tail -20 $(READINGS_DIR)/gate_enables_$(GRADE).log; exit 1; }
+	grep -q '^end.69$$' $(READINGS_DIR)/gate_enables_$(GRADE).tsv || { echo "FAIL: gate enable list cut short"; exit 1; }
+	sort -t '	' -k2 -n $(READINGS_DIR)/gate_enables_$(GRADE).tsv | head -5
 
 # The trace is taken by OpenROAD's own timer, which the sign-off's power check also runs.
 $(READINGS_DIR)/power/%/trace.txt: scripts/power_trace.tcl
