@@ -290,6 +290,94 @@ The release 1.2 column is from run release-1.2d at commit b7b8cd9, and the relea
 
 The nine SRAMs are abstracts in the GDS of every release, since the kit ships no layout for them, and their timing views are typical only, so every figure that touches them is an estimate. The surviving mutant of the default draw, bit 2 of the result commit timer read inverted, is proved by a formal miter to change no output of svd_results (``make prove-mutants``).
 
+Results of release 1.4
+----------------------
+
+These figures are from run release-1.4 at commit 9471ce8 (runs/2026-12-22-release-1.4.rst), and stood in the README until release 1.5. Release 1.4.1 signed the same GDS off again, and its figures stand beside release 1.5's in the README. Where the grades differ, a cell gives the 1.2 GHz figure first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - target
+     - limit
+     - release 1.4 (1.2 / 1.0 GHz)
+   * - whole sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS at both grades, 28 checks each
+   * - testbench, 12 runs on the RTL and on the synthesized and final netlists
+     - all pass
+     - all pass, with release 1.3's runs
+   * - throughput, samples per reader per cycle
+     - at least 1.0
+     - 1.0
+   * - coverage, lines and branches
+     - 90% each
+     - 98.6% and 94.6%
+   * - mutants caught, all and control
+     - 85% and 70%
+     - default draw 93.3% and 90%; seeds 1, 3 and 4 pass both bars; seed 2 80% over all modules, under the bar
+   * - setup at SS with 5% OCV, both modes
+     - no negative slack
+     - +75.9 / +202.5 ps (func; +239.9 ps at the 1.0 GHz registers), +4,313 ps (shift)
+   * - hold at SS and FF, both modes
+     - no negative slack
+     - +21.0 ps at SS, +6.9 ps at FF
+   * - four-state and scan shift simulations
+     - pass
+     - 0 unknown cycles on the RTL, the synthesized and the final netlist; 16 chains, 9,502 flops, shifted on the final netlist
+   * - clk_ch insertion at every flop and SRAM
+     - 350 ps
+     - 232.7 ps (SS)
+   * - skew within each clk_ch group
+     - 80 ps, and the schedule's targets
+     - ch_core 22.1, ch_io 7.7, ch_sram 23.0 ps (SS)
+   * - group means against doc/skew_schedule.rst, written per layout
+     - within 15 ps
+     - ch_io -3.8 ps, ch_sram -60.3 ps against -60 ps (SS)
+   * - port register arrivals against release 1.3
+     - within 15 ps, each clock
+     - +2.2 to +5.1 ps at SS and FF
+   * - hold buffers
+     - under 8% of cell area
+     - 0.65% (634 buffers)
+   * - SLVT cells
+     - at most 32%
+     - 17.92% (LVT 17.41%, leakage 181.3 uW at TT)
+   * - utilization and outline at RTL freeze
+     - 54%, 1.5:1, long side east-west
+     - 57.42% with the spare cells on the frozen outline, reported and not held after the freeze
+   * - routing layers
+     - signals M1 to M7, M8 and M9 power
+     - signals on M2 to M7, none on M1, M8 or M9
+   * - static IR drop per rail
+     - 3%
+     - VDD 1.50 / 1.26%, VSS 1.13 / 0.94%, SRAMs at each grade's rate
+   * - DRC and LVS
+     - clean
+     - 0 violations on the default draw and nine further seeds, 217 of 315 windows; LVS clean
+   * - global routing overflow
+     - none
+     - none in the layout's own global route; a full re-route of the final database ends 1 track over on M2
+   * - views against flat timing, every port at SS and FF
+     - optimistic by at most 5 ps
+     - no port optimistic by more than 0.11 ps; outputs pessimistic by up to 28.9 ps
+   * - placed cells
+     - about 50,000 planned
+     - 49,276, of them 1,320 spare cells
+   * - power on the workload (TT)
+     - none
+     - 93.6 / 78.4 mW, 79.4 / 66.4 mW of it in the SRAMs, 4.2 / 3.5 mW in the clock network
+   * - pins and abstract
+     - those of release 1.3
+     - abstract LEF byte-identical to release 1.3's (sha256 3610045f)
+   * - spare cells for metal-only ECOs
+     - groups within reach of every point (doc/plan.rst)
+     - 60 whole groups, 1,320 cells; one within 22.2 um of every point along the rows
+   * - clock trunk rule, double spacing on M5 to M7
+     - 0.048, 0.064 and 0.064 um
+     - 0.048, 0.066 and 0.074 um
+
 Rebuilding a release
 --------------------
 
