@@ -56,6 +56,9 @@ module gap_events_enable_miter #(
   logic [63:0]  result_word6;
   logic [63:0]  result_word7;
   logic [7:0]   result_gap_count;
+  logic [9:0]   slot_present;
+  logic [9:0]   symbol_valid;
+  logic         wedge_bank_next;
 
   svd_wedge_ctrl original (.*);
 

@@ -148,6 +148,8 @@ module results_miter #(
       assert (mutant.u_position.pes == original.u_position.pes);
       assert (mutant.u_position.cross_check == original.u_position.cross_check);
       assert (mutant.u_position.pes_invalid == original.u_position.pes_invalid);
+      assert (mutant.u_position.divider_open == original.u_position.divider_open);
+      assert (mutant.u_position.u_divider_gate.u_cell.enable_latch == original.u_position.u_divider_gate.u_cell.enable_latch);
     end
 
     // FIFO write side
