@@ -540,6 +540,18 @@ prove-mutant-symbol_nco_over_check:
 	    || { tail -5 $(SYMBOL_NCO_FORMAL)/flip_bit16.log; echo "FAIL: the control is not told apart"; exit 1; }
 	@echo "PASS: bit 16 inverted is told apart"
 
+# Release 1.5 SRAM clock gates: a wrapper whose gate opens in more cycles than its accesses
+# against the wrapper gated in exactly those cycles, for the enable stuck at 1, SE inverted and
+# any wider ce_next, and the enable stuck at 0 as the control (tests/cases/mutants/README.rst).
+.PHONY: prove-mutant-sram_gate
+prove-mutants: prove-mutant-sram_gate
+
+prove-mutant-sram_gate:
+	rm -rf build/mutants/formal/sram_gate
+	scripts/prove_gate_mutant.sh sram_gate sram_gate_open pass open_og open_seed wider_og wider_seed
+	scripts/prove_gate_mutant.sh sram_gate sram_gate_scan_inverted pass scan_inverted_og scan_inverted_seed
+	scripts/prove_gate_mutant.sh sram_gate sram_gate_closed fail closed_seed
+
 # The equivalence checker on the same pair. It tells bit 0 apart but ends with no answer for
 # bit 2 (exit 2), so this target fails, as tests/cases/mutants/README.rst lists.
 MUTANT_DIR = $(realpath .)/build/mutants
