@@ -552,6 +552,21 @@ prove-mutant-sram_gate:
 	scripts/prove_gate_mutant.sh sram_gate sram_gate_scan_inverted pass scan_inverted_og scan_inverted_seed
 	scripts/prove_gate_mutant.sh sram_gate sram_gate_closed fail closed_seed
 
+# Release 1.5 next-cycle SRAM enables of the zone tables: the zone tables beside a copy with a
+# changed ce_next term, each with its six SRAM wrappers, every output compared. A ce_next
+# stuck at 0 is the control.
+ZONE_FORMAL = build/mutants/formal/zone_prediction
+.PHONY: prove-mutant-zone_prediction
+prove-mutants: prove-mutant-zone_prediction
+
+prove-mutant-zone_prediction:
+	rm -rf $(ZONE_FORMAL) && mkdir -p $(ZONE_FORMAL)
+	for width in 256x64 256x128; do sed '/^ *assert property/d' rtl/svd_sram_$$width.sv > $(ZONE_FORMAL)/svd_sram_$$width.sv; done
+	scripts/prove_gate_mutant.sh zone_prediction og_ce_next_reset pass og_ce_next_reset
+	scripts/prove_gate_mutant.sh zone_prediction end_cancelled_next_stage4 pass end_cancelled_next_stage4
+	scripts/prove_gate_mutant.sh zone_prediction writeback_issue_next_valid pass writeback_issue_next_valid
+	scripts/prove_gate_mutant.sh zone_prediction seed_ce_next_closed fail seed_ce_next_closed
+
 # The equivalence checker on the same pair. It tells bit 0 apart but ends with no answer for
 # bit 2 (exit 2), so this target fails, as tests/cases/mutants/README.rst lists.
 MUTANT_DIR = $(realpath .)/build/mutants

@@ -5,7 +5,7 @@ mutant=$2
 expected=$3
 shift 3
 work=build/mutants/formal/$miter
-copy=$work/$mutant
+copy=$work/patched/$mutant
 patch_file=$PWD/tests/cases/mutants/$mutant.patch
 
 # COPIES WITHOUT ASSERTIONS
@@ -42,7 +42,7 @@ for task in "$@"; do
                 continue
             fi ;;
         fail)
-            if [ $result -eq 2 ] && grep -Eq "failed assertion ${miter}_miter\.[a-z_]+_equal " $log; then
+            if [ $result -eq 2 ] && grep -Eq "failed assertion ${miter}_miter\.[a-z0-9_]+_equal " $log; then
                 echo "PASS: $task ($mutant) is told apart"
                 continue
             fi ;;

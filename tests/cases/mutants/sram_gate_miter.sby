@@ -36,9 +36,9 @@ rtl/models/fakeram_256x64.sv
 rtl/models/fakeram_256x128.sv
 build/mutants/formal/sram_gate/svd_sram_256x64.sv
 build/mutants/formal/sram_gate/svd_sram_256x128.sv
-open_copy: build/mutants/formal/sram_gate/sram_gate_open/svd_sram_256x64_mutant.sv
-open_copy: build/mutants/formal/sram_gate/sram_gate_open/svd_sram_256x128_mutant.sv
-scan_inverted_copy: build/mutants/formal/sram_gate/sram_gate_scan_inverted/svd_sram_256x64_mutant.sv
-scan_inverted_copy: build/mutants/formal/sram_gate/sram_gate_scan_inverted/svd_sram_256x128_mutant.sv
-closed_copy: build/mutants/formal/sram_gate/sram_gate_closed/svd_sram_256x64_mutant.sv
-closed_copy: build/mutants/formal/sram_gate/sram_gate_closed/svd_sram_256x128_mutant.sv
+open_copy: build/mutants/formal/sram_gate/patched/sram_gate_open/svd_sram_256x64_mutant.sv
+open_copy: build/mutants/formal/sram_gate/patched/sram_gate_open/svd_sram_256x128_mutant.sv
+scan_inverted_copy: build/mutants/formal/sram_gate/patched/sram_gate_scan_inverted/svd_sram_256x64_mutant.sv
+scan_inverted_copy: build/mutants/formal/sram_gate/patched/sram_gate_scan_inverted/svd_sram_256x128_mutant.sv
+closed_copy: build/mutants/formal/sram_gate/patched/sram_gate_closed/svd_sram_256x64_mutant.sv
+closed_copy: build/mutants/formal/sram_gate/patched/sram_gate_closed/svd_sram_256x128_mutant.sv
