@@ -15,10 +15,12 @@ search: depth 14
 multiclock on
 prove: timeout 300
 trace: timeout 300
-search: timeout 1200
+search: timeout 600
 
 [engines]
-smtbmc yices
+prove: smtbmc yices
+trace: smtbmc yices
+search: abc bmc3
 
 [script]
 prove: read_slang -G STATE_INVARIANTS=1 --top zone_prediction_miter ICGx1_ASAP7_75t_SL.sv svd_clock_gate.sv zone_prediction_srams.sv svd_sram_256x64.sv svd_sram_256x128.sv svd_zone_tables.sv svd_zone_tables_mutant.sv zone_prediction_miter.sv
