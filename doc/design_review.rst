@@ -168,4 +168,4 @@ The plan was read against the requirements three times, each reading after one c
      - A BUFx4f on the clk_ch pin net, put in before the root balance, drives the nine gates. With the SRAM gates alone the tree stage's ch_core mean was 1.9 ps later than release 1.4.1's (212.3 against 210.4 ps).
      - runs/2026-12-22-release-1.5-trial-tree.rst; ``make check-clock-schedule``
 
-The readings found these sound: macro area and outline, word widths for LMS_TAPS 4 to 7, the 56-sample delay line, the loop cycle counts, the derated SRAM access of 240 ps, port budgets, pin counts per edge, and static drop with M9 pins. The reading of the release 1.3 plan found sound the spare flops' clock leaves and chain places against the frozen clock tree, the result word's staging registers and FIFO bits, the spare count within 30 um of the result unit, and setup at SS with x1 spares over 40 um hops.
+The readings found these sound: macro area and outline, word widths for LMS_TAPS 4 to 7, the 56-sample delay line, the loop cycle counts, the derated SRAM access of 240 ps, port budgets, pin counts per edge, and static drop with M9 pins. The reading of the release 1.3 plan found sound the spare flops' clock leaves and chain places against the frozen clock tree, the result word's staging registers and FIFO bits, the spare count within 30 um of the result unit, and setup at SS with x1 spares over 40 um hops. The reading of the power recovery plan found sound the SRAM clock-pin power after gating, the planned totals against the goals, static drop with the SRAMs still at their full-rate figures, scan shift with SE at scan_en and ce_in low, the SRAM models holding rd_out without an access, hold on the enables, the Vt swap lengthening only data paths, and the per-bank write-data selects, since no read or host access overlaps a write-back.

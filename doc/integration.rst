@@ -3,7 +3,7 @@ Oeiras-SVD integration notes
 
 Oeiras-SVD goes into the SoC top as one flat hard block with nine SRAMs inside it. It has no partitions. Every input is registered at its pin and every output comes from a register through a buffer, so no path crosses the block without a register. One layout serves two products, a 1.2 GHz grade with clk_ch at 0.833 ns and a 1.0 GHz grade with clk_ch at 1.0 ns. ``make handoff`` writes the views below from the final layout once for each grade, into build/handoff/1g2 and build/handoff/1g0, and checks that each grade's written constraints read back on the final netlist at SS and at FF with no name that matches nothing.
 
-The figures in these notes come from run release-1.4 (commit 9471ce8), the layout of release 1.4, made afresh with clk_ch at 0.833 ns on the outline and pins frozen with release 1.0 and signed off at both grades. Its sign-off figures stand under Targets and results in the project's overview. What changes for the top against release 1.3 is given under Release 1.4 below. Release 1.4.1 signs the same layout off again with added tests, and its one change for the top is given under Release 1.4.1.
+The sections below describe the views as release 1.4 introduced them, and their figures come from run release-1.4 (commit 9471ce8) unless a section names another run. Release 1.5 (run release-1.5, commit ec9970e) is a new layout with the same function, pins and outline, and what changes for the top against release 1.4.1 is given under Release 1.5 below, with its own figures. Its sign-off figures stand under Targets and results in the project's overview.
 
 Views
 -----
@@ -541,11 +541,37 @@ Release 1.4.1
 
 Release 1.4.1 adds tests and changes no RTL, constraint or flow script. Its GDS is release 1.4's (sha256 a00de045), and the views, constraints, netlist, parasitics, chains and test patterns of release 1.4 stand unchanged. Its tests corrected one statement of the interface specification, which the SoC top must follow: in the two cycles after a reset pin falls, before the reset reaches the block's logic, the servo controller can still take result words and the ring can still send response bytes. They belong to the group or frame that the reset drops (Resets, and doc/design_review.rst, DR-21).
 
+Release 1.5
+-----------
+
+Release 1.5 (run release-1.5) is a new layout with release 1.4.1's function and cycle behaviour at every port, which recovers power by SRAM and pipeline clock gates, one write-data select per seed bank and a leakage stage (doc/plan.rst, Power). It is laid out at clk_ch 0.833 ns on the frozen outline and pins and signed off at both grades. For the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5 against release 1.4.1
+   * - GDS, netlist, parasitics and timing views
+     - new, from the new layout (GDS sha256 c442e884). The netlist holds 69 clock gates, 33 more than before, with their enable registers, and 1,320 spare cells placed afresh, none used.
+   * - power and drop
+     - 59.32 mW at TT on the workload at 0.833 ns and 50.08 mW at 1.0 ns (93.55 and 78.44 mW before), 51.36 and 43.14 mW of it the SRAMs' estimates. The drop check still takes every SRAM at its full-rate figure, so gating eases no drop figure; the block's own drop is 0.88% on VDD and 0.66% on VSS at 1.2 GHz (1.50% and 1.13% before), since the cells draw less. Leakage at TT is 1.222 mW, 62 uW of it in cells.
+   * - scan chains and test patterns
+     - the 16 chains keep their ports and order of stitching, and chains 0 to 12 hold 704 or 705 flops (702 or 703 before), since the 33 enable registers of the new gates are scanned. The longest chain is 2 flops longer. Test patterns must be generated again from the new netlist.
+   * - port register arrivals
+     - 5.4 to 11.8 ps later than release 1.3's at SS and FF (2.2 to 5.1 ps in release 1.4.1), within the 15 ps that the 1.0 GHz product's top relies on. The new gates lengthen the clk_ch tree by about 6 ps, and the SRAM gates' buffer loads the clk_ch pin.
+   * - views against flat timing
+     - at both grades no port is optimistic by more than 0.13 ps, and outputs are pessimistic by up to 32.7 ps at SS (``scan_out[5]``, 29.95 ps on ``svc_data[6]``), against 28.9 ps in release 1.4.
+   * - pins, outline, abstract and supply straps
+     - unchanged. The abstract of both grades is byte for byte the file of release 1.3 (sha256 3610045f).
+   * - constraints
+     - every budget in ns, every clock and every exception as before. The written files name new reference registers, those nearest each clock's mean arrival on the new tree: ``u_datapath.u_interp2.product_rows[0][9]`` for clk_ch, which sits behind a pipeline gate and takes its clock's arrival through it, ``u_results.u_fifo.u_write_gray_sync.sync[1]`` for clk_svc and ``u_ring_if.request_data[41]`` for clk_ring.
+   * - skew schedule
+     - unchanged, with ``ch_sram`` at -57.6 ps at SS against the schedule's -60 ps, with 11.3 ps of skew
+
 What is left open
 -----------------
 
 - The SRAMs are LEF abstracts in the GDS and have a typical timing view only. Every figure that touches them is an estimate, the SRAM paths, power and IR drop among them, and the paths above must be timed again with real views.
-- The output arcs of the views are pessimistic by the clock-tree credit that a view can't carry, up to 28.9 ps at SS in run release-1.4 at both grades (``svc_data[52]`` on clk_svc, and 25.7 ps on ``scan_out[13]`` on clk_ch). The top keeps that margin or times the block flat.
+- The output arcs of the views are pessimistic by the clock-tree credit that a view can't carry, up to 32.7 ps at SS in run release-1.5 at both grades (``scan_out[5]`` on clk_ch, and 29.95 ps on ``svc_data[6]`` on clk_svc). The top keeps that margin or times the block flat.
 - Shift mode has no timing view, so the top times shift flat with ``oeiras_svd_shift.sdc``, the final netlist and its parasitics.
-- DRC ran on 217 of the die's 315 windows in ten draws, with 0 violations. The 98 windows left undrawn hold 1,298 of the 49,276 logic cells, most of them over the SRAMs and along the die's edges (runs/2026-12-22-release-1.4.rst, DRC).
-- A full global route of a scratch copy of the final database ends 1 track over on M2, though the layout's own global route had none and detailed routing is clean.
+- DRC ran on the default draw of 63 of the die's 315 windows at each grade, with 0 violations. The other windows of the release 1.5 layout were not drawn.

@@ -42,8 +42,13 @@ Each release of Oeiras-SVD is a tagged commit whose ``make signoff``, run on a f
      - ab9bc7a
      - release-1.4.1
      - tests added for the mutant survivors and the shortest resets, release 1.4's layout signed off again
+   * - 1.5
+     - v1.5
+     - ec9970e
+     - release-1.5
+     - power recovery on a new layout: SRAM and pipeline clock gates, per-bank write-data selects and a leakage stage
 
-Release 1.4.1 is the current release. It shares release 1.4's layout, and the figures of both stand side by side in the README (runs/2026-12-22-release-1.4.rst, runs/2026-12-22-release-1.4.1.rst).
+Release 1.5 is the current release. Its figures stand beside release 1.4.1's in the README, and release 1.4's are under Results of release 1.4 below (runs/2026-12-22-release-1.5.rst, runs/2026-12-22-release-1.4.1.rst, runs/2026-12-22-release-1.4.rst).
 
 Release 1.0
 -----------
@@ -109,6 +114,16 @@ Release 1.4.1 is commit ab9bc7a, tagged v1.4.1. It adds tests and changes no RTL
 - Specification: the one-cycle reset tests showed that the ports go on for two cycles after a reset pin falls, and doc/interface.rst now says that the words and bytes of those cycles belong to what the reset drops (DR-21).
 - Records: the readings of release 1.4's database, on the re-route's M2 overflow, the workload power by SRAM, clock gate and unit, and leakage by Vt (runs/2026-12-22-release-1.4-readings.rst).
 - Open: three held-out survivors without a test and seven resting on reasoning, two release 1.4 survivors argued not to reach the ports, a one-cycle clk_svc reset inside a clk_ch reset outside the plan's reset rule, and release 1.4's open items.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ec9970e, tagged v1.5. It lays the block out afresh with release 1.4.1's function, locked testbench, pins, outline and SRAMs, and recovers power (doc/plan.rst, Power). Run release-1.5 built it from a fresh clone with an empty build folder and gave SIGNOFF PASS at both grades, with goals of at most 64 and 54 mW on the workload and 1.28 mW of leakage in both configurations (runs/2026-12-22-release-1.5.rst). The trial trees that placed the SRAM gates are in runs/2026-12-22-release-1.5-trial-tree.rst.
+
+- Changes: a clock gate in each SRAM wrapper, open in exactly the SRAM's access cycles and placed at the head of its branch beside the clk_ch pin; 24 pipeline gates in front of 2,990 registers; one write-data select per seed bank; and a leakage stage after the post-route ECO.
+- Figures at 1.2 and 1.0 GHz: power 59.32 and 50.08 mW (93.55 and 78.44), leakage 1.222 mW with 62 uW of cells (about 1.32 mW and 158 uW), setup +51.8 and +178.3 ps, hold +24.9 ps at SS and +7.6 ps at FF. SLVT is 3.70% of the cells.
+- Closed: both sign-offs with their goals, every target of the specification at both grades, the project's checks, no overflow in the full re-route of the final database, and the abstract, byte-identical to release 1.3's.
+- Open: nine mutant survivors listed in tb/pending, one of them a real miss of an SRAM gate's enable prediction that the locked testbench does not reach (seed 1 #106); four branches lost to the gates; the other DRC windows; and the open items of earlier releases that still stand.
 
 Results of releases 1.0 to 1.3
 ------------------------------
@@ -408,7 +423,10 @@ We rebuild a release from its tag in a fresh clone of its own, placed beside the
    * - v1.4.1
      - ab9bc7a
      - release 1.4's layout, signed off under both configurations with the tests of release 1.4.1
+   * - v1.5
+     - ec9970e
+     - release 1.5, signed off under both configurations with the power and leakage goals
 
 Main rebuilds none of releases 1.0 to 1.3, since the gap-event change is now part of its sources.
 
-Note that a rebuild at an older tag is judged against the locked files of today, not those of its release. They now hold the limits files alone, those of the 1.2 GHz grade among them, which tags before v1.4 lack, so the lock item fails in a rebuild at such a tag. The other checks of each release are recorded in runs/ as its release run gave them.
+Note that a rebuild at an older tag is judged against the locked files of today, not those of its release. They now hold the limits files, those of the 1.2 GHz grade among them, which tags before v1.4 lack, and the testbench and workload case of release 1.4.1, which tags before v1.4.1 lack, so the lock item fails in a rebuild at such a tag. The other checks of each release are recorded in runs/ as its release run gave them.

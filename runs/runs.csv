@@ -61,3 +61,7 @@ readings-1.4,d27e83c,7,gds,67.5,0,,1,,,49276,,"release 1.4's layout (9471ce8, GD
 release-1.4.1a,a3cca86,7,signoff,75.9,0,6.9,0,0,7728.2,49276,57.42,"fresh clone, empty build folder, 101 minutes beside mutant draws; the tests for release 1.4's survivors and the one-cycle resets; GDS a00de045 (release 1.4's); SIGNOFF PASS with 28 checks at both grades; coverage 98.94% and 95.22%; superseded as the release by the held-out answers"
 mutants-1.4.1,ab9bc7a,7,rtl,,,,,,,,,"draws on the release 1.4.1 tests: default 30/30 and 18/20; at a3cca86 seed 1 29 and 20, seed 2 27 and 19, seed 3 29 and 20, seed 4 29 and 20; held out, drawn once at a3cca86: seed 5 25 and 18, seed 6 25 and 18 (both under the bar of 26), seed 7 26 and 19, seed 8 28 and 18; after their answers at ab9bc7a: 28 and 20, 27 and 19, 27 and 20, 29 and 19; seeds 1 to 4 drawn again at ab9bc7a beside run release-1.4.1: 29 and 20, 27 and 19, 29 and 20, 29 and 20"
 release-1.4.1,ab9bc7a,7,signoff,75.9,0,6.9,0,0,7728.2,49276,57.42,"fresh clone, empty build folder, 27 minutes on the present machine (a first run at ab9bc7a on the earlier machine passed at both grades, its listing lost with that machine); GDS a00de045 (release 1.4's); SIGNOFF PASS with 28 checks at both grades; coverage 98.94% and 95.43%; default draw 30/30 and 18/20"
+trial-tree-1.5a,48da0a2,7,cts,14.0,0,6.1,,,,,,"SRAM clock gates alone at the tree stage, estimated wires: ch_sram -60.1 ps with 20.2 ps of skew, SRAM input hold at FF +49.3 ps or more, clock power at TT 16.2 mW against 44.7 mW on release 1.4.1's tree (runs/2026-12-22-release-1.5-trial-tree.rst); routed, its ch_sram skew read 32.2 ps at SS, so the chain tuning was redone"
+trial-tree-1.5,98480eb,7,cts,,,,,,,,,"every gate at the tree stage: ch_sram -59.0 ps with 11.9 ps of skew, SRAM clock pin slew at most 53.3 ps at SS, SRAM input hold at FF +36.7 ps or more, clock power at TT 14.1 mW with the data held (runs/2026-12-22-release-1.5-trial-tree.rst)"
+mutants-1.5,a454917,7,rtl,,,,,,,,,"draws on the release 1.5 RTL: default 29/30 and 17/20, seed 1 28 and 19, seed 2 26 and 18, seed 3 29 and 20, seed 4 28 and 19; 17 survivors, 7 gate-enable survivors proved by miters, the commit timer survivor proved, 9 listed in tb/pending"
+release-1.5,ec9970e,7,signoff,51.8,0,7.6,0,0,7760.9,50047,57.54,"fresh clone, empty build folder, 40 minutes on 8 threads; GDS c442e884; SIGNOFF PASS with 28 checks at both grades, power and leakage goals included; power 59.32 / 50.08 mW, leakage 1.2225 mW; coverage 98.99% and 94.81%; default draw 29/30 and 17/20; full re-route without overflow"
