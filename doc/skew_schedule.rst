@@ -1,7 +1,7 @@
 clk_ch skew schedule
 ====================
 
-The clk_ch tree is built to the schedule below. The table is the file ``doc/skew_schedule.csv``, which the clock tree script and the schedule check both read, so the schedule is written in one place only. Offsets count from the mean arrival of ``ch_core``. The schedule belongs to the layout, not to a speed grade: release 1.4's one layout is signed off at 1.2 GHz and at 1.0 GHz against this one table, since the arrivals do not depend on the period.
+The clk_ch tree is built to the schedule below. The table is the file ``doc/skew_schedule.csv``, which the clock tree script and the schedule check both read, so the schedule is written in one place only. Offsets count from the mean arrival of ``ch_core``. The schedule belongs to the layout, not to a speed grade: each layout from release 1.4 on is signed off at 1.2 GHz and at 1.0 GHz against this one table, since the arrivals do not depend on the period.
 
 .. csv-table::
    :file: skew_schedule.csv
@@ -14,7 +14,7 @@ How the tree is built
 
 We build the register tree first, with the nine SRAM clock pins taken off the clock net. The tree builder would otherwise put the SRAMs on a macro tree of their own, clocked far from the registers. The tree uses SLVT buffers and is planned with M5's wire resistance, since clock nets are routed on M5 to M7. The clock gates were SLVT from synthesis.
 
-The tree reaches its second level at about 135 ps, so no tree net near an SRAM is early enough for the -60 ps offset, and hanging SRAMs on the trunk would delay every register. Each SRAM therefore gets a short chain of its own from one buffer beside the tree's root. The tree script measures the register mean, then sets each chain's length and its buffers' drive so that the SRAM's pin lands at the scheduled offset. These buffers are marked so that repair leaves them alone.
+The tree reaches its second level at about 135 ps, so no tree net near an SRAM is early enough for the -60 ps offset, and hanging SRAMs on the trunk would delay every register. From release 1.5 each SRAM's clock gate is fixed beside the clk_ch pin, a BUFx4f on the pin net drives the nine gates, and each gate drives a chain of its own that starts beside it and ends at its SRAM. The tree script measures the register mean, then tries every chain at one to four stages of BUFx2 to BUFx16f and keeps the length and drive that bring the SRAM's pin nearest the scheduled offset. The gates and chain buffers are marked so that repair leaves them alone (runs/2026-12-22-release-1.5-trial-tree.rst).
 
 Ahead of the SRAM chains, a chain of buffers between the clk_ch port and the tree's root brings the ``ch_core`` mean, as the tree stage estimates it with placement parasitics, to 203.7 ps. That is the same stage's estimate on release 1.3's tree, whose extracted arrivals the SoC top of the 1.0 GHz product was timed against (doc/port_arrivals_release13.csv). With SLVT repair the tree alone came out about 10 ps shorter.
 
@@ -40,7 +40,7 @@ The check fails on any miss, on an arrivals file that is missing, cut short or u
 Latency reached
 ---------------
 
-Run release-1.4 (commit 9471ce8), after the post-route ECO stage, on the layout that both grades sign off. ``make handoff`` writes the same figures to ``skew_schedule_reached.csv`` in each grade's folder.
+Run release-1.5 (commit ec9970e), after the post-route ECO and leakage stages, on the layout that both grades sign off. ``make handoff`` writes the same figures to ``skew_schedule_reached.csv`` in each grade's folder. Release 1.4's figures are in doc/releases.rst, Results of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -54,28 +54,28 @@ Run release-1.4 (commit 9471ce8), after the post-route ECO stage, on the layout 
      - offset at FF
      - skew at FF
    * - ``ch_core``
-     - 9,131
-     - 202.9 ps
+     - 9,164
+     - 208.9 ps
      - 0
-     - 22.1 ps
-     - 232.7 ps
+     - 16.6 ps
+     - 235.5 ps
      - 0
-     - 18.6 ps
+     - 17.2 ps
    * - ``ch_io``
      - 35
-     - 199.1 ps
-     - -3.8 ps
-     - 7.7 ps
-     - 219.6 ps
-     - -1.9 ps
-     - 6.3 ps
+     - 208.3 ps
+     - -0.6 ps
+     - 3.4 ps
+     - 227.1 ps
+     - +0.3 ps
+     - 5.9 ps
    * - ``ch_sram``
      - 9
-     - 142.6 ps
-     - -60.3 ps
-     - 23.0 ps
-     - 166.4 ps
-     - -43.6 ps
-     - 17.0 ps
+     - 151.3 ps
+     - -57.6 ps
+     - 11.3 ps
+     - 172.6 ps
+     - -41.1 ps
+     - 19.0 ps
 
-Every limit and target holds at SS. The largest insertion is 232.7 ps, which leaves 117 ps of the 350 ps cap. The port register means lie 2.5 to 5.1 ps after release 1.3's at SS and 2.2 to 5.0 ps after them at FF.
+Every limit and target holds at SS. The largest insertion is 235.5 ps, which leaves 114 ps of the 350 ps cap. The port register means lie 8.5 to 11.8 ps after release 1.3's at SS and 5.4 to 8.5 ps after them at FF, within the 15 ps bound. The pipeline clock gates of release 1.5 lengthen the tree, and the SRAM gates' buffer loads the clk_ch pin, so these moved by up to 9.2 ps against release 1.4.
