@@ -154,7 +154,7 @@ The leakage stage moved 2,554 cells from SLVT to LVT, 1,155 from SLVT to RVT and
     200 and above      268     14.53     122      0.32   20596      3.11     17.95
     total             1851     52.25    8672     13.50   39524      5.97     71.72
 
-The bands are the worst setup slack through the cell before the stage (421 LVT and 1,445 RVT cells on no timed path are left out of the bands). The flow's worst setup at SS went from +53.5 to +50.0 ps, and hold from +24.0 to +24.9 ps at SS and from +7.3 to +7.8 ps at FF. The SLVT cells left are 674 that the stage leaves as built (the clock tree and its gates, port cells and cells kept from repair, 28.0 uW) and 1,181 on paths that a swap would take under the margin, 1,177 of them with 40 to 100 ps of slack (17.0 uW). Placement and wires are unchanged, since the kit's three flavours of a cell share the footprint and pins.
+The bands are the worst setup slack through the cell before the stage (421 LVT and 1,445 RVT cells on no timed path are left out of the bands). The flow's worst setup at SS went from +53.5 to +50.0 ps, and hold from +24.0 to +24.9 ps at SS and from +7.3 to +7.8 ps at FF. The SLVT cells left are 674 that the stage leaves as built (the clock tree and its gates, port cells and cells kept from repair, 28.0 uW) and 1,177 on paths that a swap would take under the margin, 1,173 of them with 40 to 100 ps of slack and 4 with 100 to 200 ps (17.0 uW in all). Placement and wires are unchanged, since the kit's three flavours of a cell share the footprint and pins.
 
 Timing
 ------
