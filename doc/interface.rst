@@ -425,10 +425,10 @@ Each wedge that ends normally gives eight 64-bit words, sent in order on ``svc_d
      - gap count: gate-high cycles of the wedge in which ``afe_valid`` was low, saturating at 255 (release 1.1)
    * - 6
      - 47 to 0
-     - ``tau_r[20:5]`` of readers 0, 1, 2 at the end of the wedge
+     - ``tau_r[20:5]`` of readers 0, 1, 2 at the end of the wedge (see below)
    * - 6
      - 63 to 48
-     - NCO step bits 16 to 1 at the end of the wedge
+     - NCO step bits 16 to 1 at the end of the wedge (see below)
    * - 7
      - 31 to 0
      - gate-high cycles of the wedge, saturating
@@ -437,6 +437,8 @@ Each wedge that ends normally gives eight 64-bit words, sent in order on ``svc_d
      - symbols of the wedge, saturating
 
 Unlisted bits are 0. In two-reader mode the fields of reader 2 in words 4 to 6 are 0. ``afe_gap`` is set when ``afe_valid`` was low in a gate-high cycle.
+
+Word 6 holds the phase offsets and the step as they stand in the twelfth cycle after the first cycle in which ``fmt_servo_gate`` is low at the pin, when every update of the wedge has landed. The loops restart in the cycle after the one in which the port register holds the next start pulse. When that pulse is on ``fmt_wedge_start`` 11 or fewer cycles after the first gate-low cycle, word 6 holds the values of the cycle in which the port register holds it, and an update of the ended wedge that lands later is not in it.
 
 The gap count takes the same cycles as the gate-high count in word 7, so it is nonzero exactly when ``afe_gap`` is set. It restarts with every wedge, and like the other per-wedge counts it is lost with an aborted wedge and needs no reset. Release 1.0 leaves word 5 bits 63 to 56 at 0. Every other bit of the result group is the same in both releases.
 

@@ -163,28 +163,28 @@ Wedge operation
 
 A wedge starts with a one-cycle ``fmt_wedge_start`` pulse while ``fmt_servo_gate`` is high and ``enable`` is set, and lasts while the gate stays high. ``fmt_zone`` is taken with the pulse. A pulse while the gate is low is ignored. A pulse while a wedge is active aborts that wedge (no result group, no write-back, counted in the next header) and starts a new one.
 
-The wedge control counts the symbols of a wedge from 0 at edge 8, where the decisions are known. Field lengths are registers.
+The wedge control counts the decisions of a wedge from 0 at edge 8, where they are known, and the fields below are counted in decisions. The equalizer output is formed mainly from the main tap m (``main_tap``), so decision n is that of the symbol written m places before symbol n. Each field therefore takes the written symbols m places before its decision numbers. The first m decisions of the preamble come from samples taken before the wedge started, and a mark written right after a preamble of ``preamble_len`` symbols is found at decision ``preamble_len + 15 + m``, so ``sam_window`` must be at least 16 + m. Field lengths are registers.
 
 .. list-table::
    :header-rows: 1
 
    * - field
-     - symbols
+     - decisions
      - use
    * - preamble
      - 0 to ``preamble_len`` - 1
      - adapt
    * - address mark search
-     - from ``preamble_len`` until the mark is found, at most ``sam_window`` symbols
+     - from ``preamble_len`` until the mark is found, at most ``sam_window`` decisions
      - adapt; the last 16 decisions (newest in bit 0) are compared with ``sam_pattern``
    * - track ID
-     - ``2 * tid_bits`` symbols after the mark
+     - ``2 * tid_bits`` decisions after the mark
      - adapt; dibits to the Viterbi detector
    * - bursts A, B, C, D
-     - ``burst_len`` symbols each, after the track ID
+     - ``burst_len`` decisions each, after the track ID
      - DFT of every active reader
    * - end
-     - all later symbols
+     - all later decisions
      - none
 
 If the mark is not found within the window, the ``sam_timeout`` flag is set and all later symbols are in the end field. A wedge that ends early keeps what its fields gave so far, and marks the incomplete fields in its flags.
@@ -226,7 +226,7 @@ Each comparison runs in one cycle (add, compare, select), and survivors are exch
 Burst DFTs
 ----------
 
-For symbol j (0 to ``burst_len`` - 1) of a burst, with ``q = j mod 8``, each active reader adds ``u * C[q]`` to I and ``u * S[q]`` to Q, from the delayed copy of u at edge 8. ``C = 64, 45, 0, -45, -64, -45, 0, 45`` and ``S = 0, 45, 64, 45, 0, -45, -64, -45``. I and Q are 24-bit and saturate (flag ``dft_saturated``). At the end of the burst the magnitude is ``usat((max(|I|, |Q|) + (min(|I|, |Q|) >> 1)) >> 8, 16)``, and I and Q are cleared. A burst that the wedge cut short gives the magnitude of the symbols it had. ``burst_len`` is a multiple of 8 from 8 to 248.
+For decision j (0 to ``burst_len`` - 1) of a burst, with ``q = j mod 8``, each active reader adds ``u * C[q]`` to I and ``u * S[q]`` to Q, where u is the main tap's sample ``v_r[m]`` of the decision, that of the symbol written m places earlier, selected from the tap line into a register at edge 6 and delayed to edge 8. ``C = 64, 45, 0, -45, -64, -45, 0, 45`` and ``S = 0, 45, 64, 45, 0, -45, -64, -45``. I and Q are 24-bit and saturate (flag ``dft_saturated``). At the end of the burst the magnitude is ``usat((max(|I|, |Q|) + (min(|I|, |Q|) >> 1)) >> 8, 16)``, and I and Q are cleared. A burst that the wedge cut short gives the magnitude of the symbols it had. ``burst_len`` is a multiple of 8 from 8 to 248.
 
 Position
 --------
@@ -236,7 +236,7 @@ For each active reader the position error is ``PES = sign(A - B) * floor(|A - B|
 Results
 -------
 
-At G + 12 the wedge's results are copied into the result staging registers, the divider then runs for each reader, and the group is committed at G + 72. It goes into the FIFO only if a whole entry is free; otherwise it is dropped and counted in the next header. While the staging registers hold a group, a further wedge that ends is dropped and counted too. The words are given in the interface specification.
+At G + 12 the wedge's results are copied into the result staging registers, the divider then runs for each reader, and the group is committed at G + 72. It goes into the FIFO only if a whole entry is free; otherwise it is dropped and counted in the next header. While the staging registers hold a group, a further wedge that ends is dropped and counted too. The words are given in the interface specification. Word 6 takes the phase offsets and the step of cycle G + 11, or of cycle S when the next wedge starts earlier, since the loops restart in S + 1. Each ended wedge's entry of the wedge end ring keeps that copy until its group is staged.
 
 The FIFO holds two entries of eight 64-bit words. An entry is written in one cycle and the write pointer steps in the next, so a group is committed in one pointer step and never delivered in part. The clk_svc side sends the eight words one by one with valid and ready, and steps its read pointer after the last word.
 
