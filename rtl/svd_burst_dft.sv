@@ -6,7 +6,7 @@ module svd_burst_dft #(
   input  logic         rst,
   input  logic         scan_en,
   input  logic         cfg_two_reader,
-  input  logic [9:0]   sample7,           // u, edge 7
+  input  logic [9:0]   sample7,           // the main tap's sample, edge 7
   input  logic         symbol_first8,
   input  logic         symbol_first10,
   input  logic         burst_symbol8,
@@ -29,7 +29,7 @@ module svd_burst_dft #(
   assign accumulate = burst_symbol8 & reader_active;
 
   // SAMPLE AT EDGE 8
-  // The edge-8 copy of u is kept beside its multiple 45u.
+  // The edge-8 sample is kept beside its multiple 45 times.
   logic signed [9:0]  sample;
   logic signed [9:0]  sample8;
   logic signed [16:0] sample_times45;

@@ -25,7 +25,7 @@ module svd_combiner #(
   output logic [3*LMS_TAPS*12-1:0]   coefficients,
   output logic                       decision8,
   output logic [11:0]                equalized8,         // z, edge 8
-  output logic [29:0]                samples7,           // u of readers 0..2, edge 7
+  output logic [29:0]                main_samples7,      // v_r[main_tap] of readers 0..2, edge 7
   output logic [2:0]                 error_negative8,    // one copy for each timing loop
   output logic [2:0]                 slope_positive8,
   output logic [2:0]                 slope_negative8,
@@ -75,12 +75,24 @@ module svd_combiner #(
 
   // SAMPLE COPIES AT EDGES 6 TO 8
   logic [29:0] samples6;
+  logic [29:0] samples7;
   logic [29:0] delayed_samples8;
 
   always_ff @(posedge output_clk) begin
     samples6 <= samples;
     samples7 <= samples6;
     delayed_samples8 <= samples7;
+  end
+
+  // MAIN TAP'S SAMPLE AT EDGES 6 AND 7
+  // A decision is formed mainly from the main tap, so the burst DFTs take
+  // v_r[main_tap] of each symbol rather than its own u.
+  logic [29:0] main_samples;
+  logic [29:0] main_samples6;
+
+  always_ff @(posedge output_clk) begin
+    main_samples6 <= main_samples;
+    main_samples7 <= main_samples6;
   end
 
   // MAIN TAP
@@ -411,6 +423,18 @@ module svd_combiner #(
 
     assign slope_positive8[reader] = slope8[1];
     assign slope_negative8[reader] = slope8[0];
+
+    // Sample at the main tap
+    logic [9:0] main_sample;
+
+    always_comb begin
+      main_sample = 10'd0;
+      for (int tap = 1; tap < LMS_TAPS - 1; tap++) begin
+        main_sample = main_sample | ({10{main_tap_select[tap]}} & vector[tap]);
+      end
+    end
+
+    assign main_samples[10 * reader +: 10] = main_sample;
 
     // Sign of the main tap's coefficient
     always_comb begin

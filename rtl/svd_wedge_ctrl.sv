@@ -51,7 +51,7 @@ module svd_wedge_ctrl (
   output logic         assemble,           // cycle G+11
   output logic         result_valid,
   output logic [63:0]  result_word0,
-  output logic [63:0]  result_word6,       // live, valid in cycle G+12
+  output logic [63:0]  result_word6,
   output logic [63:0]  result_word7,
   output logic [7:0]   result_gap_count    // word 5 bits 63 to 56
 );
@@ -456,12 +456,26 @@ module svd_wedge_ctrl (
   logic [10:0] end_delay;
   logic [2:0]  write_slot;
   logic [2:0]  read_slot;
+  logic [2:0]  last_slot;                  // entry of the wedge that ended last
   logic [24:0] ring_word;
   logic [24:0] ring_entry [RING];
   logic [24:0] ring_read;
   logic [RING-1:0] ring_clock;
+  logic [63:0] loop_state;
+  logic        capture;
+  logic [RING-1:0] entry_held;
+  logic [63:0] entry_state [RING];
+  logic        read_held;
+  logic [63:0] read_state;
 
   assign ring_word = {wedge_number, wedge_zone};
+  assign last_slot = (write_slot == 3'd0) ? 3'(RING - 1) : write_slot - 3'd1;
+  assign loop_state = {step_now, cfg_two_reader ? 16'd0 : tau_now[47:32], tau_now[31:0]};
+
+  // The loops restart in S + 1, so a start that comes before the last ended
+  // wedge's loop state is taken in G + 11 keeps a copy of it from cycle S.
+  // An aborting start has no ended wedge of its own behind it.
+  assign capture = wedge_starting & ~wedge_active & (|end_delay[9:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -485,31 +499,46 @@ module svd_wedge_ctrl (
 
   for (genvar entry = 0; entry < RING; entry++) begin : ring
     logic        write_enable;
+    logic        capture_enable;
     logic [24:0] stored;
+    logic        held;
+    logic [63:0] held_state;
 
     assign write_enable = wedge_end & (write_slot == 3'(entry));
+    assign capture_enable = capture & (last_slot == 3'(entry));
 
     svd_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_enable),
+      .enable    (write_enable | capture_enable),
       .scan_en   (scan_en),
       .gated_clk (ring_clock[entry])
     );
 
+    // An end and a start never share a cycle, as one needs the gate low and the other high.
     always_ff @(posedge ring_clock[entry]) begin
       if (write_enable) begin
         stored <= ring_word;
+        held <= 1'b0;
+      end else if (capture_enable) begin
+        held <= 1'b1;
+        held_state <= loop_state;
       end
     end
 
     assign ring_entry[entry] = stored;
+    assign entry_held[entry] = held;
+    assign entry_state[entry] = held_state;
   end
 
   always_comb begin
     ring_read = ring_entry[0];
+    read_held = entry_held[0];
+    read_state = entry_state[0];
     for (int entry = 1; entry < RING; entry++) begin
       if (read_slot == 3'(entry)) begin
         ring_read = ring_entry[entry];
+        read_held = entry_held[entry];
+        read_state = entry_state[entry];
       end
     end
   end
@@ -542,6 +571,7 @@ module svd_wedge_ctrl (
       result_flags <= flag_word;
       result_zone <= end_zone;
       result_number <= end_number;
+      result_word6 <= read_held ? read_state : loop_state;
       result_word7 <= {symbol_count, gate_cycles};
       result_gap_count <= gap_cycles;
     end
@@ -556,8 +586,5 @@ module svd_wedge_ctrl (
 
   // Bits 52 and 53 of word 0 are the result unit's.
   assign result_word0 = {result_gap_events, result_flags[9:4], 2'b00, result_flags[3:0], 23'd0, result_zone, result_number};
-
-  // Word 6 takes the loop state as it stands when the group is staged.
-  assign result_word6 = {step_now, cfg_two_reader ? 16'd0 : tau_now[47:32], tau_now[31:0]};
 
 endmodule
