@@ -289,7 +289,7 @@ The kit's scan flop has only an inverted output, so a chain of odd length return
 Resets
 ------
 
-``rst_ch_n`` (north), ``rst_svc_n`` (east) and ``rst_ring_n`` (north) are active low, one for each clock domain. Each asserts asynchronously at its own synchronizer's first stage and is released on its own clock inside the block. From the pin each is bounded at one period of its clock with no hold check: 0.833 ns for ``rst_ch_n`` at 1.2 GHz and 1.0 ns at 1.0 GHz, 2.5 ns for ``rst_svc_n`` and 10 ns for ``rst_ring_n``. At power-up all three must be asserted together for at least four clk_ring cycles. What a reset of one domain alone does is given in the interface specification (Oeiras-SVD interface, Resets). A reset reaches the logic of its domain at the third edge of its clock after the pin falls, so the ports go on for two cycles after the pin falls. The servo controller and the ring host must discard the words and bytes of those cycles with the group or frame that the reset drops. Resets of two domains that overlap only briefly lie outside the plan: a one-cycle clk_svc reset inside a clk_ch reset was seen to offer one stale result word after it.
+``rst_ch_n`` (north), ``rst_svc_n`` (east) and ``rst_ring_n`` (north) are active low, one for each clock domain. Each asserts asynchronously at its own synchronizer's first stage and is released on its own clock inside the block. From the pin each is bounded at one period of its clock with no hold check: 0.833 ns for ``rst_ch_n`` at 1.2 GHz and 1.0 ns at 1.0 GHz, 2.5 ns for ``rst_svc_n`` and 10 ns for ``rst_ring_n``. At power-up all three must be asserted together for at least four clk_ring cycles. What a reset of one domain alone does is given in the interface specification (Oeiras-SVD interface, Resets). A reset reaches the logic of its domain at the third edge of its clock after the pin falls, so the ports go on for two cycles after the pin falls. The servo controller and the ring host must discard the words and bytes of those cycles with the group or frame that the reset drops. Two resets overlap when the second pin falls before the first domain's logic has left reset at the third edge of its clock after its pin rises. The top's reset control must not let resets overlap, except at power-up with all three held together for at least four clk_ring cycles. Overlapping resets lie outside the plan, and two such cases go wrong: a one-cycle clk_svc reset inside a clk_ch reset offers one stale result word after it, and a clk_ch reset whose pin falls while the clk_svc logic is still in reset clears the FIFO's write pointer but not its read pointer, so the servo controller is offered groups that were never committed.
 
 SRAM paths
 ----------

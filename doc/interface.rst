@@ -127,7 +127,7 @@ The host reaches the registers through the ring, one byte per clk_ring cycle whe
    * - 5 to 0
      - register address
 
-A response frame is one status byte, followed by eight data bytes (least significant first) for a read with status OK. Its bytes are sent on consecutive clk_ring cycles. Between response frames ``ring_out_data`` holds the last byte sent, and after a ring reset the byte that it holds then. Bit 7 of the status byte is the overrun bit: a request frame was discarded since the last response. Bits 6 to 0 give the status.
+A response frame is one status byte, followed by eight data bytes (least significant first) for a read with status OK. Its bytes are sent on consecutive clk_ring cycles. Between response frames ``ring_out_data`` holds the last byte sent, and after a ring reset the byte that it holds then. A ring reset during a response may leave ``ring_out_data`` at the next byte of the dropped response. Bit 7 of the status byte is the overrun bit: a request frame was discarded since the last response. It shows in the first status byte that is on ``ring_out_data`` five or more cycles after the discarded frame's last byte was on ``ring_in_data``, and otherwise in the next one. Bits 6 to 0 give the status.
 
 .. list-table::
    :header-rows: 1
@@ -151,11 +151,11 @@ A response frame is one status byte, followed by eight data bytes (least signifi
      - BAD_ADDRESS
      - no such register, a write to a read-only register, a read of ``MEM_WRITE``, or a memory select with no memory; no effect
 
-The host sends one request and waits for its response. The ring side holds one request at a time, from the end of its frame to the last byte of its response. A frame that ends while a request is outstanding is discarded with no response and sets the overrun bit. Every forwarded request gets exactly one response.
+The host sends one request and waits for its response. The ring side sees a request byte three clk_ring cycles after it is on ``ring_in_data``. It holds one request at a time, from the cycle in which it sees the frame's last byte until the last byte of the response is on ``ring_out_data``. A frame whose last byte it sees before then is discarded with no response and sets the overrun bit. A frame whose last byte is on ``ring_in_data`` three or fewer cycles before the last byte of the previous response is on ``ring_out_data`` is therefore taken after that response and answered. Every forwarded request gets exactly one response.
 
 The ring side forwards a request to clk_ch only while it does not see the clk_ch reset flag. While it sees the flag it answers each request at once with NOT_READY. The clk_ch side sets the flag at reset and clears it once the ring side has seen it and no forwarded request is left unanswered, so even a reset shorter than a clk_ring cycle is seen. A request that the clk_ch side finds pending while its flag is set is answered ABORTED and not executed.
 
-A ring reset drops the frame being received and the response being sent, and clears the overrun bit. A request forwarded before a ring reset is executed exactly once on clk_ch, and its response is dropped by the ring side. A frame that ends after the ring reset while that request is still outstanding on clk_ch is discarded and sets the overrun bit.
+A ring reset drops the frame being received and the response being sent, and clears the overrun bit. A frame whose last byte is taken at the last clk_ring edge before ``rst_ring_n`` falls is dropped with the reset, and one that ended earlier is forwarded. A request forwarded before a ring reset is executed exactly once on clk_ch, and its response is dropped by the ring side. A frame that ends after the ring reset while that request is still outstanding on clk_ch is discarded and sets the overrun bit.
 
 Registers
 ---------
@@ -215,6 +215,8 @@ Registers are 64 bits wide and lie in the clk_ch domain. A clk_ch reset returns 
      - read
      -
      - reads a memory word and steps the address
+
+Bits that the tables do not list read as 0 and are ignored on writes, such as ``NCO_STEP`` above bit 16 and ``MEM_ADDR`` above bit 11.
 
 ``CONTROL``:
 
@@ -296,11 +298,11 @@ Registers are 64 bits wide and lie in the clk_ch domain. A clk_ch reset returns 
    * - bits
      - meaning
    * - 15 to 0
-     - wedges started since the clk_ch reset
+     - wedges started since the clk_ch reset; a start counts one cycle after bits 16 and 18 show it
    * - 16
      - a wedge is active
    * - 17
-     - a write-back is pending
+     - a write-back is pending, from G + 1 until it is issued in G + 12 (Oeiras-SVD specification, Write-back)
    * - 18
      - a seed read is pending
    * - 31 to 24
@@ -311,7 +313,7 @@ Registers are 64 bits wide and lie in the clk_ch domain. A clk_ch reset returns 
 Memory windows
 ~~~~~~~~~~~~~~
 
-``MEM_ADDR`` selects a memory and a word. A ``MEM_WRITE`` writes its 64 data bits (with ``MEM_DATA_HI`` above them for a 128-bit memory) to that word. A ``MEM_READ`` returns the low 64 bits of the word and loads the upper 64 bits of a 128-bit word into ``MEM_DATA_HI``. Both then step the address, which wraps at the memory's depth. A refused access does not step it.
+``MEM_ADDR`` selects a memory and a word. A ``MEM_WRITE`` writes its 64 data bits (with ``MEM_DATA_HI`` above them for a 128-bit memory) to that word. A ``MEM_READ`` returns the low 64 bits of the word and loads the upper 64 bits of a 128-bit word into ``MEM_DATA_HI``. Both then step the address, which wraps at the memory's depth. A word address at or beyond the memory's depth is taken modulo the depth (coefficient addresses 128 to 255). A refused access does not step it.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +364,7 @@ Contention
    * - group completed while both FIFO entries are full, or while the staging registers are busy, or while clk_ch sees the clk_svc reset
      - dropped, counted in the next header
    * - ring frame while a request is outstanding
-     - discarded, overrun bit in the next response
+     - discarded, overrun bit in the next response or the one after (see Register ring)
 
 Result group
 ------------
@@ -401,7 +403,7 @@ Each wedge that ends normally gives eight 64-bit words, sent in order on ``svc_d
      - straddle
    * - 1
      - 20 to 17
-     - difference position in the Gray word
+     - bit index of the difference in the Gray word, bit 0 for the last dibit; 0 when there is no straddle
    * - 1
      - 47 to 32
      - decoded Gray word, difference bit 0
@@ -436,7 +438,7 @@ Each wedge that ends normally gives eight 64-bit words, sent in order on ``svc_d
      - 63 to 32
      - symbols of the wedge, saturating
 
-Unlisted bits are 0. In two-reader mode the fields of reader 2 in words 4 to 6 are 0. ``afe_gap`` is set when ``afe_valid`` was low in a gate-high cycle.
+Unlisted bits are 0. In two-reader mode the fields of reader 2 in words 4 to 6 are 0. An abort counts in word 0 in the cycle after the port register holds the aborting start, and a drop in the cycle in which it happens. An abort or drop in the cycle of a commit counts in the next header. ``afe_gap`` is set when ``afe_valid`` was low in a gate-high cycle.
 
 Word 6 holds the phase offsets and the step as they stand in the twelfth cycle after the first cycle in which ``fmt_servo_gate`` is low at the pin, when every update of the wedge has landed. The loops restart in the cycle after the one in which the port register holds the next start pulse. When that pulse is on ``fmt_wedge_start`` 11 or fewer cycles after the first gate-low cycle, word 6 holds the values of the cycle in which the port register holds it, and an update of the ended wedge that lands later is not in it.
 
@@ -463,7 +465,7 @@ Resets
    * - ``rst_ch_n``
      - the wedge in progress gives no group and no write-back; committed groups are still delivered; ring requests are answered NOT_READY until the ring side has seen the reset; a request forwarded before it is answered ABORTED; registers return to their reset values
    * - ``rst_svc_n``
-     - ``svc_valid`` is low during the reset; at its end the FIFO is flushed; groups completed while clk_ch sees the reset are dropped and counted
+     - ``svc_valid`` is low during the reset; at its end the FIFO is flushed; groups completed while clk_ch sees the reset are dropped and counted. clk_ch sees it from the second clk_ch edge after the clk_svc logic enters reset until the second clk_ch edge after the logic leaves it
    * - ``rst_ring_n``
      - the frame in progress in each direction is dropped; a forwarded request completes once on clk_ch and its response is dropped
    * - all three together
@@ -472,3 +474,5 @@ Resets
 After a reset ends, a port takes a transfer in its first cycle: a ring request byte at the first clk_ring edge after ``rst_ring_n`` rises, a word on ``svc_data`` as soon as a group is waiting, and a wedge start once ``enable`` has been written again after a clk_ch reset.
 
 A reset reaches the logic of its domain through the domain's reset synchronizer (Oeiras-SVD specification, Clocks and resets). The logic takes its reset values at the third rising edge of its clock after the pin falls, and for the last time at the third rising edge after the pin rises. Its ports go on as before until the reset reaches them. The shortest reset of one domain alone has its pin low between two rising edges of that clock, and the logic then takes its reset values at one edge only. The servo controller can still take words, and the ring can still send response bytes, in the two cycles after such a reset. They belong to the group or frame that the reset drops, and the host discards them with it.
+
+Two resets overlap when the second pin falls before the first domain's logic has left reset at the third edge of its clock after its pin rises. Overlapping resets lie outside the plan, except the power-up with all three held together for at least four clk_ring cycles.

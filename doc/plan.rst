@@ -109,7 +109,7 @@ Timing loop (10 cycles)
      - ``theta_r``, valid = symbol carry of the NCO while the wedge is active
    * - 1
      - coefficient SRAM address, k, window selects
-     - the SRAM latches ``theta_r[15:9]``, k is registered, and ``p0`` is decoded into one-hot selects of ``p0[5:3]`` and ``p0[2:0]``
+     - the SRAM latches ``theta_r[15:9]``, k is registered, and ``p0`` is decoded into one-hot selects of ``p0[5:3]`` and ``p0[2:0]``, with the offset that takes effect at the same edge
    * - 2
      - coefficients, window
      - ``c_j = rd_out[10j+9:10j]`` (signed 10 bits, j = 0..5), and the radix-4 Booth digits of ``x_j = line[p0+j]`` as one-hot selects
@@ -140,7 +140,7 @@ Timing loop (10 cycles)
 
 A phase written at edge 0 thus reaches the next phase update at edge 10, and the loop has no spare cycle.
 
-The equalizer vector of reader r is ``v_r[0] = u`` of the current symbol and ``v_r[t] = u`` of the t-th previous symbol of the same wedge, kept in a tap line that shifts only on symbols. At a wedge start the tap lines are not cleared. A clk_ch reset clears them, with the tap accumulators.
+The equalizer vector of reader r is ``v_r[0] = u`` of the current symbol and ``v_r[t] = u`` of the t-th previous symbol of the same wedge, kept in a tap line that shifts only on symbols. At a wedge start the tap lines are not cleared. A clk_ch reset clears them, with the tap accumulators and the reader offsets and gains, which the first symbols after a clk_ch reset use.
 
 The timing error of reader r uses the slope at the main tap m (register ``main_tap``, 1 to T - 2): ``s = sign(v_r[m+1] - v_r[m-1])``, the older neighbour less the newer one. ``te_r = 0`` when s is 0. Otherwise ``te_r = s * q_r * g``, where ``q_r`` is the sign of reader r's main tap coefficient ``w[r][m]`` (+1 when it is 0 or more) and g is +1 when e is 0 or more and -1 when it is negative. The factor ``q_r`` keeps the loop's feedback negative for a reader whose main tap has adapted to a negative weight. ``te_r`` is forced to 0 for a symbol that does not adapt (see below), for reader 2 in two-reader mode, and while ``loop_enable`` is low. The frequency term is ``f_r = sat(f_r + te_r * 2^ki_shift, 16)``, updated at edge 9. 
 
@@ -156,7 +156,7 @@ A tap takes an update only from a symbol that adapts, whose wedge tag equals the
 Adapting symbols
 ~~~~~~~~~~~~~~~~
 
-A symbol adapts when it lies in the preamble, the servo address mark search or the track ID, and its wedge tag equals the tag of the seeds that the taps hold. Symbols that reach the taps before their wedge's seeds have loaded therefore adapt neither the taps nor the timing loops. Taps and timing loops are held through bursts A to D and after them. A burst reads at an amplitude that depends on head position, so an update there would pull the taps away from the slicer level, and the spoiled taps would be written back as seeds.
+A symbol adapts when it lies in the preamble, the servo address mark search or the track ID, and its wedge tag equals the tag of the seeds that the taps hold. Symbols that reach the taps before their wedge's seeds have loaded therefore adapt neither the taps nor the timing loops. The timing loops compare a symbol's tag with the taps' tag in the cycle that ends at edge 9, and the taps compare it in the cycle that ends at edge 10. Taps and timing loops are held through bursts A to D and after them. A burst reads at an amplitude that depends on head position, so an update there would pull the taps away from the slicer level, and the spoiled taps would be written back as seeds.
 
 Wedge operation
 ---------------
@@ -176,7 +176,7 @@ The wedge control counts the decisions of a wedge from 0 at edge 8, where they a
      - adapt
    * - address mark search
      - from ``preamble_len`` until the mark is found, at most ``sam_window`` decisions
-     - adapt; the last 16 decisions (newest in bit 0) are compared with ``sam_pattern``
+     - adapt; the last 16 decisions (newest in bit 0) are compared with ``sam_pattern``, in a history that starts at 0 with every wedge
    * - track ID
      - ``2 * tid_bits`` decisions after the mark
      - adapt; dibits to the Viterbi detector
@@ -192,12 +192,12 @@ If the mark is not found within the window, the ``sam_timeout`` flag is set and 
 Wedge tags and seeds
 ~~~~~~~~~~~~~~~~~~~~
 
-Every wedge start increments a 2-bit wedge tag, which symbols carry from edge 0. Let S be the cycle in which the start pulse is taken at the port register. The zone tables read the og and seed words of the zone in the first cycle R at or after S + 1 in which no write-back or host access is pending. The words are registered in the 320-bit shadow, and offsets, gains, tap accumulators (seed in the top 12 bits, lower 8 bits 0) and the taps' tag take their new values in cycle R + 3. Until then the taps hold the previous wedge's coefficients and tag, and symbols of the new wedge do not adapt them. With no write-back pending, R is S + 1: the SRAMs are read in cycle S + 1, the shadow holds the words in cycle S + 3, and the taps, offsets and gains show the new values from cycle S + 4, before the preamble ends for every ``preamble_len`` of 8 or more.
+Every wedge start increments a 2-bit wedge tag, which symbols carry from edge 0. Let S be the cycle in which the start pulse is taken at the port register. The zone tables read the og and seed words of the zone in the first cycle R at or after S + 1 in which no write-back is pending and no host access is executing. A host access granted before the seed read became pending is executed first, which delays R by one cycle, and one that arrives while the seed read is pending waits for it. The words are registered in the 320-bit shadow, and offsets, gains, tap accumulators (seed in the top 12 bits, lower 8 bits 0) and the taps' tag take their new values in cycle R + 3. The window selects are decoded at edge 1 with the offset that takes effect at the same edge, so the symbol whose phase is in cycle R + 2 is the first one windowed with the new offset. Until then the taps hold the previous wedge's coefficients and tag, and symbols of the new wedge do not adapt them. With no write-back pending, R is S + 1: the SRAMs are read in cycle S + 1, the shadow holds the words in cycle S + 3, and the taps, offsets and gains show the new values from cycle S + 4, before the preamble ends for every ``preamble_len`` of 8 or more.
 
 Write-back
 ~~~~~~~~~~
 
-Let G be the first cycle in which the port register shows the gate low after a wedge. Every symbol of the wedge has reached the phase register by G, and its last tagged update lands by G + 10. The write-back is issued in cycle G + 12: both seed SRAMs of the zone are written with the shadow word in which the 12-bit fields of every adapting reader are replaced by the current coefficients. Reader 2's fields in two-reader mode and the unused bits above ``12 * 3 * T`` keep the loaded values.
+Let G be the first cycle in which the port register shows the gate low after a wedge. Every symbol of the wedge has reached the phase register by G, and its last tagged update lands by G + 10. A write-back is pending from G + 1 until it is issued in cycle G + 12, so a seed read that waits for it is issued in G + 13 at the earliest. In G + 12 both seed SRAMs of the zone are written with the shadow word in which the 12-bit fields of every adapting reader are replaced by the current coefficients. Reader 2's fields in two-reader mode and the unused bits above ``12 * 3 * T`` keep the loaded values.
 
 The write-back is skipped, and flagged, in three cases: the seeds had not loaded by G (``seeds_late``), a host write reached the seed entry of the zone in use (``writeback_cancelled``), or the wedge was aborted. A write-back and the next wedge's seed read run in that order, so a wedge on the same zone reads the written-back taps.
 
@@ -206,7 +206,7 @@ Requests that meet
 
 - A write-back and the next wedge's seed read run in that order.
 - A host write to the seed entry of the zone in use, from the wedge's start to its write-back, cancels the write-back. A host write to that zone's offsets or gains takes effect at the next wedge.
-- A host write to the seed entry of the zone in use is taken at once, even while the write-back is pending, because it cancels that write-back. Every other host access to a zone SRAM waits while a seed read or write-back is pending.
+- A host write to the seed entry of the zone in use is taken at once, even while the write-back is pending, because it cancels that write-back. Every other host access to a zone SRAM waits while a seed read or write-back is pending, except one granted before the seed read became pending, which is executed first and delays the seed read by one cycle.
 - A host access to a coefficient SRAM while a wedge is active is refused with status BUSY and has no effect.
 - A new wedge start while a wedge is active aborts the active wedge.
 
@@ -226,7 +226,7 @@ Each comparison runs in one cycle (add, compare, select), and survivors are exch
 Burst DFTs
 ----------
 
-For decision j (0 to ``burst_len`` - 1) of a burst, with ``q = j mod 8``, each active reader adds ``u * C[q]`` to I and ``u * S[q]`` to Q, where u is the main tap's sample ``v_r[m]`` of the decision, that of the symbol written m places earlier, selected from the tap line into a register at edge 6 and delayed to edge 8. ``C = 64, 45, 0, -45, -64, -45, 0, 45`` and ``S = 0, 45, 64, 45, 0, -45, -64, -45``. I and Q are 24-bit and saturate (flag ``dft_saturated``). At the end of the burst the magnitude is ``usat((max(|I|, |Q|) + (min(|I|, |Q|) >> 1)) >> 8, 16)``, and I and Q are cleared. A burst that the wedge cut short gives the magnitude of the symbols it had. ``burst_len`` is a multiple of 8 from 8 to 248.
+For decision j (0 to ``burst_len`` - 1) of a burst, with ``q = j mod 8``, each active reader adds ``u * C[q]`` to I and ``u * S[q]`` to Q, where u is the main tap's sample ``v_r[m]`` of the decision, that of the symbol written m places earlier, selected from the tap line into a register at edge 6 and delayed to edge 8. ``C = 64, 45, 0, -45, -64, -45, 0, 45`` and ``S = 0, 45, 64, 45, 0, -45, -64, -45``. I and Q are 24-bit and saturate (flag ``dft_saturated``). At the end of the burst the magnitude is ``usat((max(|I|, |Q|) + (min(|I|, |Q|) >> 1)) >> 8, 16)``, and I and Q are cleared. A burst that the wedge cut short gives the magnitude of the symbols it had. ``burst_len`` is a multiple of 8 from 8 to 256.
 
 Position
 --------
