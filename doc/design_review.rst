@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements three times, each reading after one class of failure: ordinary operation, limits and mode changes, and budgets. A second reading later added four cases (R2 rows), a reading of the metal-only change plan of release 1.3 added DR-12 to DR-15, a reading of the 1.2 GHz grade's plan added DR-16 to DR-20, the tests of release 1.4.1 added DR-21, and a reading of the power recovery plan of release 1.5 added DR-22 to DR-25, with DR-26 and DR-27 from its own RTL and trial tree. Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that shows it. A row whose run does not exist yet says so.
+The plan was read against the requirements three times, each reading after one class of failure: ordinary operation, limits and mode changes, and budgets. A second reading later added four cases (R2 rows), a reading of the metal-only change plan of release 1.3 added DR-12 to DR-15, a reading of the 1.2 GHz grade's plan added DR-16 to DR-20, the tests of release 1.4.1 added DR-21, and a reading of the power recovery plan of release 1.5 added DR-22 to DR-25, with DR-26 and DR-27 from its own RTL and trial tree. Cases run at the ports of release 1.5 added DR-28 to DR-30. Each row gives the failing case as found, its severity, the fix now in the specification, and the test or run that shows it. A row whose run does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -167,5 +167,20 @@ The plan was read against the requirements three times, each reading after one c
      - medium
      - A BUFx4f on the clk_ch pin net, put in before the root balance, drives the nine gates. With the SRAM gates alone the tree stage's ch_core mean was 1.9 ps later than release 1.4.1's (212.3 against 210.4 ps).
      - runs/2026-12-22-release-1.5-trial-tree.rst; ``make check-clock-schedule``
+   * - DR-28
+     - Identity coefficients, seeds 0x55 at the main tap, bursts A and C of zeros and B and D of amplitude 60. With 7 taps and main tap 5, A and C read 189 and B 63. Decision n is formed mainly from the sample of symbol n - m, while each DFT took u of symbol n, so every burst window started m symbols late.
+     - high
+     - Each DFT takes the main tap's sample ``v_r[m]`` of the decision. The fields are counted in decisions, and the plan states that they lie m symbols after the written signal, with ``sam_window`` at least 16 + m.
+     - bench run ``test=burst_alignment`` at main taps 1 and 5; the model's self-check of burst alignment
+   * - DR-29
+     - A wedge whose next start comes 1 to 11 cycles after the gate falls reports word 6 as 0x8000_0000_0000_0000, the next wedge's start values, since word 6 was taken live in G + 12 and the loops restart in S + 1.
+     - medium
+     - Word 6 takes the loop state of cycle G + 11, or of cycle S when the next start comes earlier. Each entry of the wedge end ring keeps that copy until its group is staged.
+     - bench run ``test=word6_gap``, with next starts 1, 5 and 11 cycles after the gate falls against one 12 or more cycles after
+   * - DR-30
+     - The constraints derated the SRAM checks late only, so every SRAM hold check kept the typical view's requirement unscaled at SS and FF, while the comment and the integration notes give 10% both ways.
+     - low
+     - The SRAM cells take ``-early 1.10 -cell_check`` as well, in the functional constraints of both grades and in shift.
+     - ``make sram-paths`` at both grades and the sign-off's slack at SS and FF in the release run
 
 The readings found these sound: macro area and outline, word widths for LMS_TAPS 4 to 7, the 56-sample delay line, the loop cycle counts, the derated SRAM access of 240 ps, port budgets, pin counts per edge, and static drop with M9 pins. The reading of the release 1.3 plan found sound the spare flops' clock leaves and chain places against the frozen clock tree, the result word's staging registers and FIFO bits, the spare count within 30 um of the result unit, and setup at SS with x1 spares over 40 um hops. The reading of the power recovery plan found sound the SRAM clock-pin power after gating, the planned totals against the goals, static drop with the SRAMs still at their full-rate figures, scan shift with SE at scan_en and ce_in low, the SRAM models holding rd_out without an access, hold on the enables, the Vt swap lengthening only data paths, and the per-bank write-data selects, since no read or host access overlaps a write-back.
