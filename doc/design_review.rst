@@ -170,7 +170,7 @@ The plan was read against the requirements three times, each reading after one c
    * - DR-28
      - Identity coefficients, seeds 0x55 at the main tap, bursts A and C of zeros and B and D of amplitude 60. With 7 taps and main tap 5, A and C read 189 and B 63. Decision n is formed mainly from the sample of symbol n - m, while each DFT took u of symbol n, so every burst window started m symbols late.
      - high
-     - Each DFT takes the main tap's sample ``v_r[m]`` of the decision. The fields are counted in decisions, and the plan states that they lie m symbols after the written signal, with ``sam_window`` at least 16 + m.
+     - Each DFT takes the decision's sample at the cursor, the tap of reader 0's largest coefficient, which the seeds put on the main tap. Taking the main tap itself would misplace the windows of a wedge whose seeds put the cursor elsewhere, as the directed frames of the testbench do (cursor on tap 0, main tap 2). The fields are counted in decisions, and the plan states that they lie c symbols after the written signal, with ``sam_window`` at least 16 + c.
      - bench run ``test=burst_alignment`` at main taps 1 and 5; the model's self-check of burst alignment
    * - DR-29
      - A wedge whose next start comes 1 to 11 cycles after the gate falls reports word 6 as 0x8000_0000_0000_0000, the next wedge's start values, since word 6 was taken live in G + 12 and the loops restart in S + 1.

@@ -163,7 +163,7 @@ Wedge operation
 
 A wedge starts with a one-cycle ``fmt_wedge_start`` pulse while ``fmt_servo_gate`` is high and ``enable`` is set, and lasts while the gate stays high. ``fmt_zone`` is taken with the pulse. A pulse while the gate is low is ignored. A pulse while a wedge is active aborts that wedge (no result group, no write-back, counted in the next header) and starts a new one.
 
-The wedge control counts the decisions of a wedge from 0 at edge 8, where they are known, and the fields below are counted in decisions. The equalizer output is formed mainly from the main tap m (``main_tap``), so decision n is that of the symbol written m places before symbol n. Each field therefore takes the written symbols m places before its decision numbers. The first m decisions of the preamble come from samples taken before the wedge started, and a mark written right after a preamble of ``preamble_len`` symbols is found at decision ``preamble_len + 15 + m``, so ``sam_window`` must be at least 16 + m. Field lengths are registers.
+The wedge control counts the decisions of a wedge from 0 at edge 8, where they are known, and the fields below are counted in decisions. A decision is formed mainly at the cursor c, the tap of reader 0's largest coefficient, so decision n is that of the symbol written c places before symbol n. The seeds put the cursor on the main tap in normal operation. Each field therefore takes the written symbols c places before its decision numbers. The first c decisions of the preamble come from samples taken before the wedge started, and a mark written right after a preamble of ``preamble_len`` symbols is found at decision ``preamble_len + 15 + c``, so ``sam_window`` must be at least 16 + c. Field lengths are registers.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ Each comparison runs in one cycle (add, compare, select), and survivors are exch
 Burst DFTs
 ----------
 
-For decision j (0 to ``burst_len`` - 1) of a burst, with ``q = j mod 8``, each active reader adds ``u * C[q]`` to I and ``u * S[q]`` to Q, where u is the main tap's sample ``v_r[m]`` of the decision, that of the symbol written m places earlier, selected from the tap line into a register at edge 6 and delayed to edge 8. ``C = 64, 45, 0, -45, -64, -45, 0, 45`` and ``S = 0, 45, 64, 45, 0, -45, -64, -45``. I and Q are 24-bit and saturate (flag ``dft_saturated``). At the end of the burst the magnitude is ``usat((max(|I|, |Q|) + (min(|I|, |Q|) >> 1)) >> 8, 16)``, and I and Q are cleared. A burst that the wedge cut short gives the magnitude of the symbols it had. ``burst_len`` is a multiple of 8 from 8 to 256.
+For decision j (0 to ``burst_len`` - 1) of a burst, with ``q = j mod 8``, each active reader adds ``u * C[q]`` to I and ``u * S[q]`` to Q, where u is the decision's sample at the cursor, ``v_r[c]``, that of the symbol written c places earlier. The cursor c is the tap whose coefficient ``w[0][c]`` has the largest magnitude, the lowest such tap on a tie, registered at edge 5 from the coefficients of that cycle. Reader 0 is never switched off, and the zone offsets line the readers up on the same taps, so every reader takes the same c. ``v_r[c]`` is selected from the tap line into a register at edge 6 and delayed to edge 8. ``C = 64, 45, 0, -45, -64, -45, 0, 45`` and ``S = 0, 45, 64, 45, 0, -45, -64, -45``. I and Q are 24-bit and saturate (flag ``dft_saturated``). At the end of the burst the magnitude is ``usat((max(|I|, |Q|) + (min(|I|, |Q|) >> 1)) >> 8, 16)``, and I and Q are cleared. A burst that the wedge cut short gives the magnitude of the symbols it had. ``burst_len`` is a multiple of 8 from 8 to 256.
 
 Position
 --------

@@ -6,7 +6,7 @@ module svd_burst_dft #(
   input  logic         rst,
   input  logic         scan_en,
   input  logic         cfg_two_reader,
-  input  logic [9:0]   sample7,           // the main tap's sample, edge 7
+  input  logic [9:0]   sample7,           // the sample at the cursor, edge 7
   input  logic         symbol_first8,
   input  logic         symbol_first10,
   input  logic         burst_symbol8,

@@ -25,7 +25,7 @@ module svd_combiner #(
   output logic [3*LMS_TAPS*12-1:0]   coefficients,
   output logic                       decision8,
   output logic [11:0]                equalized8,         // z, edge 8
-  output logic [29:0]                main_samples7,      // v_r[main_tap] of readers 0..2, edge 7
+  output logic [29:0]                cursor_samples7,    // v_r[cursor] of readers 0..2, edge 7
   output logic [2:0]                 error_negative8,    // one copy for each timing loop
   output logic [2:0]                 slope_positive8,
   output logic [2:0]                 slope_negative8,
@@ -84,15 +84,66 @@ module svd_combiner #(
     delayed_samples8 <= samples7;
   end
 
-  // MAIN TAP'S SAMPLE AT EDGES 6 AND 7
-  // A decision is formed mainly from the main tap, so the burst DFTs take
-  // v_r[main_tap] of each symbol rather than its own u.
-  logic [29:0] main_samples;
-  logic [29:0] main_samples6;
+  // CURSOR AT EDGE 5
+  // A decision is formed mainly at the tap of reader 0's largest coefficient,
+  // the lowest such tap on a tie, so the burst DFTs take each reader's sample
+  // at that tap rather than its own u. Reader 0 is never switched off, and
+  // the zone offsets line the readers up on the same taps.
+  localparam int SLOTS = 8;
+
+  logic [11:0]         slot_size [SLOTS];
+  logic [11:0]         round_size [4][SLOTS];
+  logic [2:0]          round_tap [4][SLOTS];
+  logic [LMS_TAPS-1:0] cursor_select;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : cursor_slot
+    if (slot < LMS_TAPS) begin : used
+      logic [11:0] weight;
+
+      assign weight = coefficients[12 * slot +: 12];
+      assign slot_size[slot] = weight[11] ? 12'(-weight) : weight;
+    end else begin : unused
+      assign slot_size[slot] = 12'd0;
+    end
+  end
+
+  always_comb begin
+    for (int round = 0; round < 4; round++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        round_size[round][slot] = 12'd0;
+        round_tap[round][slot] = 3'd0;
+      end
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      round_size[0][slot] = slot_size[slot];
+      round_tap[0][slot] = 3'(slot);
+    end
+    for (int round = 1; round < 4; round++) begin
+      for (int slot = 0; slot < (SLOTS >> round); slot++) begin
+        if (round_size[round - 1][2 * slot + 1] > round_size[round - 1][2 * slot]) begin
+          round_size[round][slot] = round_size[round - 1][2 * slot + 1];
+          round_tap[round][slot] = round_tap[round - 1][2 * slot + 1];
+        end else begin
+          round_size[round][slot] = round_size[round - 1][2 * slot];
+          round_tap[round][slot] = round_tap[round - 1][2 * slot];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int tap = 0; tap < LMS_TAPS; tap++) begin
+      cursor_select[tap] <= round_tap[3][0] == 3'(tap);
+    end
+  end
+
+  // CURSOR SAMPLES AT EDGES 6 AND 7
+  logic [29:0] cursor_samples;
+  logic [29:0] cursor_samples6;
 
   always_ff @(posedge output_clk) begin
-    main_samples6 <= main_samples;
-    main_samples7 <= main_samples6;
+    cursor_samples6 <= cursor_samples;
+    cursor_samples7 <= cursor_samples6;
   end
 
   // MAIN TAP
@@ -424,17 +475,17 @@ module svd_combiner #(
     assign slope_positive8[reader] = slope8[1];
     assign slope_negative8[reader] = slope8[0];
 
-    // Sample at the main tap
-    logic [9:0] main_sample;
+    // Sample at the cursor
+    logic [9:0] cursor_sample;
 
     always_comb begin
-      main_sample = 10'd0;
-      for (int tap = 1; tap < LMS_TAPS - 1; tap++) begin
-        main_sample = main_sample | ({10{main_tap_select[tap]}} & vector[tap]);
+      cursor_sample = 10'd0;
+      for (int tap = 0; tap < LMS_TAPS; tap++) begin
+        cursor_sample = cursor_sample | ({10{cursor_select[tap]}} & vector[tap]);
       end
     end
 
-    assign main_samples[10 * reader +: 10] = main_sample;
+    assign cursor_samples[10 * reader +: 10] = cursor_sample;
 
     // Sign of the main tap's coefficient
     always_comb begin

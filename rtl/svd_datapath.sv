@@ -175,7 +175,7 @@ module svd_datapath #(
 
   // COMBINER
   logic [29:0] samples;
-  logic [29:0] main_samples7;
+  logic [29:0] cursor_samples7;
   logic [11:0] equalized8;
   logic [2:0]  error_negative8;
   logic [2:0]  slope_positive8;
@@ -208,7 +208,7 @@ module svd_datapath #(
     .coefficients      (coefficients),
     .decision8         (decision8),
     .equalized8        (equalized8),
-    .main_samples7     (main_samples7),
+    .cursor_samples7   (cursor_samples7),
     .error_negative8   (error_negative8),
     .slope_positive8   (slope_positive8),
     .slope_negative8   (slope_negative8),
@@ -304,7 +304,7 @@ module svd_datapath #(
     .rst            (rst),
     .scan_en        (scan_en),
     .cfg_two_reader (cfg_two_reader),
-    .sample7        (main_samples7[9:0]),
+    .sample7        (cursor_samples7[9:0]),
     .symbol_first8  (symbol_first8),
     .symbol_first10 (symbol_first10),
     .burst_symbol8  (burst_symbol8),
@@ -386,7 +386,7 @@ module svd_datapath #(
     .rst            (rst),
     .scan_en        (scan_en),
     .cfg_two_reader (cfg_two_reader),
-    .sample7        (main_samples7[19:10]),
+    .sample7        (cursor_samples7[19:10]),
     .symbol_first8  (symbol_first8),
     .symbol_first10 (symbol_first10),
     .burst_symbol8  (burst_symbol8),
@@ -468,7 +468,7 @@ module svd_datapath #(
     .rst            (rst),
     .scan_en        (scan_en),
     .cfg_two_reader (cfg_two_reader),
-    .sample7        (main_samples7[29:20]),
+    .sample7        (cursor_samples7[29:20]),
     .symbol_first8  (symbol_first8),
     .symbol_first10 (symbol_first10),
     .burst_symbol8  (burst_symbol8),
