@@ -34,11 +34,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The margins are those of the routed block's hand-off: 40 ps of setup on clk_ch at SS, which
-# sign-off reads some 6 ps better than this timer, and the 5 ps of hold that every earlier stage
-# keeps. Setup is repaired by sizing alone, as the global route stage has repaired it to the same
-# margin, and hold by buffers. Cells stay where they stand, so that the routing around them holds.
-set setup_margin 40
+# The margins are those of the routed block's hand-off, 40 ps of setup on clk_ch at SS, and the
+# 5 ps of hold that every earlier stage keeps. Setup keeps 6 ps more, since sign-off read the
+# input port paths of fmt_zone 3.5 ps worse than this timer on a layout of release 1.6. Setup
+# is repaired by sizing alone, as the global route stage has repaired it to 40 ps, and hold by
+# buffers. Cells stay where they stand, so that the routing around them holds.
+set setup_margin 46
 set hold_margin 5
 # Sign-off's extraction read slews up to 1.5% above this stage's, so electrical repair keeps
 # 5% of each slew and capacitance limit in hand.
