@@ -7,6 +7,7 @@ SINE = (0, 45, 64, 45, 0, -45, -64, -45)
 THETA_LOW = -8 << 16
 THETA_HIGH = (9 << 16) - 1
 WRITEBACK_DELAY = 12
+LOOP_STATE_DELAY = 11
 
 COMMIT_DELAY = 72
 
@@ -102,6 +103,7 @@ class Wedge:
         self.in_gap = False
         self.symbols = 0
         self.flags = set()
+        self.loop_state = None
 
         # FIELD STATE
         self.index = 0
@@ -163,6 +165,8 @@ class Wedge:
                     self.state = "burst"
 
         elif state == "burst":
+            if samples is None:
+                raise ModelError("burst decision of wedge %d with no main tap sample" % self.number)
             phase = self.burst_symbol & 7
             for reader in readers:
                 total_i = self.in_phase[reader] + samples[reader] * COSINE[phase]
@@ -478,6 +482,9 @@ class Block:
 
     def result_words(self, wedge, config):
         readers = config.readers
+        if wedge.loop_state is None:
+            raise ModelError("wedge %d staged with no copy of its loop state" % wedge.number)
+        taus, step = wedge.loop_state
         flags = set(wedge.flags)
         if config.two_reader:
             flags.add("two_reader")
@@ -508,9 +515,9 @@ class Block:
             expected = (track & 3) ^ ((track & 3) >> 1)
             if "tid_complete" in wedge.flags and quadrant == expected:
                 word_pes |= 1 << (48 + reader)
-            words[6] |= ((self.tau[reader] >> 5) & 0xFFFF) << (16 * reader)
+            words[6] |= ((taus[reader] >> 5) & 0xFFFF) << (16 * reader)
         words[5] = word_pes | min(wedge.gap_cycles, 0xFF) << 56
-        words[6] |= ((self.step >> 1) & 0xFFFF) << 48
+        words[6] |= ((step >> 1) & 0xFFFF) << 48
         words[7] = min(wedge.gate_cycles, 0xFFFFFFFF) | min(wedge.symbols, 0xFFFFFFFF) << 32
         return words
 
@@ -528,6 +535,14 @@ class Block:
         step_now = bool(gate_p and (self.active or start_now))
         end_now = bool(self.active and not gate_p)
         wedge = self.wedge
+
+        # LOOP STATE OF ENDED WEDGES
+        # The loops restart after a start, so an ended wedge that has not taken
+        # its copy by then takes the values of the start cycle.
+        for _, finished in self.finishing:
+            if finished.loop_state is None and (start_now or cycle == finished.end + LOOP_STATE_DELAY):
+                finished.loop_state = (list(self.tau), self.step)
+
         if start_now:
             if self.active:
                 wedge.aborted = True
@@ -670,7 +685,8 @@ class Block:
             decision = int(z >= 0)
             level = config.slicer_level
             error = (level if decision else -level) - z
-            samples_u = [row[0] for row in stage.vector]
+            main = config.main_tap
+            samples_u = [row[main] for row in stage.vector] if main < taps else None
             adapt = stage.wedge.on_symbol(z, decision, samples_u, level, readers)
             after[8] = Stage(wedge=stage.wedge, serial=stage.serial,
                              z=z, error=error, adapt=adapt, vector=stage.vector,
