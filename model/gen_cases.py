@@ -617,13 +617,14 @@ def window_samples(rng, plan, first_pin):
 
             # Ramp from the first symbol's window
             ramp = pin - offset - 8
-            content = pin + WINDOW_PREAMBLE + 6 - start
+            content = pin + WINDOW_PREAMBLE + 6 - MAIN_TAP - start
             for cycle in range(ramp, content):
                 step = cycle - ramp
                 stream[cycle] = {"rise": min(4 + step, 63), "flat": 0, "fall": max(63 - step, 4)}[mode]
 
-            # The first burst symbol sees content as its newest sample, two
-            # cycles late so that a bubble leaves the preamble's slopes alone.
+            # The main tap sample of the first burst decision sees content as
+            # its newest sample, two cycles late so that a bubble leaves the
+            # preamble's slopes alone.
             # The last symbols before the gate falls see the next wedge's
             # first value, so that its tap lines start flat.
             values = shuffled(rng, range(-64, 64)) + [rng.next() % 128 - 64 for _ in range(8)]
