@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import sys
 import time
@@ -8,7 +9,7 @@ if __package__ in (None, ""):
 
 from model import block
 from model.block import TAPS, CONTROL, NCO_STEP, FIELDS, STATUS, ID, MEM_ADDR, MEM_DATA_HI, MEM_WRITE
-from model.arith import signed
+from model.arith import signed, binary_to_gray
 from model.channel import Random, Head, WedgePattern, Segment, coefficient_table, pack_coefficients
 from model.session import Session
 
@@ -797,6 +798,149 @@ def case_power_up(indices):
     return session
 
 
+# BURST ALIGNMENT
+# Unit windows (c_2 = 128, so u = 4x under a gain of 1.0) and one symbol a
+# cycle with the loops off put window tap 2 of wedge symbol j on the sample
+# of pin cycle s - 9 + j, where s is the start pin. Written symbol j goes
+# there, so decision n takes its z from written symbol n - m, and every
+# field, bursts included, reads the written symbols of its own decisions.
+
+ALIGNMENT_MAIN_TAPS = (1, 2, 3, 5)
+ALIGNMENT_LEVEL = 36
+ALIGNMENT_BURST = 60
+ALIGNMENT_TRACK = 5
+ALIGNMENT_LEAD = 9
+ALIGNMENT_IDENTITY = pack_coefficients([0, 0, 128, 0, 0, 0])
+
+
+def alignment_fields():
+    return fields_word(preamble_len=64, sam_window=32, tid_bits=4, burst_len=8, sam_pattern=0xA5F0,
+                       slicer_level=143)
+
+
+def alignment_symbols(fields):
+    level = ALIGNMENT_LEVEL
+    symbols = [level if (index // 2) % 2 == 0 else -level for index in range(fields["preamble_len"])]
+    for bit in range(15, -1, -1):
+        symbols.append(level if (fields["sam_pattern"] >> bit) & 1 else -level)
+    gray = binary_to_gray(ALIGNMENT_TRACK)
+    for bit in range(fields["tid_bits"] - 1, -1, -1):
+        first = level if (gray >> bit) & 1 else -level
+        symbols.extend([first, -first])
+    burst = [round(ALIGNMENT_BURST * math.cos(2 * math.pi * index / 8)) for index in range(fields["burst_len"])]
+    silent = [0] * fields["burst_len"]
+    return symbols + silent + burst + silent + burst + [0] * 16
+
+
+def alignment_lines(symbols, zone, lead_in=40):
+    # The first written symbols reach the line before the gate rises.
+    lines = []
+    first = lead_in - ALIGNMENT_LEAD
+    for cycle in range(lead_in + len(symbols) + 250):
+        position = cycle - first
+        value = symbols[position] if 0 <= position < len(symbols) else 0
+        gate = int(lead_in <= cycle < lead_in + len(symbols))
+        lines.append((gate, int(cycle == lead_in), zone if cycle == lead_in else 0, 1, (value,) * 3))
+    return lines
+
+
+def case_burst_alignment(indices):
+    session = Session("burst_alignment")
+    fields = alignment_fields()
+    session.ready(1)
+    session.write(FIELDS, fields)
+    session.write(NCO_STEP, 0x10000)
+    for reader in range(3):
+        session.load_memory(reader, 0, [ALIGNMENT_IDENTITY] * 128)
+
+    symbols = alignment_symbols(fields_dict(fields))
+    for main_tap in ALIGNMENT_MAIN_TAPS:
+        number = 70 + main_tap
+        rows = [[0x55 if tap == main_tap else 0 for tap in range(TAPS)] for _ in range(3)]
+        load_zone(session, Zone(number, (0, 0, 0), (0x400, 0x400, 0x400), rows, 0x5A5A_0000 + number))
+        session.write(CONTROL, control_word(adapt=0, loops=0, main_tap=main_tap))
+        session.cycles(alignment_lines(symbols, number))
+    session.wait()
+    session.finish()
+
+    for wedge, words in session.block.groups:
+        if "sam_found" not in wedge.flags or words[1] & 0x1FFFF != ALIGNMENT_TRACK:
+            raise RuntimeError("burst_alignment: wedge %d reads track %d, flags %s"
+                               % (wedge.number, words[1] & 0xFFFF, " ".join(sorted(wedge.flags))))
+    return session
+
+
+# WORD 6 AFTER A SHORT GAP
+# Pairs of wedges whose first wedges see the same samples on zones with the
+# same seeds. The next start comes 1, 5 or 11 cycles after the gate falls,
+# or 12 in the reference pair. The samples are 0 from 40 cycles before the
+# first wedge ends, so the tap lines hold zeros when each pair starts, as
+# after the power-up.
+
+# Each pair is (first zone, gate-low cycles, second wedge length). The second
+# wedge's seeds load in G + 16, after the first wedge's write-back, and with
+# a gap of 5 its second symbol would meet that load, so it lasts one cycle.
+GAP_PAIRS = ((201, 12, 4), (202, 1, 4), (203, 5, 1), (204, 11, 4))
+GAP_SECOND_ZONE = 210
+GAP_FIRST_LENGTH = 150
+GAP_SILENT = 40
+GAP_LEAD_IN = 60
+
+
+def gap_first_lines(fields):
+    rng = Random(0x5EED_000C)
+    head = Head((36.0, 36.0, 36.0), (0.3, 6.2, 11.8), POSITIONS, noise=1.0)
+    segment = Segment(rng, head, OFFSET_SUM, MAIN_TAP, 1.0)
+    segment.add(GAP_LEAD_IN, GAP_FIRST_LENGTH, 0, WedgePattern(rng, head, fields, 6000, slack=8))
+    end = GAP_LEAD_IN + GAP_FIRST_LENGTH
+    lines = segment.render(0, end)
+    return [line if cycle < end - GAP_SILENT else line[:4] + ((0, 0, 0),) for cycle, line in enumerate(lines)]
+
+
+def gap_pair_lines(first_lines, zone, gap, second_length):
+    # The gate is low for gap cycles, so the next start pin is gap cycles
+    # after the first gate-low pin cycle.
+    idle = (0, 0, 0, 1, (0, 0, 0))
+    lines = [(gate, start, zone if start else 0, valid, samples)
+             for gate, start, _, valid, samples in first_lines]
+    lines += [idle] * gap
+    lines += [(1, int(cycle == 0), GAP_SECOND_ZONE if cycle == 0 else 0, 1, (0, 0, 0))
+              for cycle in range(second_length)]
+    return lines + [idle] * 250
+
+
+def gap_run(indices, pairs=GAP_PAIRS):
+    session = Session("word6_gap")
+    fields = fields_word(preamble_len=40, sam_window=48, tid_bits=16, burst_len=32)
+    gains = gains_for((36.0, 36.0, 36.0))
+    zones = {number: Zone(number, OFFSETS, gains, seed_rows(spread=1), 0x5A5A_0000 + number)
+             for number, _, _ in pairs}
+    # The first two symbols of a wedge take their windows before its offsets
+    # load, so the second wedges keep the offsets of 0 that the reset leaves.
+    zones[GAP_SECOND_ZONE] = Zone(GAP_SECOND_ZONE, (0, 0, 0), gains, seed_rows(), 0x5A5A_0000 + GAP_SECOND_ZONE)
+    setup(session, indices, zones, fields, control_word(loops=1, kp_shift=9, ki_shift=1))
+    first_lines = gap_first_lines(fields_dict(fields))
+    for zone, gap, second_length in pairs:
+        session.cycles(gap_pair_lines(first_lines, zone, gap, second_length))
+        if any(value for row in session.block.tapline for value in row):
+            raise RuntimeError("word6_gap: the tap lines hold samples after the pair on zone %d" % zone)
+        session.settle()
+    for zone, _, _ in pairs:
+        check_seeds(session, zone)
+    session.wait()
+    session.finish()
+    return session
+
+
+def case_word6_gap(indices):
+    session = gap_run(indices)
+    reference = session.block.groups[0][1][6]
+    if reference >> 48 == 0x8000 or any(signed(reference >> (16 * reader), 16) == 0 for reader in range(3)):
+        raise RuntimeError("word6_gap: the reference wedge's word 6 %016x has a loop at its restart value"
+                           % reference)
+    return session
+
+
 CASES = {
     "base": (case_base, "fixed"),
     "workload": (case_workload, "all"),
@@ -813,6 +957,8 @@ CASES = {
     "windows": (case_windows, "used"),
     "power_up": (case_power_up, "used"),
     "empty_search": (case_empty_search, "used"),
+    "burst_alignment": (case_burst_alignment, "fixed"),
+    "word6_gap": (case_word6_gap, "used"),
 }
 
 
