@@ -73,6 +73,7 @@
       "tb/svd_tb_reset_runs.sv",
       "tb/svd_tb_contention_runs.sv",
       "tb/svd_tb_write_cut_runs.sv",
+      "tb/svd_tb_case_checks.sv",
       "tb/oeiras_svd_tb.sv"
     ],
     "inc": [],
@@ -89,6 +90,8 @@
       "+test=bursts +case=bursts",
       "+test=negative_tap +case=negative_tap",
       "+test=backpressure +case=backpressure",
+      "+test=burst_alignment +case=burst_alignment",
+      "+test=word6_gap +case=word6_gap",
       "+test=reset_ch",
       "+test=reset_svc",
       "+test=reset_ring",

@@ -105,6 +105,8 @@ module oeiras_svd_tb;
 
   svd_tb_write_cut_runs write_cut_runs ();
 
+  svd_tb_case_checks case_checks ();
+
   // VERDICT
   int failures = 0;
   bit finished = 1'b0;
@@ -175,6 +177,7 @@ module oeiras_svd_tb;
   initial begin
     string test;
     string case_name;
+    int    first_group;
 
     if (!$value$plusargs("test=%s", test))
       test = "smoke";
@@ -182,7 +185,14 @@ module oeiras_svd_tb;
     power_up();
 
     if ($value$plusargs("case=%s", case_name)) begin
+      first_group = servo.group_count;
       player.play(case_name, test == "workload");
+
+      // Checks that do not rest on the model
+      if (test == "burst_alignment")
+        case_checks.burst_alignment(first_group);
+      if (test == "word6_gap")
+        case_checks.word6_gap(first_group);
 
       // Follow-on cases, each from a power-up as the model starts
       if (test == "short_wedges") begin
