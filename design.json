@@ -90,8 +90,6 @@
       "+test=bursts +case=bursts",
       "+test=negative_tap +case=negative_tap",
       "+test=backpressure +case=backpressure",
-      "+test=burst_alignment +case=burst_alignment",
-      "+test=word6_gap +case=word6_gap",
       "+test=reset_ch",
       "+test=reset_svc",
       "+test=reset_ring",

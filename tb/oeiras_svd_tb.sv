@@ -173,11 +173,22 @@ module oeiras_svd_tb;
     rst_ch_n = level;
   endtask
 
+  // CASES
+  // A case with checks of its own runs them after the comparison with the model.
+  task automatic play_case(input string case_name, input bit report_throughput);
+    int first_group;
+    first_group = servo.group_count;
+    player.play(case_name, report_throughput);
+    if (case_name == "burst_alignment")
+      case_checks.burst_alignment(first_group);
+    if (case_name == "word6_gap")
+      case_checks.word6_gap(first_group);
+  endtask
+
   // RUNS
   initial begin
     string test;
     string case_name;
-    int    first_group;
 
     if (!$value$plusargs("test=%s", test))
       test = "smoke";
@@ -185,31 +196,29 @@ module oeiras_svd_tb;
     power_up();
 
     if ($value$plusargs("case=%s", case_name)) begin
-      first_group = servo.group_count;
-      player.play(case_name, test == "workload");
+      play_case(case_name, test == "workload");
 
-      // Checks that do not rest on the model
-      if (test == "burst_alignment")
-        case_checks.burst_alignment(first_group);
-      if (test == "word6_gap")
-        case_checks.word6_gap(first_group);
-
-      // Follow-on cases, each from a power-up as the model starts
+      // Follow-on cases, each from a power-up as the model starts. The sign-off
+      // bench takes twelve runs at most, so later cases join the runs here.
       if (test == "short_wedges") begin
         power_up();
-        player.play("loop_limits", 1'b0);
+        play_case("loop_limits", 1'b0);
+        power_up();
+        play_case("word6_gap", 1'b0);
       end
       if (test == "bursts") begin
         power_up();
-        player.play("windows", 1'b0);
+        play_case("windows", 1'b0);
+        power_up();
+        play_case("burst_alignment", 1'b0);
       end
       if (test == "two_reader") begin
         power_up();
-        player.play("power_up", 1'b0);
+        play_case("power_up", 1'b0);
       end
       if (test == "backpressure") begin
         power_up();
-        player.play("empty_search", 1'b0);
+        play_case("empty_search", 1'b0);
         power_up();
         write_cut_runs.write_cuts();
       end
