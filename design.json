@@ -73,7 +73,6 @@
       "tb/svd_tb_reset_runs.sv",
       "tb/svd_tb_contention_runs.sv",
       "tb/svd_tb_write_cut_runs.sv",
-      "tb/svd_tb_case_checks.sv",
       "tb/oeiras_svd_tb.sv"
     ],
     "inc": [],

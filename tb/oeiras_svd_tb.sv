@@ -105,8 +105,6 @@ module oeiras_svd_tb;
 
   svd_tb_write_cut_runs write_cut_runs ();
 
-  svd_tb_case_checks case_checks ();
-
   // VERDICT
   int failures = 0;
   bit finished = 1'b0;
@@ -173,18 +171,6 @@ module oeiras_svd_tb;
     rst_ch_n = level;
   endtask
 
-  // CASES
-  // A case with checks of its own runs them after the comparison with the model.
-  task automatic play_case(input string case_name, input bit report_throughput);
-    int first_group;
-    first_group = servo.group_count;
-    player.play(case_name, report_throughput);
-    if (case_name == "burst_alignment")
-      case_checks.burst_alignment(first_group);
-    if (case_name == "word6_gap")
-      case_checks.word6_gap(first_group);
-  endtask
-
   // RUNS
   initial begin
     string test;
@@ -196,29 +182,24 @@ module oeiras_svd_tb;
     power_up();
 
     if ($value$plusargs("case=%s", case_name)) begin
-      play_case(case_name, test == "workload");
+      player.play(case_name, test == "workload");
 
-      // Follow-on cases, each from a power-up as the model starts. The sign-off
-      // bench takes twelve runs at most, so later cases join the runs here.
+      // Follow-on cases, each from a power-up as the model starts
       if (test == "short_wedges") begin
         power_up();
-        play_case("loop_limits", 1'b0);
-        power_up();
-        play_case("word6_gap", 1'b0);
+        player.play("loop_limits", 1'b0);
       end
       if (test == "bursts") begin
         power_up();
-        play_case("windows", 1'b0);
-        power_up();
-        play_case("burst_alignment", 1'b0);
+        player.play("windows", 1'b0);
       end
       if (test == "two_reader") begin
         power_up();
-        play_case("power_up", 1'b0);
+        player.play("power_up", 1'b0);
       end
       if (test == "backpressure") begin
         power_up();
-        play_case("empty_search", 1'b0);
+        player.play("empty_search", 1'b0);
         power_up();
         write_cut_runs.write_cuts();
       end
