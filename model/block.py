@@ -165,8 +165,6 @@ class Wedge:
                     self.state = "burst"
 
         elif state == "burst":
-            if samples is None:
-                raise ModelError("burst decision of wedge %d with no main tap sample" % self.number)
             phase = self.burst_symbol & 7
             for reader in readers:
                 total_i = self.in_phase[reader] + samples[reader] * COSINE[phase]
@@ -659,7 +657,9 @@ class Block:
             for reader in range(3):
                 u = sat((stage.y[reader] * self.gains[reader] + 512) >> 10, 10)
                 tapline_next.append([u] + self.tapline[reader][:-1])
-            after[5] = Stage(wedge=stage.wedge, serial=stage.serial)
+            # Lowest tap of reader 0's largest magnitude, as the comparison tree picks it
+            sizes = [abs(row >> 8) for row in self.accumulators[0]]
+            after[5] = Stage(wedge=stage.wedge, serial=stage.serial, cursor=sizes.index(max(sizes)))
 
         # EDGE 6 COMBINER PRODUCTS
         stage = pipe[5]
@@ -670,13 +670,15 @@ class Block:
                 row = self.accumulators[reader]
                 for tap in range(taps):
                     total += (row[tap] >> 8) * vector[reader][tap]
-            after[6] = Stage(wedge=stage.wedge, serial=stage.serial, total=total, vector=vector)
+            after[6] = Stage(wedge=stage.wedge, serial=stage.serial, total=total, vector=vector,
+                             cursor_samples=[row[stage.cursor] for row in vector])
 
         # EDGE 7 EQUALIZER OUTPUT
         stage = pipe[6]
         if stage:
             after[7] = Stage(wedge=stage.wedge, serial=stage.serial,
-                             z=sat((stage.total + 128) >> 8, 12), vector=stage.vector)
+                             z=sat((stage.total + 128) >> 8, 12), vector=stage.vector,
+                             cursor_samples=stage.cursor_samples)
 
         # EDGE 8 DECISION AND ERROR
         stage = pipe[7]
@@ -685,9 +687,7 @@ class Block:
             decision = int(z >= 0)
             level = config.slicer_level
             error = (level if decision else -level) - z
-            main = config.main_tap
-            samples_u = [row[main] for row in stage.vector] if main < taps else None
-            adapt = stage.wedge.on_symbol(z, decision, samples_u, level, readers)
+            adapt = stage.wedge.on_symbol(z, decision, stage.cursor_samples, level, readers)
             after[8] = Stage(wedge=stage.wedge, serial=stage.serial,
                              z=z, error=error, adapt=adapt, vector=stage.vector,
                              matches=[stage.wedge.tag == self.taps_tag])
