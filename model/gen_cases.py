@@ -267,6 +267,11 @@ def case_short_wedges(indices):
     ])
     for zone in (7, 300, 301):
         check_seeds(session, zone)
+
+    # Word 6 after a short gap
+    problems = gap_problems(gap_run(session))
+    if problems:
+        raise RuntimeError("short_wedges: " + "; ".join(problems))
     session.wait()
     session.finish()
     return session
@@ -332,6 +337,11 @@ def case_bursts(indices):
     ])
     for zone in (92, 93):
         check_seeds(session, zone)
+
+    # Burst windows at every cursor
+    problems = alignment_problems(alignment_run(session))
+    if problems:
+        raise RuntimeError("bursts: " + "; ".join(problems))
     session.wait()
     session.finish()
     return session
@@ -802,12 +812,17 @@ def case_power_up(indices):
 # Unit windows (c_2 = 128, so u = 4x under a gain of 1.0) and one symbol a
 # cycle with the loops off put window tap 2 of wedge symbol j on the sample
 # of pin cycle s - 9 + j, where s is the start pin. Written symbol j goes
-# there, so decision n takes its z from written symbol n - m, and every
-# field, bursts included, reads the written symbols of its own decisions.
+# there, so decision n takes its z from written symbol n - c at cursor c,
+# and every field, bursts included, reads the written symbols of its own
+# decisions.
 
-ALIGNMENT_MAIN_TAPS = (1, 2, 3, 5)
+# Each wedge is (main tap, seeded tap). The last two put the cursor off the
+# main tap: on tap 0 with main tap 2, as the testbench's directed frames do,
+# and on the last tap.
+ALIGNMENT_WEDGES = ((1, 1), (2, 2), (3, 3), (5, 5), (2, 0), (3, TAPS - 1))
 ALIGNMENT_LEVEL = 36
 ALIGNMENT_BURST = 60
+ALIGNMENT_MAGNITUDE = 238
 ALIGNMENT_TRACK = 5
 ALIGNMENT_LEAD = 9
 ALIGNMENT_IDENTITY = pack_coefficients([0, 0, 128, 0, 0, 0])
@@ -844,47 +859,79 @@ def alignment_lines(symbols, zone, lead_in=40):
     return lines
 
 
-def case_burst_alignment(indices):
-    session = Session("burst_alignment")
+def alignment_run(session, wedges=ALIGNMENT_WEDGES):
+    # Only coefficient word 0 is read with NCO_STEP at 0x10000 and the loops off.
     fields = alignment_fields()
-    session.ready(1)
     session.write(FIELDS, fields)
     session.write(NCO_STEP, 0x10000)
     for reader in range(3):
-        session.load_memory(reader, 0, [ALIGNMENT_IDENTITY] * 128)
+        session.load_memory(reader, 0, [ALIGNMENT_IDENTITY])
 
+    first_group = len(session.block.groups)
     symbols = alignment_symbols(fields_dict(fields))
-    for main_tap in ALIGNMENT_MAIN_TAPS:
-        number = 70 + main_tap
-        rows = [[0x55 if tap == main_tap else 0 for tap in range(TAPS)] for _ in range(3)]
+    for main_tap, seeded_tap in wedges:
+        number = 70 + seeded_tap
+        rows = [[0x55 if tap == seeded_tap else 0 for tap in range(TAPS)] for _ in range(3)]
         load_zone(session, Zone(number, (0, 0, 0), (0x400, 0x400, 0x400), rows, 0x5A5A_0000 + number))
         session.write(CONTROL, control_word(adapt=0, loops=0, main_tap=main_tap))
         session.cycles(alignment_lines(symbols, number))
-    session.wait()
-    session.finish()
+    session.settle()
 
-    for wedge, words in session.block.groups:
+    groups = session.block.groups[first_group:]
+    if len(groups) != len(wedges):
+        raise RuntimeError("burst alignment: %d groups for %d wedges" % (len(groups), len(wedges)))
+    for wedge, words in groups:
         if "sam_found" not in wedge.flags or words[1] & 0x1FFFF != ALIGNMENT_TRACK:
-            raise RuntimeError("burst_alignment: wedge %d reads track %d, flags %s"
+            raise RuntimeError("burst alignment: wedge %d reads track %d, flags %s"
                                % (wedge.number, words[1] & 0xFFFF, " ".join(sorted(wedge.flags))))
-    return session
+    return groups
+
+
+def alignment_magnitudes(words):
+    return [[(words[2 + reader] >> (16 * burst)) & 0xFFFF for burst in range(4)] for reader in range(3)]
+
+
+def alignment_problems(groups, wedges=ALIGNMENT_WEDGES):
+    # Bursts A and C are silent, and B and D read 4 * (2 * 60 * 64 + 4 * 42 * 45) / 256 = 238.
+    problems = []
+    for (_, words), (main_tap, seeded_tap) in zip(groups, wedges):
+        for reader, (a, b, c, d) in enumerate(alignment_magnitudes(words)):
+            if a or c or abs(b - ALIGNMENT_MAGNITUDE) > 2 or abs(d - ALIGNMENT_MAGNITUDE) > 2:
+                problems.append("main tap %d, seed on tap %d, reader %d: A to D read %d %d %d %d"
+                                % (main_tap, seeded_tap, reader, a, b, c, d))
+    return problems
 
 
 # WORD 6 AFTER A SHORT GAP
 # Pairs of wedges whose first wedges see the same samples on zones with the
-# same seeds. The next start comes 1, 5 or 11 cycles after the gate falls,
-# or 12 in the reference pair. The samples are 0 from 40 cycles before the
-# first wedge ends, so the tap lines hold zeros when each pair starts, as
-# after the power-up.
+# same seeds. The next start comes 1 to 11 cycles after the gate falls, or
+# 12 in the reference pair, which comes first. The samples are 0 from 40
+# cycles before the first wedge ends, so the tap lines hold zeros when each
+# pair starts. A wedge of zeros on a zone of its own clears them before the
+# first pair.
 
-# Each pair is (first zone, gate-low cycles, second wedge length). The second
-# wedge's seeds load in G + 16, after the first wedge's write-back, and with
-# a gap of 5 its second symbol would meet that load, so it lasts one cycle.
-GAP_PAIRS = ((201, 12, 4), (202, 1, 4), (203, 5, 1), (204, 11, 4))
-GAP_SECOND_ZONE = 210
+# Each pair is (gate-low cycles, second wedge length). The second wedge's
+# seeds load in G + 16, after the first wedge's write-back, and none of its
+# adapting symbols may meet that load. With a gap of 3 to 5 it therefore
+# lasts one cycle, and gaps of 6 and 7 are left out because even the first
+# symbol meets it.
+GAP_PAIRS = ((12, 4), (1, 4), (2, 4), (3, 1), (4, 1), (5, 1), (8, 4), (9, 4), (10, 4), (11, 4))
+GAP_FIRST_ZONE = 201
+GAP_CLEAR_ZONE = 219
+GAP_SECOND_ZONE = 220
 GAP_FIRST_LENGTH = 150
+GAP_CLEAR_LENGTH = 16
 GAP_SILENT = 40
 GAP_LEAD_IN = 60
+GAP_GAINS = gains_for((36.0, 36.0, 36.0))
+
+
+def gap_fields():
+    return fields_word(preamble_len=40, sam_window=48, tid_bits=16, burst_len=32)
+
+
+def gap_control():
+    return control_word(loops=1, kp_shift=9, ki_shift=1)
 
 
 def gap_first_lines(fields):
@@ -909,36 +956,53 @@ def gap_pair_lines(first_lines, zone, gap, second_length):
     return lines + [idle] * 250
 
 
-def gap_run(indices, pairs=GAP_PAIRS):
-    session = Session("word6_gap")
-    fields = fields_word(preamble_len=40, sam_window=48, tid_bits=16, burst_len=32)
-    gains = gains_for((36.0, 36.0, 36.0))
-    zones = {number: Zone(number, OFFSETS, gains, seed_rows(spread=1), 0x5A5A_0000 + number)
-             for number, _, _ in pairs}
+def gap_run(session, pairs=GAP_PAIRS):
     # The first two symbols of a wedge take their windows before its offsets
-    # load, so the second wedges keep the offsets of 0 that the reset leaves.
-    zones[GAP_SECOND_ZONE] = Zone(GAP_SECOND_ZONE, (0, 0, 0), gains, seed_rows(), 0x5A5A_0000 + GAP_SECOND_ZONE)
-    setup(session, indices, zones, fields, control_word(loops=1, kp_shift=9, ki_shift=1))
+    # load, so the clearing and second wedges keep offsets of 0 for the next
+    # pair.
+    fields = gap_fields()
+    first_zones = [GAP_FIRST_ZONE + position for position in range(len(pairs))]
+    zones = [Zone(number, OFFSETS, GAP_GAINS, seed_rows(spread=1), 0x5A5A_0000 + number)
+             for number in first_zones]
+    for number in (GAP_CLEAR_ZONE, GAP_SECOND_ZONE):
+        zones.append(Zone(number, (0, 0, 0), GAP_GAINS, seed_rows(), 0x5A5A_0000 + number))
+    session.write(FIELDS, fields)
+    for zone in zones:
+        load_zone(session, zone)
+
+    # The first symbol of a wedge takes the phase offsets that the wedge
+    # before left, so the clearing wedge runs with the loops and taps held.
+    idle = (0, 0, 0, 1, (0, 0, 0))
+    clearing = [(1, int(cycle == 0), GAP_CLEAR_ZONE if cycle == 0 else 0, 1, (0, 0, 0))
+                for cycle in range(GAP_CLEAR_LENGTH)]
+    session.write(CONTROL, control_word(adapt=0, loops=0))
+    session.cycles(clearing + [idle] * 250)
+    session.write(CONTROL, gap_control())
+
+    first_group = len(session.block.groups)
     first_lines = gap_first_lines(fields_dict(fields))
-    for zone, gap, second_length in pairs:
-        session.cycles(gap_pair_lines(first_lines, zone, gap, second_length))
+    for zone, (gap, second_length) in zip(first_zones, pairs):
         if any(value for row in session.block.tapline for value in row):
-            raise RuntimeError("word6_gap: the tap lines hold samples after the pair on zone %d" % zone)
+            raise RuntimeError("word 6 gap: the tap lines hold samples before the pair on zone %d" % zone)
+        session.cycles(gap_pair_lines(first_lines, zone, gap, second_length))
         session.settle()
-    for zone, _, _ in pairs:
+    for zone in first_zones:
         check_seeds(session, zone)
-    session.wait()
-    session.finish()
-    return session
 
-
-def case_word6_gap(indices):
-    session = gap_run(indices)
-    reference = session.block.groups[0][1][6]
+    groups = session.block.groups[first_group:]
+    if len(groups) != len(pairs):
+        raise RuntimeError("word 6 gap: %d groups for %d pairs" % (len(groups), len(pairs)))
+    reference = groups[0][1][6]
     if reference >> 48 == 0x8000 or any(signed(reference >> (16 * reader), 16) == 0 for reader in range(3)):
-        raise RuntimeError("word6_gap: the reference wedge's word 6 %016x has a loop at its restart value"
+        raise RuntimeError("word 6 gap: the reference wedge's word 6 %016x has a loop at its restart value"
                            % reference)
-    return session
+    return groups
+
+
+def gap_problems(groups, pairs=GAP_PAIRS):
+    reference = groups[0][1][6]
+    return ["next start %d cycles after the gate falls: word 6 %016x, reference %016x" % (gap, words[6], reference)
+            for (gap, _), (_, words) in zip(pairs, groups) if words[6] != reference]
 
 
 CASES = {
@@ -952,13 +1016,9 @@ CASES = {
     "backpressure": (case_backpressure, "used"),
     "loop_limits": (case_loop_limits, "used"),
     "after_reset": (case_after_reset, "used"),
-
-
     "windows": (case_windows, "used"),
     "power_up": (case_power_up, "used"),
     "empty_search": (case_empty_search, "used"),
-    "burst_alignment": (case_burst_alignment, "fixed"),
-    "word6_gap": (case_word6_gap, "used"),
 }
 
 

@@ -417,42 +417,41 @@ def check_gap_events():
 
 
 # BURST ALIGNMENT
-# Bursts A and C are written silent and B and D as 60 cos(2 pi j / 8), which
-# u = 4x turns into a magnitude of 4 * (2 * 60 * 64 + 4 * 42 * 45) / 256 = 238.
+
+def alignment_check(name, wedges):
+    session = Session("check")
+    session.ready(1)
+    try:
+        groups = gen_cases.alignment_run(session, wedges)
+    except (block.ModelError, RuntimeError) as error:
+        report(name, False, str(error))
+        return
+    problems = gen_cases.alignment_problems(groups, wedges)
+    seen = [(main_tap, seeded_tap, gen_cases.alignment_magnitudes(words)[0])
+            for (_, words), (main_tap, seeded_tap) in zip(groups, wedges)]
+    report(name, not problems, "(main tap, seeded tap, reader 0's A to D) %s %s" % (seen, problems[:3]))
+
 
 def check_burst_alignment():
-    session = gen_cases.case_burst_alignment(None)
-    problems = []
-    seen = []
-    groups = session.block.groups
-    if len(groups) != len(gen_cases.ALIGNMENT_MAIN_TAPS):
-        problems.append("%d groups for %d main taps" % (len(groups), len(gen_cases.ALIGNMENT_MAIN_TAPS)))
-    for (wedge, words), main_tap in zip(groups, gen_cases.ALIGNMENT_MAIN_TAPS):
-        for reader in range(3):
-            a, b, c, d = [(words[2 + reader] >> (16 * burst)) & 0xFFFF for burst in range(4)]
-            seen.append((main_tap, a, b, c, d))
-            if a or c or abs(b - 238) > 2 or abs(d - 238) > 2:
-                problems.append("main tap %d reader %d reads A to D as %d %d %d %d" % (main_tap, reader, a, b, c, d))
-    report("burst_alignment", not problems, "A to D at main taps %s: %s %s"
-           % (list(gen_cases.ALIGNMENT_MAIN_TAPS), sorted(set(seen)), problems[:3]))
+    alignment_check("burst_alignment", [(tap, tap) for tap in (1, 2, 3, 5)])
 
 
 # WORD 6 AFTER A SHORT GAP
 
 def check_word6_gap():
-    pairs = ((211, 12, 4), (212, 40, 4), (213, 1, 4), (214, 5, 1), (215, 11, 4))
-    session = gen_cases.gap_run(None, pairs)
-    words = [group[6] for _, group in session.block.groups]
-    problems = []
-    if len(words) != len(pairs):
-        problems.append("%d groups for %d pairs" % (len(words), len(pairs)))
-    for (zone, gap, _), word in zip(pairs, words):
-        if word != words[0]:
-            problems.append("next start %d cycles after the gate: %016x" % (gap, word))
-        if word == 0x8000 << 48:
-            problems.append("next start %d cycles after the gate: restart value" % gap)
-    report("word6_gap", not problems, "word 6 with the next start 12, 40, 1, 5 and 11 cycles after the gate "
-           "falls: %s %s" % (" ".join("%016x" % word for word in words), problems))
+    pairs = ((12, 4), (40, 4), (1, 4), (5, 1), (11, 4))
+    session = Session("check")
+    session.ready(1)
+    session.write(block.NCO_STEP, 0x10000)
+    gen_cases.load_coefficients(session, None)
+    try:
+        groups = gen_cases.gap_run(session, pairs)
+    except (block.ModelError, RuntimeError) as error:
+        report("word6_gap", False, str(error))
+        return
+    problems = gen_cases.gap_problems(groups, pairs)
+    report("word6_gap", not problems, "word 6 with the next start %s cycles after the gate falls: %s %s"
+           % ([gap for gap, _ in pairs], " ".join("%016x" % words[6] for _, words in groups), problems[:3]))
 
 
 def main():
