@@ -436,10 +436,14 @@ def check_burst_alignment():
     alignment_check("burst_alignment", [(tap, tap) for tap in (1, 2, 3, 5)])
 
 
+def check_cursor_off_main_tap():
+    alignment_check("cursor_off_main_tap", [(2, 0)])
+
+
 # WORD 6 AFTER A SHORT GAP
 
 def check_word6_gap():
-    pairs = ((12, 4), (40, 4), (1, 4), (5, 1), (11, 4))
+    pairs = ((12, 4), (40, 4), (1, 4), (5, 1), (10, 4), (11, 4))
     session = Session("check")
     session.ready(1)
     session.write(block.NCO_STEP, 0x10000)
@@ -464,6 +468,7 @@ def main():
     check_viterbi()
     check_dft()
     check_burst_alignment()
+    check_cursor_off_main_tap()
     check_word6_gap()
     check_timing_polarity()
     check_bursts_hold()
