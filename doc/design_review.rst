@@ -171,12 +171,12 @@ The plan was read against the requirements three times, each reading after one c
      - Identity coefficients, seeds 0x55 at the main tap, bursts A and C of zeros and B and D of amplitude 60. With 7 taps and main tap 5, A and C read 189 and B 63. Decision n is formed mainly from the sample of symbol n - m, while each DFT took u of symbol n, so every burst window started m symbols late.
      - high
      - Each DFT takes the decision's sample at the cursor, the tap of reader 0's largest coefficient, which the seeds put on the main tap. Taking the main tap itself would misplace the windows of a wedge whose seeds put the cursor elsewhere, as the directed frames of the testbench do (cursor on tap 0, main tap 2). The fields are counted in decisions, and the plan states that they lie c symbols after the written signal, with ``sam_window`` at least 16 + c.
-     - bench run ``test=burst_alignment`` at main taps 1 and 5; the model's self-check of burst alignment
+     - the burst alignment wedges at the end of the ``bursts`` case, seeded on main taps 1, 2, 3 and 5, on tap 0 under main tap 2 and on tap 6 under main tap 3; the model's self-checks of burst alignment and of the cursor off the main tap
    * - DR-29
      - A wedge whose next start comes 1 to 11 cycles after the gate falls reports word 6 as 0x8000_0000_0000_0000, the next wedge's start values, since word 6 was taken live in G + 12 and the loops restart in S + 1.
      - medium
      - Word 6 takes the loop state of cycle G + 11, or of cycle S when the next start comes earlier. Each entry of the wedge end ring keeps that copy until its group is staged.
-     - bench run ``test=word6_gap``, with next starts 1, 5 and 11 cycles after the gate falls against one 12 or more cycles after
+     - the word 6 pairs at the end of the ``short_wedges`` case, with next starts 1 to 5 and 8 to 11 cycles after the gate falls against one 12 cycles after; the model's self-check of word 6
    * - DR-30
      - The constraints derated the SRAM checks late only, so every SRAM hold check kept the typical view's requirement unscaled at SS and FF, while the comment and the integration notes give 10% both ways.
      - low
