@@ -7,6 +7,7 @@ SINE = (0, 45, 64, 45, 0, -45, -64, -45)
 THETA_LOW = -8 << 16
 THETA_HIGH = (9 << 16) - 1
 WRITEBACK_DELAY = 12
+LOOP_STATE_DELAY = 11
 
 COMMIT_DELAY = 72
 
@@ -102,6 +103,7 @@ class Wedge:
         self.in_gap = False
         self.symbols = 0
         self.flags = set()
+        self.loop_state = None
 
         # FIELD STATE
         self.index = 0
@@ -478,6 +480,9 @@ class Block:
 
     def result_words(self, wedge, config):
         readers = config.readers
+        if wedge.loop_state is None:
+            raise ModelError("wedge %d staged with no copy of its loop state" % wedge.number)
+        taus, step = wedge.loop_state
         flags = set(wedge.flags)
         if config.two_reader:
             flags.add("two_reader")
@@ -508,9 +513,9 @@ class Block:
             expected = (track & 3) ^ ((track & 3) >> 1)
             if "tid_complete" in wedge.flags and quadrant == expected:
                 word_pes |= 1 << (48 + reader)
-            words[6] |= ((self.tau[reader] >> 5) & 0xFFFF) << (16 * reader)
+            words[6] |= ((taus[reader] >> 5) & 0xFFFF) << (16 * reader)
         words[5] = word_pes | min(wedge.gap_cycles, 0xFF) << 56
-        words[6] |= ((self.step >> 1) & 0xFFFF) << 48
+        words[6] |= ((step >> 1) & 0xFFFF) << 48
         words[7] = min(wedge.gate_cycles, 0xFFFFFFFF) | min(wedge.symbols, 0xFFFFFFFF) << 32
         return words
 
@@ -528,6 +533,14 @@ class Block:
         step_now = bool(gate_p and (self.active or start_now))
         end_now = bool(self.active and not gate_p)
         wedge = self.wedge
+
+        # LOOP STATE OF ENDED WEDGES
+        # The loops restart after a start, so an ended wedge that has not taken
+        # its copy by then takes the values of the start cycle.
+        for _, finished in self.finishing:
+            if finished.loop_state is None and (start_now or cycle == finished.end + LOOP_STATE_DELAY):
+                finished.loop_state = (list(self.tau), self.step)
+
         if start_now:
             if self.active:
                 wedge.aborted = True
@@ -644,7 +657,9 @@ class Block:
             for reader in range(3):
                 u = sat((stage.y[reader] * self.gains[reader] + 512) >> 10, 10)
                 tapline_next.append([u] + self.tapline[reader][:-1])
-            after[5] = Stage(wedge=stage.wedge, serial=stage.serial)
+            # Lowest tap of reader 0's largest magnitude, as the comparison tree picks it
+            sizes = [abs(row >> 8) for row in self.accumulators[0]]
+            after[5] = Stage(wedge=stage.wedge, serial=stage.serial, cursor=sizes.index(max(sizes)))
 
         # EDGE 6 COMBINER PRODUCTS
         stage = pipe[5]
@@ -655,13 +670,15 @@ class Block:
                 row = self.accumulators[reader]
                 for tap in range(taps):
                     total += (row[tap] >> 8) * vector[reader][tap]
-            after[6] = Stage(wedge=stage.wedge, serial=stage.serial, total=total, vector=vector)
+            after[6] = Stage(wedge=stage.wedge, serial=stage.serial, total=total, vector=vector,
+                             cursor_samples=[row[stage.cursor] for row in vector])
 
         # EDGE 7 EQUALIZER OUTPUT
         stage = pipe[6]
         if stage:
             after[7] = Stage(wedge=stage.wedge, serial=stage.serial,
-                             z=sat((stage.total + 128) >> 8, 12), vector=stage.vector)
+                             z=sat((stage.total + 128) >> 8, 12), vector=stage.vector,
+                             cursor_samples=stage.cursor_samples)
 
         # EDGE 8 DECISION AND ERROR
         stage = pipe[7]
@@ -670,8 +687,7 @@ class Block:
             decision = int(z >= 0)
             level = config.slicer_level
             error = (level if decision else -level) - z
-            samples_u = [row[0] for row in stage.vector]
-            adapt = stage.wedge.on_symbol(z, decision, samples_u, level, readers)
+            adapt = stage.wedge.on_symbol(z, decision, stage.cursor_samples, level, readers)
             after[8] = Stage(wedge=stage.wedge, serial=stage.serial,
                              z=z, error=error, adapt=adapt, vector=stage.vector,
                              matches=[stage.wedge.tag == self.taps_tag])

@@ -416,6 +416,48 @@ def check_gap_events():
            "events %s %s" % (len(session.block.groups), events, problems))
 
 
+# BURST ALIGNMENT
+
+def alignment_check(name, wedges):
+    session = Session("check")
+    session.ready(1)
+    try:
+        groups = gen_cases.alignment_run(session, wedges)
+    except (block.ModelError, RuntimeError) as error:
+        report(name, False, str(error))
+        return
+    problems = gen_cases.alignment_problems(groups, wedges)
+    seen = [(main_tap, seeded_tap, gen_cases.alignment_magnitudes(words)[0])
+            for (_, words), (main_tap, seeded_tap) in zip(groups, wedges)]
+    report(name, not problems, "(main tap, seeded tap, reader 0's A to D) %s %s" % (seen, problems[:3]))
+
+
+def check_burst_alignment():
+    alignment_check("burst_alignment", [(tap, tap) for tap in (1, 2, 3, 5)])
+
+
+def check_cursor_off_main_tap():
+    alignment_check("cursor_off_main_tap", [(2, 0)])
+
+
+# WORD 6 AFTER A SHORT GAP
+
+def check_word6_gap():
+    pairs = ((12, 4), (40, 4), (1, 4), (5, 1), (10, 4), (11, 4))
+    session = Session("check")
+    session.ready(1)
+    session.write(block.NCO_STEP, 0x10000)
+    gen_cases.load_coefficients(session, None)
+    try:
+        groups = gen_cases.gap_run(session, pairs)
+    except (block.ModelError, RuntimeError) as error:
+        report("word6_gap", False, str(error))
+        return
+    problems = gen_cases.gap_problems(groups, pairs)
+    report("word6_gap", not problems, "word 6 with the next start %s cycles after the gate falls: %s %s"
+           % ([gap for gap, _ in pairs], " ".join("%016x" % words[6] for _, words in groups), problems[:3]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--phase-latency", type=int, default=10)
@@ -425,6 +467,9 @@ def main():
     check_equalizer_latency(arguments.equalizer_latency)
     check_viterbi()
     check_dft()
+    check_burst_alignment()
+    check_cursor_off_main_tap()
+    check_word6_gap()
     check_timing_polarity()
     check_bursts_hold()
     check_gap_count()
