@@ -51,7 +51,7 @@ module svd_wedge_ctrl (
   output logic         assemble,           // cycle G+11
   output logic         result_valid,
   output logic [63:0]  result_word0,
-  output logic [63:0]  result_word6,
+  output logic [63:0]  result_word6,       // valid in cycle G+12
   output logic [63:0]  result_word7,
   output logic [7:0]   result_gap_count    // word 5 bits 63 to 56
 );
@@ -457,6 +457,7 @@ module svd_wedge_ctrl (
   logic [2:0]  write_slot;
   logic [2:0]  read_slot;
   logic [2:0]  last_slot;                  // entry of the wedge that ended last
+  logic [2:0]  staged_slot;                // entry of the group staged in G + 12
   logic [24:0] ring_word;
   logic [24:0] ring_entry [RING];
   logic [24:0] ring_read;
@@ -470,12 +471,13 @@ module svd_wedge_ctrl (
 
   assign ring_word = {wedge_number, wedge_zone};
   assign last_slot = (write_slot == 3'd0) ? 3'(RING - 1) : write_slot - 3'd1;
+  assign staged_slot = (read_slot == 3'd0) ? 3'(RING - 1) : read_slot - 3'd1;
   assign loop_state = {step_now, cfg_two_reader ? 16'd0 : tau_now[47:32], tau_now[31:0]};
 
   // The loops restart in S + 1, so a start that comes before the last ended
-  // wedge's loop state is taken in G + 11 keeps a copy of it from cycle S.
-  // An aborting start has no ended wedge of its own behind it.
-  assign capture = wedge_starting & ~wedge_active & (|end_delay[9:0]);
+  // wedge's group is staged in G + 12 keeps a copy of its loop state from
+  // cycle S. An aborting start has no ended wedge of its own behind it.
+  assign capture = wedge_starting & ~wedge_active & (|end_delay[10:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -532,11 +534,19 @@ module svd_wedge_ctrl (
 
   always_comb begin
     ring_read = ring_entry[0];
-    read_held = entry_held[0];
-    read_state = entry_state[0];
     for (int entry = 1; entry < RING; entry++) begin
       if (read_slot == 3'(entry)) begin
         ring_read = ring_entry[entry];
+      end
+    end
+  end
+
+  // Word 6 is read in G + 12, when the read slot has moved on by one.
+  always_comb begin
+    read_held = entry_held[0];
+    read_state = entry_state[0];
+    for (int entry = 1; entry < RING; entry++) begin
+      if (staged_slot == 3'(entry)) begin
         read_held = entry_held[entry];
         read_state = entry_state[entry];
       end
@@ -571,7 +581,6 @@ module svd_wedge_ctrl (
       result_flags <= flag_word;
       result_zone <= end_zone;
       result_number <= end_number;
-      result_word6 <= read_held ? read_state : loop_state;
       result_word7 <= {symbol_count, gate_cycles};
       result_gap_count <= gap_cycles;
     end
@@ -583,6 +592,8 @@ module svd_wedge_ctrl (
       result_gap_events <= gap_events;
     end
   end
+
+  assign result_word6 = read_held ? read_state : loop_state;
 
   // Bits 52 and 53 of word 0 are the result unit's.
   assign result_word0 = {result_gap_events, result_flags[9:4], 2'b00, result_flags[3:0], 23'd0, result_zone, result_number};
