@@ -226,7 +226,7 @@ Each comparison runs in one cycle (add, compare, select), and survivors are exch
 Burst DFTs
 ----------
 
-For decision j (0 to ``burst_len`` - 1) of a burst, with ``q = j mod 8``, each active reader adds ``u * C[q]`` to I and ``u * S[q]`` to Q, where u is the decision's sample at the cursor, ``v_r[c]``, that of the symbol written c places earlier. The cursor c is the tap whose coefficient ``w[0][c]`` has the largest magnitude, the lowest such tap on a tie, registered at edge 7 from the coefficients of that cycle. Reader 0 is never switched off, and the zone offsets line the readers up on the same taps, so every reader takes the same c. ``v_r[c]`` is selected from the delayed copy of the tap line and taken into the DFT's register at edge 8. ``C = 64, 45, 0, -45, -64, -45, 0, 45`` and ``S = 0, 45, 64, 45, 0, -45, -64, -45``. I and Q are 24-bit and saturate (flag ``dft_saturated``). At the end of the burst the magnitude is ``usat((max(|I|, |Q|) + (min(|I|, |Q|) >> 1)) >> 8, 16)``, and I and Q are cleared. A burst that the wedge cut short gives the magnitude of the symbols it had. ``burst_len`` is a multiple of 8 from 8 to 256.
+For decision j (0 to ``burst_len`` - 1) of a burst, with ``q = j mod 8``, each active reader adds ``u * C[q]`` to I and ``u * S[q]`` to Q, where u is the decision's sample at the cursor, ``v_r[c]``, that of the symbol written c places earlier. The cursor c is the tap whose coefficient ``w[0][c]`` has the largest magnitude, the lowest such tap on a tie, registered at edge 5 from the coefficients of that cycle. Reader 0 is never switched off, and the zone offsets line the readers up on the same taps, so every reader takes the same c. ``v_r[c]`` is selected from the tap line into a register at edge 6 and delayed to edge 8. ``C = 64, 45, 0, -45, -64, -45, 0, 45`` and ``S = 0, 45, 64, 45, 0, -45, -64, -45``. I and Q are 24-bit and saturate (flag ``dft_saturated``). At the end of the burst the magnitude is ``usat((max(|I|, |Q|) + (min(|I|, |Q|) >> 1)) >> 8, 16)``, and I and Q are cleared. A burst that the wedge cut short gives the magnitude of the symbols it had. ``burst_len`` is a multiple of 8 from 8 to 256.
 
 Position
 --------

@@ -657,7 +657,9 @@ class Block:
             for reader in range(3):
                 u = sat((stage.y[reader] * self.gains[reader] + 512) >> 10, 10)
                 tapline_next.append([u] + self.tapline[reader][:-1])
-            after[5] = Stage(wedge=stage.wedge, serial=stage.serial)
+            # Lowest tap of reader 0's largest magnitude, as the comparison tree picks it
+            sizes = [abs(row >> 8) for row in self.accumulators[0]]
+            after[5] = Stage(wedge=stage.wedge, serial=stage.serial, cursor=sizes.index(max(sizes)))
 
         # EDGE 6 COMBINER PRODUCTS
         stage = pipe[5]
@@ -668,17 +670,15 @@ class Block:
                 row = self.accumulators[reader]
                 for tap in range(taps):
                     total += (row[tap] >> 8) * vector[reader][tap]
-            after[6] = Stage(wedge=stage.wedge, serial=stage.serial, total=total, vector=vector)
+            after[6] = Stage(wedge=stage.wedge, serial=stage.serial, total=total, vector=vector,
+                             cursor_samples=[row[stage.cursor] for row in vector])
 
-        # EDGE 7 EQUALIZER OUTPUT AND CURSOR
+        # EDGE 7 EQUALIZER OUTPUT
         stage = pipe[6]
         if stage:
-            # Lowest tap of reader 0's largest magnitude, as the comparison tree picks it
-            sizes = [abs(row >> 8) for row in self.accumulators[0]]
-            cursor = sizes.index(max(sizes))
             after[7] = Stage(wedge=stage.wedge, serial=stage.serial,
                              z=sat((stage.total + 128) >> 8, 12), vector=stage.vector,
-                             cursor_samples=[row[cursor] for row in stage.vector])
+                             cursor_samples=stage.cursor_samples)
 
         # EDGE 8 DECISION AND ERROR
         stage = pipe[7]

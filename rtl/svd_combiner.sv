@@ -84,7 +84,7 @@ module svd_combiner #(
     delayed_samples8 <= samples7;
   end
 
-  // CURSOR AT EDGE 7
+  // CURSOR AT EDGE 5
   // A decision is formed mainly at the tap of reader 0's largest coefficient,
   // the lowest such tap on a tie, so the burst DFTs take each reader's sample
   // at that tap rather than its own u. Reader 0 is never switched off, and
@@ -137,6 +137,14 @@ module svd_combiner #(
     end
   end
 
+  // CURSOR SAMPLES AT EDGES 6 AND 7
+  logic [29:0] cursor_samples;
+  logic [29:0] cursor_samples6;
+
+  always_ff @(posedge output_clk) begin
+    cursor_samples6 <= cursor_samples;
+    cursor_samples7 <= cursor_samples6;
+  end
 
   // MAIN TAP
   // The main tap is decoded into a register, off the timing error's path.
@@ -467,26 +475,17 @@ module svd_combiner #(
     assign slope_positive8[reader] = slope8[1];
     assign slope_negative8[reader] = slope8[0];
 
-    // Sample at the cursor, edge 7
-    // The delayed tap line holds the symbols before the one at edge 8, so
-    // the symbol at edge 7 finds its older samples one place further on
-    // when edge 8 holds a symbol, and in place when it holds a bubble.
-    logic signed [9:0] older [1:LMS_TAPS-1];
-    logic [9:0]        cursor_sample;
-
-    assign older[1] = symbol_valid8 ? delayed_samples8[10 * reader +: 10] : delayed_tap_line[1];
-    for (genvar tap = 2; tap < LMS_TAPS; tap++) begin : older_taps
-      assign older[tap] = symbol_valid8 ? delayed_tap_line[tap - 1] : delayed_tap_line[tap];
-    end
+    // Sample at the cursor
+    logic [9:0] cursor_sample;
 
     always_comb begin
-      cursor_sample = {10{cursor_select[0]}} & samples7[10 * reader +: 10];
-      for (int tap = 1; tap < LMS_TAPS; tap++) begin
-        cursor_sample = cursor_sample | ({10{cursor_select[tap]}} & older[tap]);
+      cursor_sample = 10'd0;
+      for (int tap = 0; tap < LMS_TAPS; tap++) begin
+        cursor_sample = cursor_sample | ({10{cursor_select[tap]}} & vector[tap]);
       end
     end
 
-    assign cursor_samples7[10 * reader +: 10] = cursor_sample;
+    assign cursor_samples[10 * reader +: 10] = cursor_sample;
 
     // Sign of the main tap's coefficient
     always_comb begin
