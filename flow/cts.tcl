@@ -184,9 +184,14 @@ foreach gate [dict values $sram_gates] {
 # In shift mode scan_clk drives all three trees, and the port budgets count from the mean
 # arrival over all of them, which the clk_ch tree sets. The clk_svc and clk_ring trees are
 # some 90 ps shorter, so their output ports and the paths between the domains would take hold
-# buffers. A chain ahead of each root brings its mean to the clk_ch register mean.
+# buffers. A chain ahead of each root brings its mean to the clk_ch register mean, but no later
+# than the estimate of release 1.3's arrivals above, since the servo controller and the ring of
+# the 1.0 GHz product are timed to those. With more registers the clk_ch tree alone comes out
+# later than that estimate, and following it put the clk_svc port registers 19.7 ps after
+# release 1.3's.
 foreach port {clk_svc clk_ring} {
-    balance_root $port [clock_pins [clock_sinks $port]] {mean_arrival [clock_pins [dict get [clock_groups] ch_core]]}
+    balance_root $port [clock_pins [clock_sinks $port]] \
+        {expr {min([mean_arrival [clock_pins [dict get [clock_groups] ch_core]]], $core_estimate_target)}}
 }
 set_dont_touch [get_cells *_balance_buffer_*]
 
