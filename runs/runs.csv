@@ -65,3 +65,10 @@ trial-tree-1.5a,48da0a2,7,cts,14.0,0,6.1,,,,,,"SRAM clock gates alone at the tre
 trial-tree-1.5,98480eb,7,cts,,,,,,,,,"every gate at the tree stage: ch_sram -59.0 ps with 11.9 ps of skew, SRAM clock pin slew at most 53.3 ps at SS, SRAM input hold at FF +36.7 ps or more, clock power at TT 14.1 mW with the data held (runs/2026-12-22-release-1.5-trial-tree.rst)"
 mutants-1.5,a454917,7,rtl,,,,,,,,,"draws on the release 1.5 RTL: default 29/30 and 17/20, seed 1 28 and 19, seed 2 26 and 18, seed 3 29 and 20, seed 4 28 and 19; 17 survivors, 7 gate-enable survivors proved by miters, the commit timer survivor proved, 9 listed in tb/pending"
 release-1.5,ec9970e,7,signoff,51.8,0,7.6,0,0,7760.9,50047,57.54,"fresh clone, empty build folder, 40 minutes on 8 threads; GDS c442e884; SIGNOFF PASS with 28 checks at both grades, power and leakage goals included; power 59.32 / 50.08 mW, leakage 1.2225 mW; coverage 98.99% and 94.81%; default draw 29/30 and 17/20; full re-route without overflow"
+layout-1.6-main-tap,02ca91f,7,signoff-slack,47.7,0,5.7,0,,,51435,,"burst DFTs on the main tap's sample and word 6 in a register of its own: the locked directed frames put the cursor on tap 0 under main tap 2, so the smoke, contention and reset runs failed; sign-off setup +47.7 ps"
+layout-1.6a,78a29b6,7,signoff-slack,37.6,0,7.4,0,,,52458,58.08,"burst DFTs on the sample at the cursor: sign-off setup +37.6 ps on fmt_zone[8] to zone_port[8] under the 40 ps hand-off margin, three hold buffers deep; global placement 58.08% of the core (CI at 9de7d93), over the floorplan check's 58%"
+layout-1.6b,08966a8,7,signoff-slack,42.4,0,7.4,0,,,52458,58.08,"post-route ECO to 46 ps: eight port registers swapped in Vt, sign-off setup +42.4 ps (runs/2026-12-23-release-1.6.rst)"
+layout-1.6c,0f4743c,7,global_place,,,,,,,,,"cursor sample from the delayed tap line at edge 7 and word 6 without a register: synthesis area 14,697 against 14,659 um2, and a spare group found no free run"
+layout-1.6d,9feafe4,7,signoff-slack,46.8,0,7.1,0,,,51764,57.96,"cursor registers of edges 6 and 7, word 6 read from its ring entry: clk_svc and clk_ring port registers 19.7 and 16.6 ps after release 1.3's at SS, over the 15 ps bound"
+mutants-1.6,9feafe4,7,rtl,,,,,,,,,"draws on the release 1.6 RTL: default 29/30 and 17/20, seed 1 28 and 19, seed 2 26 and 18, seed 3 29 and 20, seed 4 28 and 20; the survivors of release 1.5, none in the new logic"
+release-1.6,7f50603,7,signoff,52.0,0,7.0,0,0,8080.2,51689,58.69,"fresh clone, empty build folder, 47 minutes on 8 threads; GDS e7cd24f3; SIGNOFF PASS with 28 checks at both grades, power and leakage goals included; power 59.60 / 50.32 mW, leakage 1.2287 mW; coverage 99.02% and 94.94%; default draw 29/30 and 17/20; full re-route of the final database 1 track over on M2"

@@ -1,32 +1,32 @@
 name,figure,value
 oeiras_svd,bench_samples_per_cycle,1
-oeiras_svd,cell_area_um2,7760.95
+oeiras_svd,cell_area_um2,8080.16
 oeiras_svd,core_area_um2,27776.6
 oeiras_svd,die_area_um2,29265
 oeiras_svd,excepted_endpoints,2066
 oeiras_svd,exceptions,25
-oeiras_svd,hold_slack_ns,0.007638
+oeiras_svd,hold_slack_ns,0.006982
 oeiras_svd,max_delays_ns,14.3
 oeiras_svd,period_ns,1
-oeiras_svd,power_mw,50.0841
-oeiras_svd,setup_slack_ns,0.178315
-oeiras_svd,synth_cells,43663
-oeiras_svd,timed_endpoints,39434
-oeiras_svd,wire_length_um,444457
+oeiras_svd,power_mw,50.3193
+oeiras_svd,setup_slack_ns,0.157178
+oeiras_svd,synth_cells,45632
+oeiras_svd,timed_endpoints,41278
+oeiras_svd,wire_length_um,444321
 oeiras_svd_1g2,bench_samples_per_cycle,1
-oeiras_svd_1g2,cell_area_um2,7760.95
+oeiras_svd_1g2,cell_area_um2,8080.16
 oeiras_svd_1g2,core_area_um2,27776.6
 oeiras_svd_1g2,die_area_um2,29265
 oeiras_svd_1g2,excepted_endpoints,2066
 oeiras_svd_1g2,exceptions,25
-oeiras_svd_1g2,hold_slack_ns,0.007638
+oeiras_svd_1g2,hold_slack_ns,0.006982
 oeiras_svd_1g2,max_delays_ns,13.966
 oeiras_svd_1g2,period_ns,0.833
-oeiras_svd_1g2,power_mw,59.3216
-oeiras_svd_1g2,setup_slack_ns,0.051805
-oeiras_svd_1g2,synth_cells,43663
-oeiras_svd_1g2,timed_endpoints,39434
-oeiras_svd_1g2,wire_length_um,444457
+oeiras_svd_1g2,power_mw,59.597
+oeiras_svd_1g2,setup_slack_ns,0.052036
+oeiras_svd_1g2,synth_cells,45632
+oeiras_svd_1g2,timed_endpoints,41278
+oeiras_svd_1g2,wire_length_um,444321
 oeiras_svd_gap_count,bench_samples_per_cycle,1
 oeiras_svd_gap_count,cell_area_um2,6783.74
 oeiras_svd_gap_count,core_area_um2,27776.6
