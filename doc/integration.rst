@@ -3,7 +3,7 @@ Oeiras-SVD integration notes
 
 Oeiras-SVD goes into the SoC top as one flat hard block with nine SRAMs inside it. It has no partitions. Every input is registered at its pin and every output comes from a register through a buffer, so no path crosses the block without a register. One layout serves two products, a 1.2 GHz grade with clk_ch at 0.833 ns and a 1.0 GHz grade with clk_ch at 1.0 ns. ``make handoff`` writes the views below from the final layout once for each grade, into build/handoff/1g2 and build/handoff/1g0, and checks that each grade's written constraints read back on the final netlist at SS and at FF with no name that matches nothing.
 
-The sections below describe the views as release 1.4 introduced them, and their figures come from run release-1.4 (commit 9471ce8) unless a section names another run. Release 1.5 (run release-1.5, commit ec9970e) is a new layout with the same function, pins and outline, and what changes for the top against release 1.4.1 is given under Release 1.5 below, with its own figures. Its sign-off figures stand under Targets and results in the project's overview.
+The sections below describe the views as release 1.4 introduced them, and their figures come from run release-1.4 (commit 9471ce8) unless a section names another run. Releases 1.5 (run release-1.5, commit ec9970e) and 1.6 (run release-1.6, commit 7f50603) are new layouts on the same pins and outline, and what changes for the top is given under Release 1.5 and Release 1.6 below, with their own figures. The current sign-off figures stand under Targets and results in the project's overview.
 
 Views
 -----
@@ -98,24 +98,24 @@ Clocks
      - north, M5
      - 0.833 ns
      - 1.0 ns
-     - 203.2 ps
-     - 133.6 ps
+     - 212.0 ps
+     - 136.6 ps
    * - ``clk_svc``
      - east, M4
      - 2.5 ns
      - 2.5 ns
-     - 203.8 ps
-     - 132.5 ps
+     - 196.1 ps
+     - 125.9 ps
    * - ``clk_ring``
      - north, M5
      - 10 ns
      - 10 ns
-     - 207.4 ps
-     - 131.6 ps
+     - 201.8 ps
+     - 126.8 ps
 
-The mean arrivals are those that sign-off measured in run release-1.4 over the registers at each clock's data and scan ports (61 on clk_ch, 68 on clk_svc and 20 on clk_ring), from the clock pin to the registers' clock pins, midway between early and late arrival. Both grades share them, since they share the layout. The three clocks are asynchronous to each other, and every crossing between them lies inside the block. In shift mode the tester applies scan_clk (100 MHz) at all three clock pins, so the clk_svc and clk_ring trees carry a buffer chain ahead of their roots that brings them to the clk_ch mean. The top should feed the three pins of one scan clock with equal latency.
+The mean arrivals are those that sign-off measured in run release-1.6 (commit 7f50603) over the registers at each clock's data and scan ports (61 on clk_ch, 67 on clk_svc and 20 on clk_ring), from the clock pin to the registers' clock pins, midway between early and late arrival. Both grades share them, since they share the layout. The three clocks are asynchronous to each other, and every crossing between them lies inside the block. In shift mode the tester applies scan_clk (100 MHz) at all three clock pins, so the clk_svc and clk_ring trees carry a buffer chain ahead of their roots that brings them to the clk_ch mean. The top should feed the three pins of one scan clock with equal latency.
 
-The clk_ch tree follows the written skew schedule (clk_ch skew schedule, Latency reached), and ``skew_schedule_reached.csv``, the same file for both grades, gives what each group reached. In run release-1.4:
+The clk_ch tree follows the written skew schedule (clk_ch skew schedule, Latency reached), and ``skew_schedule_reached.csv``, the same file for both grades, gives what each group reached. In run release-1.6 (commit 7f50603):
 
 .. list-table::
    :header-rows: 1
@@ -130,32 +130,32 @@ The clk_ch tree follows the written skew schedule (clk_ch skew schedule, Latency
      - offset at FF
    * - ``ch_core``
      - 0
-     - 202.9 ps
+     - 212.3 ps
      - 0
-     - 22.1 ps
-     - 232.7 ps
-     - 132.9 ps
+     - 16.9 ps
+     - 238.4 ps
+     - 136.3 ps
      - 0
    * - ``ch_io``
      - 0
-     - 199.1 ps
-     - -3.8 ps
-     - 7.7 ps
-     - 219.6 ps
-     - 131.0 ps
-     - -1.9 ps
+     - 210.3 ps
+     - -2.0 ps
+     - 8.8 ps
+     - 230.8 ps
+     - 134.0 ps
+     - -2.3 ps
    * - ``ch_sram``
      - -60 ps
-     - 142.6 ps
-     - -60.3 ps
-     - 23.0 ps
-     - 166.4 ps
-     - 89.3 ps
-     - -43.6 ps
+     - 155.8 ps
+     - -56.5 ps
+     - 11.2 ps
+     - 174.9 ps
+     - 97.3 ps
+     - -39.0 ps
 
 The AFE and the formatter are built to the clk_ch latency at the block's registers, which must stay within 350 ps at SS. The timing views carry the insertion of each clock as its clock tree paths (earliest and latest), so the top's tree can balance the block's clock pins against its own registers.
 
-The 1.0 GHz product takes this GDS, and its AFE, formatter, servo controller and register ring were closed to the clock arrivals of release 1.3. ``make check-clock-schedule`` therefore also holds the mean arrival at the port registers of each clock within 15 ps of release 1.3's, at SS and at FF, against doc/port_arrivals_release13.csv. The check takes the data ports alone: the capture registers of ``afe_*`` and ``fmt_*`` (``ch_io``) for clk_ch, and the registers that capture or launch the data ports of clk_svc and of clk_ring. A later arrival takes hold margin from the top's paths into the block and setup margin from its paths out of it. In run release-1.4 every mean is within 5.1 ps of release 1.3's:
+The 1.0 GHz product takes this GDS, and its AFE, formatter, servo controller and register ring were closed to the clock arrivals of release 1.3. ``make check-clock-schedule`` therefore also holds the mean arrival at the port registers of each clock within 15 ps of release 1.3's, at SS and at FF, against doc/port_arrivals_release13.csv. The check takes the data ports alone: the capture registers of ``afe_*`` and ``fmt_*`` (``ch_io``) for clk_ch, and the registers that capture or launch the data ports of clk_svc and of clk_ring. A later arrival takes hold margin from the top's paths into the block and setup margin from its paths out of it. In run release-1.6 every mean is within 13.8 ps of release 1.3's:
 
 .. list-table::
    :header-rows: 1
@@ -168,22 +168,22 @@ The 1.0 GHz product takes this GDS, and its AFE, formatter, servo controller and
      - against release 1.3
    * - ``ch_io`` (clk_ch)
      - 35
-     - 199.1 ps
-     - +2.6 ps (196.5 ps)
-     - 131.0 ps
-     - +2.2 ps (128.8 ps)
+     - 210.3 ps
+     - +13.8 ps (196.5 ps)
+     - 134.0 ps
+     - +5.2 ps (128.8 ps)
    * - clk_svc
      - 66
-     - 202.6 ps
-     - +2.5 ps (200.1 ps)
-     - 131.4 ps
-     - +5.0 ps (126.4 ps)
+     - 196.4 ps
+     - -3.7 ps (200.1 ps)
+     - 126.0 ps
+     - -0.4 ps (126.4 ps)
    * - clk_ring
      - 18
-     - 205.2 ps
-     - +5.1 ps (200.1 ps)
-     - 128.2 ps
-     - +2.8 ps (125.4 ps)
+     - 203.0 ps
+     - +2.9 ps (200.1 ps)
+     - 128.0 ps
+     - +2.6 ps (125.4 ps)
 
 Port budgets
 ------------
@@ -294,7 +294,7 @@ Resets
 SRAM paths
 ----------
 
-The nine SRAMs have a typical timing view only, which the block's timing takes at both corners with a 10% derate, so every slack here is an estimate. ``make sram-paths`` reports for each grade the worst setup and hold path into each SRAM (address, write data and enables) and out of it (read data) at SS and at FF. The two grades have the same worst paths. Hold is the same at both, and every setup slack of the 1.0 GHz grade is 167 ps larger, the difference of the periods. In run release-1.4, in picoseconds:
+The nine SRAMs have a typical timing view only, which the block's timing takes at both corners with a 10% derate on its delays and on its setup and hold checks, so every slack here is an estimate. ``make sram-paths`` reports for each grade the worst setup and hold path into each SRAM (address, write data and enables) and out of it (read data) at SS and at FF. The two grades have the same worst paths. Hold is the same at both, and every setup slack of the 1.0 GHz grade is 167 ps larger, the difference of the periods. In run release-1.6 (commit 7f50603), in picoseconds, with the SRAM checks derated both ways:
 
 .. list-table::
    :header-rows: 1
@@ -309,90 +309,90 @@ The nine SRAMs have a typical timing view only, which the block's timing takes a
      - out, hold SS
      - out, hold FF
    * - coefficients, reader 0
-     - 171.8
-     - 338.8
-     - 195.0
-     - 93.7
-     - 278.6
-     - 445.6
-     - 92.0
-     - 116.7
+     - 90.8
+     - 257.8
+     - 168.3
+     - 69.4
+     - 210.0
+     - 377.0
+     - 77.6
+     - 107.7
    * - coefficients, reader 1
-     - 201.7
-     - 368.7
-     - 148.1
-     - 61.9
-     - 290.6
-     - 457.6
-     - 101.2
-     - 123.3
+     - 64.2
+     - 231.2
+     - 191.5
+     - 65.7
+     - 182.2
+     - 349.2
+     - 80.0
+     - 120.7
    * - coefficients, reader 2
-     - 211.7
-     - 378.7
-     - 159.4
-     - 68.3
-     - 293.1
-     - 460.1
-     - 93.7
-     - 126.8
+     - 55.7
+     - 222.7
+     - 181.2
+     - 59.3
+     - 186.8
+     - 353.8
+     - 73.6
+     - 119.4
    * - offsets and gains, bank 0
-     - 177.9
-     - 344.9
-     - 150.5
-     - 63.3
-     - 185.7
-     - 352.7
-     - 130.4
-     - 155.9
+     - 55.2
+     - 222.2
+     - 209.1
+     - 84.5
+     - 189.9
+     - 356.9
+     - 118.9
+     - 144.6
    * - offsets and gains, bank 1
-     - 177.0
-     - 344.0
-     - 150.8
-     - 63.7
-     - 186.4
-     - 353.4
-     - 132.8
-     - 154.2
+     - 51.6
+     - 218.6
+     - 211.5
+     - 86.4
+     - 144.7
+     - 311.7
+     - 116.1
+     - 138.9
    * - seeds low, bank 0
-     - 142.2
-     - 309.2
-     - 132.4
-     - 58.7
-     - 301.7
-     - 468.7
-     - 110.9
-     - 132.7
+     - 58.6
+     - 225.6
+     - 106.2
+     - 43.5
+     - 201.6
+     - 368.6
+     - 108.4
+     - 124.5
    * - seeds high, bank 0
-     - 158.5
-     - 325.5
-     - 114.5
-     - 48.4
-     - 196.9
-     - 363.9
-     - 125.3
-     - 139.4
-   * - seeds low, bank 1
-     - 144.5
-     - 311.5
-     - 132.7
-     - 59.2
-     - 200.7
-     - 367.7
+     - 65.9
+     - 232.9
+     - 95.4
+     - 29.2
+     - 140.7
+     - 307.7
      - 105.3
+     - 133.0
+   * - seeds low, bank 1
+     - 60.7
+     - 227.7
+     - 107.3
+     - 36.4
+     - 163.7
+     - 330.7
+     - 102.4
      - 126.6
    * - seeds high, bank 1
-     - 163.6
-     - 330.6
-     - 110.1
-     - 46.3
-     - 274.2
-     - 441.2
-     - 116.8
-     - 130.8
+     - 52.8
+     - 219.8
+     - 98.3
+     - 27.9
+     - 182.4
+     - 349.4
+     - 112.3
+     - 136.4
 
-Setup at FF had at least 365.0 ps on every one of these paths at 1.2 GHz and at least 532.0 ps at 1.0 GHz. The tightest figures are the hold into the seed SRAMs at FF (46.3 ps into ``addr_in[0]`` of the bank 1 high seed SRAM from ``u_zone_tables.host_cancels_due``, and 48.4 ps into ``wd_in[15]`` of the bank 0 high seed SRAM from a combiner tap accumulator) and, at 1.2 GHz, the setup into the zone SRAMs at SS (142.2 ps into ``addr_in[0]`` of the bank 0 low seed SRAM from ``u_zone_tables.end_valid[4]``). The coefficient read that the timing loop takes every cycle leaves 92.0 ps of hold at SS, and every read path of the coefficient SRAMs keeps at least 278.6 ps of setup at SS at 1.2 GHz. The SRAMs' own hold requirement is part of each hold figure.
+Setup at FF had at least 339.5 ps on every one of these paths at 1.2 GHz and at least 506.5 ps at 1.0 GHz. The tightest figures are the hold into the seed SRAMs at FF (27.9 ps into ``wd_in[27]`` of the bank 1 high seed SRAM, and 29.2 ps into the same pin of the bank 0 high seed SRAM, both from a combiner tap accumulator) and, at 1.2 GHz, the setup into the zone SRAMs at SS (51.6 ps into ``ce_in`` of the bank 1 offset SRAM from ``u_zone_tables.end_cancelled[1]``). The early derate takes 5.0 ps from every hold into an SRAM against release 1.5's constraints, which gave the view's requirement unscaled. The coefficient read that the timing loop takes every cycle leaves 73.6 ps of hold at SS, and every read path of the coefficient SRAMs keeps at least 182.2 ps of setup at SS at 1.2 GHz. The SRAMs' own hold requirement is part of each hold figure.
 
-The ``ch_sram`` offset stays at -60 ps at both grades. It is chosen from the worst input and output paths of all nine SRAMs, because every picosecond that an earlier SRAM clock gives the read stages is taken from the address, data and enable paths. At 1.2 GHz the read paths keep at least 185.7 ps of setup at SS and the input paths at least 142.2 ps, so the schedule of release 1.3 is kept. Once real SRAM views with SS and FF corners replace the typical ones, these paths must be timed again.
+The ``ch_sram`` offset stays at -60 ps at both grades. It is chosen from the worst input and output paths of all nine SRAMs, because every picosecond that an earlier SRAM clock gives the read stages is taken from the address, data and enable paths. At 1.2 GHz the read paths keep at least 140.7 ps of setup at SS and the input paths at least 51.6 ps, so the schedule of release 1.3 is kept. Once real SRAM views with SS and FF corners replace the typical ones, these paths must be timed again.
 
 Accuracy of the views
 ---------------------
@@ -494,7 +494,7 @@ The SRAMs have a typical view only, which the block's timing takes at both corne
 ECOs
 ----
 
-The flow ends in a post-route ECO stage (``flow/eco.tcl``), which reads the extracted parasitics at SS and FF, repairs what is left of slew and capacitance (to 95% of each limit) and fanout, sizes cells for setup (to 40 ps at SS) and adds buffers for hold (to 5 ps), routes the changed nets again and extracts once more. Setup buffers are added only up to the global route stage. In run release-1.4 the stage found no slew, capacitance, fanout or setup miss, resized 12 cells and added 95 hold buffers.
+The flow ends in a post-route ECO stage (``flow/eco.tcl``), which reads the extracted parasitics at SS and FF, repairs what is left of slew and capacitance (to 95% of each limit) and fanout, sizes cells for setup (to 46 ps at SS, since sign-off read input port paths up to 3.7 ps worse than the stage's timer in release 1.6) and adds buffers for hold (to 5 ps), routes the changed nets again and extracts once more. Setup buffers are added only up to the global route stage. In run release-1.4 the stage found no slew, capacitance, fanout or setup miss, resized 12 cells and added 95 hold buffers.
 
 A change that the top needs after release 1.4 is asked for as an ECO on this release, with the reason (a failing path at the top with its report, a changed budget, or a functional change with its test), the ports or registers it touches and the corner and mode that show it. The frozen RTL and scripts stay as they are, so that ``make`` still rebuilds the release database. The change is a script on that database, with any RTL or test change as a patch in eco/ that make applies to a copy, and it is signed off at both grades, each with a configuration of its own that keeps that grade's limits and lists the frozen design, since both products take the one layout. The views of both grades are then written again by ``make handoff`` from the changed layout, and ``make check-views`` and ``make check-abstract`` are run on each. A small change after tape-out can be made in metal alone from the spare cells (plan, Spare cells).
 
@@ -568,10 +568,43 @@ Release 1.5 (run release-1.5) is a new layout with release 1.4.1's function and 
    * - skew schedule
      - unchanged, with ``ch_sram`` at -57.6 ps at SS against the schedule's -60 ps, with 11.3 ps of skew
 
+Release 1.6
+-----------
+
+Release 1.6 (run release-1.6) is a new layout on the frozen outline and pins, laid out at clk_ch 0.833 ns and signed off at both grades. Two results change at the ports, and the SRAM hold checks are derated as the SRAM paths above say. For the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.6 against release 1.5
+   * - burst words 2 to 4 and position word 5
+     - each DFT takes the decision's sample at the equalizer's cursor, the tap of reader 0's largest coefficient, so every burst window lines up with the written burst (Oeiras-SVD specification, Burst DFTs). With the seeds on the main tap, release 1.5 read its windows main_tap symbols late, and the servo controller's PES and cross-check change with the words.
+   * - word 6
+     - the loop state of the twelfth cycle after the gate falls, or of the cycle in which the port register holds the next start pulse when that comes earlier (Oeiras-SVD interface, Result group). Release 1.5 gave the next wedge's start values when the next start came 1 to 11 cycles after the gate fell.
+   * - GDS, netlist, parasitics and timing views
+     - new, from the new layout (GDS sha256 e7cd24f3). The netlist holds 465 more registers (the end ring's copies of the loop state and the cursor), the same 69 clock gates, and 1,364 spare cells in 62 groups placed afresh, none used.
+   * - power and drop
+     - 59.60 mW at TT on the workload at 0.833 ns and 50.32 mW at 1.0 ns (59.32 and 50.08 mW before), 51.36 and 43.13 mW of it the SRAMs' estimates. Leakage at TT is 1.229 mW, 69 uW of it in cells. The block's own drop is 0.89% on VDD and 0.66% on VSS at 1.2 GHz, as before.
+   * - scan chains and test patterns
+     - the 16 chains keep their ports and order of stitching, and chains 0 to 12 hold 740 or 741 flops (704 or 705 before). The longest chain is 36 flops longer. Test patterns must be generated again from the new netlist.
+   * - port register arrivals
+     - clk_ch 13.8 ps after release 1.3's at SS and 5.2 ps at FF, clk_svc and clk_ring -3.7 to +2.9 ps, within the 15 ps that the 1.0 GHz product's top relies on (Clocks above)
+   * - views against flat timing
+     - at both grades no port is optimistic by more than 0.45 ps, and outputs are pessimistic by up to 27.4 ps at SS (``svc_data[43]``, setup)
+   * - pins, outline, abstract and supply straps
+     - unchanged. The abstract of both grades is byte for byte the file of release 1.3 (sha256 3610045f).
+   * - constraints
+     - every budget in ns and every clock as before. The SRAM cells take ``-early 1.10 -cell_check`` beside their other derates in both modes. The written files name new reference registers, those nearest each clock's mean arrival on the new tree: ``u_results.g_staging[1].words[191]`` for clk_ch, ``u_results.u_fifo.svc_data[43]`` for clk_svc and ``u_ring_if.request_data[37]`` for clk_ring.
+   * - skew schedule
+     - unchanged, with ``ch_sram`` at -56.5 ps at SS against the schedule's -60 ps, with 11.2 ps of skew
+
 What is left open
 -----------------
 
 - The SRAMs are LEF abstracts in the GDS and have a typical timing view only. Every figure that touches them is an estimate, the SRAM paths, power and IR drop among them, and the paths above must be timed again with real views.
-- The output arcs of the views are pessimistic by the clock-tree credit that a view can't carry, up to 32.7 ps at SS in run release-1.5 at both grades (``scan_out[5]`` on clk_ch, and 29.95 ps on ``svc_data[6]`` on clk_svc). The top keeps that margin or times the block flat.
+- The output arcs of the views are pessimistic by the clock-tree credit that a view can't carry, up to 27.4 ps at SS in run release-1.6 at both grades (``svc_data[43]`` on clk_svc, setup). The top keeps that margin or times the block flat.
 - Shift mode has no timing view, so the top times shift flat with ``oeiras_svd_shift.sdc``, the final netlist and its parasitics.
-- DRC ran on the default draw of 63 of the die's 315 windows at each grade, with 0 violations. The other windows of the release 1.5 layout were not drawn.
+- DRC ran on the default draw of 63 of the die's 315 windows at each grade, with 0 violations. The other windows of the release 1.6 layout were not drawn.
+- A full global re-route of the final database ends 1 track over on M2 at one gcell edge above the seed SRAMs, with free tracks. The layout's own route has no overflow and detailed routing is clean.
+- The clk_ch port registers lie 13.8 ps after release 1.3's at SS, 1.2 ps inside the 15 ps bound. A top that closes the AFE and formatter paths to release 1.3's arrivals keeps that margin.

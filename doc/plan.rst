@@ -372,7 +372,7 @@ The port line is set by the inputs. Their minimum delay of 0 ns counts from the 
 
 The trunk of each tree, every clock net from the port down to the last buffer ahead of the registers, is routed with a non-default rule of double spacing on M5 to M7, at the layers' default width. The spacing keeps coupling off the nets whose skew the schedule depends on. Twice the width is not in the width tables of M5 to M7, which go from 0.024 um to 0.12 um on M5 and from 0.032 um to 0.16 um on M6 and M7, and with a rule of double width the router wrote the whole trunk as a taper without the rule's spacing. That was so in releases 1.0 and 1.1. ``make check-clock-wire`` measures the spacing of every trunk wire against the rule on the routed DEF, since the sign-off routing check holds a ruled net to the LEF's spacing only. The leaf nets keep the default rule, since they must reach the register pins on M1 and a wide rule would cost pin access and tracks among the cells. About a quarter of the leaf wire lies on M5 to M7, and the rest on M2 to M4 over the short hops between neighbouring registers.
 
-In shift mode scan_clk drives all three trees, and every port counts from its mean arrival over all registers, which the clk_ch tree sets. The clk_svc and clk_ring trees are built with a buffer chain ahead of their roots that brings their register mean to the clk_ch mean. Without it their outputs and the paths between the domains took hold buffers against a clock about 100 ps later than their own at SS (runs/, signoff-4).
+In shift mode scan_clk drives all three trees, and every port counts from its mean arrival over all registers, which the clk_ch tree sets. The clk_svc and clk_ring trees are built with a buffer chain ahead of their roots that brings their register mean to the clk_ch mean, but no later than the tree stage's estimate of release 1.3's arrivals (203.7 ps), to which the 1.0 GHz product's servo controller and ring are timed. Without it their outputs and the paths between the domains took hold buffers against a clock about 100 ps later than their own at SS (runs/, signoff-4).
 
 The block is flat, so timing across a hierarchy of hardened partitions does not arise.
 

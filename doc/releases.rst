@@ -47,8 +47,13 @@ Each release of Oeiras-SVD is a tagged commit whose ``make signoff``, run on a f
      - ec9970e
      - release-1.5
      - power recovery on a new layout: SRAM and pipeline clock gates, per-bank write-data selects and a leakage stage
+   * - 1.6
+     - v1.6
+     - 7f50603
+     - release-1.6
+     - burst DFTs on the sample at the cursor, word 6 kept before the next wedge restarts the loops, and the SRAM hold checks derated, on a new layout
 
-Release 1.5 is the current release. Its figures stand beside release 1.4.1's in the README, and release 1.4's are under Results of release 1.4 below (runs/2026-12-22-release-1.5.rst, runs/2026-12-22-release-1.4.1.rst, runs/2026-12-22-release-1.4.rst).
+Release 1.6 is the current release. Its figures stand beside release 1.5's in the README, release 1.4.1's are under Results of release 1.4.1 below and release 1.4's under Results of release 1.4 (runs/2026-12-23-release-1.6.rst, runs/2026-12-22-release-1.5.rst, runs/2026-12-22-release-1.4.1.rst, runs/2026-12-22-release-1.4.rst).
 
 Release 1.0
 -----------
@@ -124,6 +129,16 @@ Release 1.5 is commit ec9970e, tagged v1.5. It lays the block out afresh with re
 - Figures at 1.2 and 1.0 GHz: power 59.32 and 50.08 mW (93.55 and 78.44), leakage 1.222 mW with 62 uW of cells (about 1.32 mW and 158 uW), setup +51.8 and +178.3 ps, hold +24.9 ps at SS and +7.6 ps at FF. SLVT is 3.70% of the cells.
 - Closed: both sign-offs with their goals, every target of the specification at both grades, the project's checks, no overflow in the full re-route of the final database, and the abstract, byte-identical to release 1.3's.
 - Open: nine mutant survivors listed in tb/pending, one of them a real miss of an SRAM gate's enable prediction that the locked testbench does not reach (seed 1 #106); four branches lost to the gates; the other DRC windows; and the open items of earlier releases that still stand.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 7f50603, tagged v1.6. It lays the block out afresh on the frozen outline and pins, with two faults at the ports of release 1.5 mended and the SRAM hold checks derated (runs/2026-12-23-release-1.6.rst). Run release-1.6 built it from a fresh clone with an empty build folder in 47 minutes and gave SIGNOFF PASS at both grades with the goals of release 1.5. The GDS has sha256 e7cd24f3.
+
+- Changes: each burst DFT takes the decision's sample at the cursor, the tap of reader 0's largest coefficient, in place of u of its own symbol; each entry of the wedge end ring keeps the loop state of a start that comes before its word 6 is taken; the SRAM cells take ``-early 1.10 -cell_check``; the post-route ECO keeps 46 ps of setup; and the clk_svc and clk_ring chains stop at the estimate of release 1.3's arrivals.
+- Figures at 1.2 and 1.0 GHz: power 59.60 and 50.32 mW, leakage 1.229 and 1.228 mW with 69 uW of cells, setup +52.0 and +157.2 ps, hold +22.9 ps at SS and +7.0 ps at FF. SLVT is 3.97% of the cells, and 51,689 cells are placed.
+- Closed: both sign-offs with their goals, every target of the specification at both grades, the project's checks, the new wedges of the ``bursts`` and ``short_wedges`` cases, which fail on release 1.5's RTL, and the abstract, byte-identical to release 1.3's.
+- Open: a full re-route of the final database ends 1 track over on M2 at one gcell edge; the clk_ch port registers lie within 1.2 ps of their 15 ps bound; the mutant survivors and branches of release 1.5; the other DRC windows; and the open items of earlier releases.
 
 Results of releases 1.0 to 1.3
 ------------------------------
@@ -305,10 +320,101 @@ The release 1.2 column is from run release-1.2d at commit b7b8cd9, and the relea
 
 The nine SRAMs are abstracts in the GDS of every release, since the kit ships no layout for them, and their timing views are typical only, so every figure that touches them is an estimate. The surviving mutant of the default draw, bit 2 of the result commit timer read inverted, is proved by a formal miter to change no output of svd_results (``make prove-mutants``).
 
+Results of release 1.4.1
+------------------------
+
+These figures are from run release-1.4.1 at commit ab9bc7a on release 1.4's layout (runs/2026-12-22-release-1.4.1.rst), and stood in the README until release 1.6. Where the grades differ, a cell gives the 1.2 GHz figure first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - target
+     - limit
+     - release 1.4.1 (1.2 / 1.0 GHz)
+   * - whole sign-off, goals included
+     - SIGNOFF PASS
+     - SIGNOFF PASS at both grades, 28 checks each
+   * - testbench, 12 runs on the RTL and on the synthesized and final netlists
+     - all pass
+     - all pass, with the added phases of runs/2026-12-22-release-1.4.1.rst (5 new cases and directed phases in 8 of the 12 runs)
+   * - throughput, samples per reader per cycle
+     - at least 1.0
+     - 1.0
+   * - coverage, lines and branches
+     - 90% each
+     - 98.94% and 95.43%
+   * - mutants caught, all and control
+     - 85% and 70%
+     - default draw 100% and 90%; seeds 1 to 4 pass both bars, drawn at ab9bc7a (seed 2 90% and 95%). Held-out seeds 5 to 8: 104 of 120 and 73 of 80 when first drawn, 111 and 78 after their answers
+   * - power on the workload (TT)
+     - at most 64 / 54 mW (goals of release 1.5)
+     - 93.55 / 78.44 mW, 79.39 / 66.37 mW of it in the SRAMs
+   * - leakage at TT, sign-off figure
+     - at most 1.28 mW, 1.16 mW of it the SRAM views (goal of release 1.5)
+     - about 1.32 mW, 158 uW of it in cells
+   * - setup at SS with 5% OCV, both modes
+     - no negative slack; 40 ps hand-off margin at 0.833 ns
+     - +75.9 / +202.5 ps (func; +239.9 ps at the 1.0 GHz registers), +4,313 ps (shift)
+   * - hold at SS and FF, both modes
+     - no negative slack
+     - +21.0 ps at SS, +6.9 ps at FF
+   * - four-state and scan shift simulations
+     - pass
+     - 0 unknown cycles on the RTL, the synthesized and the final netlist; 16 chains, 9,502 flops
+   * - clk_ch insertion at every flop and SRAM
+     - 350 ps
+     - 232.7 ps (SS)
+   * - skew within each clk_ch group
+     - 80 ps, and the schedule's targets
+     - ch_core 22.1, ch_io 7.7, ch_sram 23.0 ps (SS)
+   * - group means against doc/skew_schedule.rst, written per layout
+     - within 15 ps
+     - ch_io -3.8 ps, ch_sram -60.3 ps against -60 ps (SS)
+   * - port register arrivals against release 1.3
+     - within 15 ps, each clock
+     - +2.2 to +5.1 ps at SS and FF
+   * - hold buffers
+     - under 8% of cell area
+     - 0.65% (634 buffers)
+   * - SLVT cells
+     - at most 32%
+     - 17.92% (LVT 17.41%, leakage 181.3 uW at TT)
+   * - utilization and outline at RTL freeze
+     - 54%, 1.5:1, long side east-west
+     - 57.42% with the spare cells on the frozen outline
+   * - routing layers
+     - signals M1 to M7, M8 and M9 power
+     - signals on M2 to M7, none on M1, M8 or M9
+   * - static IR drop per rail
+     - 3%
+     - VDD 1.50 / 1.26%, VSS 1.13 / 0.94%, SRAMs at each grade's rate
+   * - DRC and LVS
+     - clean
+     - 0 violations on the default draw and nine further seeds, 217 of 315 windows; LVS clean
+   * - global routing overflow
+     - none
+     - none in the layout's own global route; a full re-route of the final database ends 1 track over on M2
+   * - views against flat timing, every port at SS and FF
+     - optimistic by at most 5 ps
+     - no port optimistic by more than 0.11 ps; outputs pessimistic by up to 28.9 ps
+   * - placed cells
+     - about 50,000 planned
+     - 49,276, of them 1,320 spare cells
+   * - pins and abstract
+     - those of release 1.3
+     - abstract LEF byte-identical to release 1.3's (sha256 3610045f)
+   * - spare cells for metal-only ECOs
+     - groups within reach of every point (doc/plan.rst)
+     - 60 whole groups, 1,320 cells; one within 22.2 um of every point along the rows
+   * - clock trunk rule, double spacing on M5 to M7
+     - 0.048, 0.064 and 0.064 um
+     - 0.048, 0.066 and 0.074 um
+
 Results of release 1.4
 ----------------------
 
-These figures are from run release-1.4 at commit 9471ce8 (runs/2026-12-22-release-1.4.rst), and stood in the README until release 1.5. Release 1.4.1 signed the same GDS off again, and its figures stand beside release 1.5's in the README. Where the grades differ, a cell gives the 1.2 GHz figure first.
+These figures are from run release-1.4 at commit 9471ce8 (runs/2026-12-22-release-1.4.rst), and stood in the README until release 1.5. Release 1.4.1 signed the same GDS off again, and its figures are under Results of release 1.4.1 above. Where the grades differ, a cell gives the 1.2 GHz figure first.
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,7 @@ The capture registers of ``afe_*`` and ``fmt_*`` need nothing of their own. The 
 
 Before global routing, every trunk net of the three trees (from the port down to the last buffer ahead of the registers, 131 nets) gets a rule of double spacing on M5 to M7, and the leaf nets keep the default rule. The rule of releases 1.0 and 1.1 asked for double width as well, which the layers' width tables do not hold, so the router wrote that trunk at the default width and spacing. From release 1.2 the rule keeps the default width, and the router keeps its spacing. The scan chains are ordered again by leaf cluster once the tree is built, so that a chain seldom passes from one leaf buffer to another, and the post-route ECO stage touches no clock net.
 
-The clk_svc and clk_ring trees are not part of the schedule. Each gets a buffer chain ahead of its root that brings its register mean to the ``ch_core`` mean, because in shift mode scan_clk drives all three trees and every port counts from one mean arrival.
+The clk_svc and clk_ring trees are not part of the schedule. Each gets a buffer chain ahead of its root that brings its register mean to the ``ch_core`` mean, because in shift mode scan_clk drives all three trees and every port counts from one mean arrival, but no later than the tree stage's estimate of release 1.3's arrivals, 203.7 ps, which keeps its port registers within the 15 ps bound below.
 
 How it is measured
 ------------------
@@ -40,7 +40,7 @@ The check fails on any miss, on an arrivals file that is missing, cut short or u
 Latency reached
 ---------------
 
-Run release-1.5 (commit ec9970e), after the post-route ECO and leakage stages, on the layout that both grades sign off. ``make handoff`` writes the same figures to ``skew_schedule_reached.csv`` in each grade's folder. Release 1.4's figures are in doc/releases.rst, Results of release 1.4.
+Run release-1.6 (commit 7f50603), after the post-route ECO and leakage stages, on the layout that both grades sign off. ``make handoff`` writes the same figures to ``skew_schedule_reached.csv`` in each grade's folder. Release 1.4's figures are in doc/releases.rst, Results of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -54,28 +54,28 @@ Run release-1.5 (commit ec9970e), after the post-route ECO and leakage stages, o
      - offset at FF
      - skew at FF
    * - ``ch_core``
-     - 9,164
-     - 208.9 ps
+     - 9,629
+     - 212.3 ps
      - 0
-     - 16.6 ps
-     - 235.5 ps
+     - 16.9 ps
+     - 238.4 ps
      - 0
-     - 17.2 ps
+     - 14.6 ps
    * - ``ch_io``
      - 35
-     - 208.3 ps
-     - -0.6 ps
-     - 3.4 ps
-     - 227.1 ps
-     - +0.3 ps
-     - 5.9 ps
+     - 210.3 ps
+     - -2.0 ps
+     - 8.8 ps
+     - 230.8 ps
+     - -2.3 ps
+     - 6.0 ps
    * - ``ch_sram``
      - 9
-     - 151.3 ps
-     - -57.6 ps
-     - 11.3 ps
-     - 172.6 ps
-     - -41.1 ps
-     - 19.0 ps
+     - 155.8 ps
+     - -56.5 ps
+     - 11.2 ps
+     - 174.9 ps
+     - -39.0 ps
+     - 20.9 ps
 
-Every limit and target holds at SS. The largest insertion is 235.5 ps, which leaves 114 ps of the 350 ps cap. The port register means lie 8.5 to 11.8 ps after release 1.3's at SS and 5.4 to 8.5 ps after them at FF, within the 15 ps bound. The pipeline clock gates of release 1.5 lengthen the tree, and the SRAM gates' buffer loads the clk_ch pin, so these moved by up to 9.2 ps against release 1.4.
+Every limit and target holds at SS. The largest insertion is 238.4 ps, which leaves 111 ps of the 350 ps cap. The clk_ch port register mean lies 13.8 ps after release 1.3's at SS and 5.2 ps after it at FF, within the 15 ps bound, and the clk_svc and clk_ring port registers lie -3.7 to +2.9 ps from release 1.3's. The clk_ch tree alone now ends later than its root chain's target, since release 1.6 adds 465 registers, and the clk_svc and clk_ring chains stop at the estimate that stands for release 1.3's arrivals rather than following it.
