@@ -488,7 +488,7 @@ Each spare is named ``spare_gNN_KIND_FLAVOURn`` (for example ``spare_g07_nand2_r
 Post-route ECO
 --------------
 
-A last stage works on the routed and extracted layout. It reads the extraction at SS and at FF and repairs whatever is left: slew and capacitance to 95% of their limits, since sign-off's extraction read slews up to 1.5% higher, fanout, setup to 40 ps at SS and hold to 5 ps at FF. The scan enable tree is repaired with ``scan_en`` free, because its case analysis would hide the tree from the timer's electrical checks. The setup margin is what sign-off reads about 6 ps better than the flow's timer, so the block is handed over with some 45 ps on clk_ch. Cells are only resized or buffered where they stand. Every unchanged cell is locked while the changed ones are legalized, the touched nets are routed again incrementally and the layout is extracted once more. The stage prints every cell that it adds or resizes, and where nothing is left to repair it passes the routed layout on unchanged. From release 1.5 it writes 10_repair, the leakage stage reads that and writes 10_eco, and fill, the GDS and the hand-off views come from 10_eco.
+A last stage works on the routed and extracted layout. It reads the extraction at SS and at FF and repairs whatever is left: slew and capacitance to 95% of their limits, since sign-off's extraction read slews up to 1.5% higher, fanout, setup to 46 ps at SS and hold to 5 ps at FF. The scan enable tree is repaired with ``scan_en`` free, because its case analysis would hide the tree from the timer's electrical checks. The setup margin is the 40 ps hand-off margin and 6 ps more, since sign-off read the input port paths of ``fmt_zone`` up to 3.7 ps worse than the flow's timer in release 1.6 (runs/2026-12-23-release-1.6.rst). Cells are only resized or buffered where they stand. Every unchanged cell is locked while the changed ones are legalized, the touched nets are routed again incrementally and the layout is extracted once more. The stage prints every cell that it adds or resizes, and where nothing is left to repair it passes the routed layout on unchanged. From release 1.5 it writes 10_repair, the leakage stage reads that and writes 10_eco, and fill, the GDS and the hand-off views come from 10_eco.
 
 A change asked for after the freeze goes the same way. The frozen RTL and scripts stay as they are, so that ``make`` rebuilds the database, and the change is a script on that database, with any RTL or test change as a patch in eco/ and a sign-off configuration of its own with the same limits.
 
