@@ -465,7 +465,7 @@ Resets
    * - ``rst_ch_n``
      - the wedge in progress gives no group and no write-back; committed groups are still delivered; ring requests are answered NOT_READY until the ring side has seen the reset; a request forwarded before it is answered ABORTED; registers return to their reset values
    * - ``rst_svc_n``
-     - ``svc_valid`` is low during the reset; at its end the FIFO is flushed; groups completed while clk_ch sees the reset are dropped and counted. clk_ch sees it from the second clk_ch edge after the clk_svc logic enters reset until the second clk_ch edge after the logic leaves it
+     - ``svc_valid`` is low during the reset; at its end the FIFO is flushed; groups completed while clk_ch sees the reset are dropped and counted. clk_ch sees it from the second clk_ch edge after the second clk_svc edge after the pin falls until the second clk_ch edge after the third clk_svc edge after the pin rises.
    * - ``rst_ring_n``
      - the frame in progress in each direction is dropped; a forwarded request completes once on clk_ch and its response is dropped
    * - all three together
